@@ -206,6 +206,7 @@ module algenib_cls
   // Lanes
   logic [LANES-1:0] lane_idle;
   logic [LANES-1:0] lane_start;
+  logic             lane_wake;
   descriptor_t job_descriptor;
   logic job_key_kind;
   session_t job_session;
@@ -363,6 +364,7 @@ module algenib_cls
     .result_data     (front_result),
     .lane_idle       (lane_idle),
     .lane_start      (lane_start),
+    .lane_wake       (lane_wake),
     .job_descriptor  (job_descriptor),
     .job_key_kind    (job_key_kind),
     .job_session     (job_session),
@@ -386,6 +388,7 @@ module algenib_cls
       .clk          (lane_clk),
       .rst_n        (rst_n),
       .start        (lane_start[lane]),
+      .wake         (lane_wake),
       .job_descriptor(job_descriptor),
       .job_key_kind (job_key_kind),
       .job_session  (job_session),

@@ -8,6 +8,7 @@ module class_lane
   input  logic                              clk,
   input  logic                              rst_n,
   input  logic                              start,
+  input  logic                              wake,
   input  descriptor_t                       job_descriptor,
   input  logic                              job_key_kind,
   input  session_t                          job_session,
@@ -81,8 +82,9 @@ module class_lane
 
   assign idle = idle_q;
 
-  // Reset needs clock edges too, so the clock runs while rst_n is low
-  assign clock_enable = start | ~idle_q | ~rst_n;
+  // Reset needs clock edges too, so the clock runs while rst_n is low. wake covers
+  // every start.
+  assign clock_enable = wake | ~idle_q | ~rst_n;
 
   // Job load
   always_ff @(posedge clk) begin

@@ -57,6 +57,7 @@ module lookup_front
 
   input  logic [LANES-1:0]                     lane_idle,
   output logic [LANES-1:0]                     lane_start,
+  output logic                                 lane_wake,
   output descriptor_t                          job_descriptor,
   output logic                                 job_key_kind,
   output session_t                             job_session,
@@ -501,6 +502,11 @@ module lookup_front
   end
 
   assign lane_start = first_idle & {LANES{queue_waiting | live_job}};
+
+  // The lanes' clock gates open on any job that could start, from flops only. The
+  // session record's decode behind live_job is too late for a gate's enable once the
+  // gate is clocked ahead of the registers by its own subtree.
+  assign lane_wake = p7_valid | queue_waiting;
 
   assign job_descriptor = entry_descriptor[job_entry];
   assign job_slot = entry_slot[job_entry];
