@@ -121,6 +121,7 @@ module algenib_cls
   logic [COUNTERS-1:0] engine_count;
   logic [COUNTERS-1:0] front_count;
   logic [COUNTERS-1:0] result_count;
+  logic                hit_taken;
   logic [COUNTERS-1:0] lookup_count;
   logic parser_event_valid;
   logic parser_event_ready;
@@ -488,13 +489,14 @@ module algenib_cls
     .pending           (rob_pending),
     .res_data          (res_data),
     .res_valid         (res_valid),
-    .res_ready         (res_ready)
+    .res_ready         (res_ready),
+    .hit_taken         (hit_taken)
   );
 
   // Hits are counted where results leave
   always_comb begin
     result_count = '0;
-    result_count[COUNT_HITS] = res_valid & res_ready & (res_data[63:62] == STATUS_HIT);
+    result_count[COUNT_HITS] = hit_taken;
   end
 
   assign lookup_count = front_count | result_count;

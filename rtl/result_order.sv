@@ -26,7 +26,9 @@ module result_order
 
   output logic [63:0]                 res_data,
   output logic                        res_valid,
-  input  logic                        res_ready
+  input  logic                        res_ready,
+
+  output logic                        hit_taken
 );
 
   localparam int WRITERS = LANES + 1;
@@ -166,5 +168,16 @@ module result_order
 
   assign res_valid = res_valid_q;
   assign res_data = res_data_q;
+
+  // Hits taken at the port, counted a cycle later
+  // res_ready comes with the port budget, which leaves too little of the cycle to reach
+  // the counters across the die.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      hit_taken <= 1'b0;
+    end else begin
+      hit_taken <= res_valid_q & res_ready & (res_data_q[63:62] == STATUS_HIT);
+    end
+  end
 
 endmodule
