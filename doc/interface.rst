@@ -754,7 +754,7 @@ initialization. Reading them during initialization ends with PSLVERR like every 
      - Descriptors taken
    * - 9
      - HITS
-     - Results with status HIT, counted when they leave the port
+     - Results with status HIT, counted one cycle after they leave the port
    * - 10
      - TIMEOUTS
      - Transactions discarded by TXN_TIMEOUT

@@ -821,12 +821,18 @@ There are two modes:
 
 Every flip-flop outside the synchronizers is a scan flop, in 16 chains of about 700. Every clock
 gate is an ICG (``clock_gate``) whose test enable is ``scan_en``, so every gated flop shifts.
-The lanes sit behind one gate each, enabled while the lane holds a descriptor. In test mode the
+The lanes sit behind one gate each, enabled while the lane holds a descriptor and whenever the
+front end holds a job that could start (its last stage valid or its wait queue not empty). That
+enable comes from flip-flops, because the gate is clocked ahead of the lane's registers by its own
+subtree and a decode of the session record missed the gating check. In test mode the
 sensor outputs are masked to 0, so they don't disturb the chains.
 
 The core tree starts at the north-edge pin ``core_clk`` and its mux. The SRAM clock pins are
 hung on the register tree after CTS, and clock wires are estimated on M5 until then. Clock gates
-sit by unit. The pclk tree is small and stays in the west, beside the APB pins.
+sit by unit. The pclk tree is small and stays in the west, beside the APB pins. A chain of
+buffers at its root delays it to the core tree's mean latency, so that in shift the capture
+paths between the two trees need only a little hold repair. In func the clocks are asynchronous
+and the APB port budgets count from the tree's own mean arrival, so the delay costs nothing there.
 
 Resets
 ------
