@@ -30,11 +30,17 @@ foreach inst [$block getInsts] {
 }
 
 # Core and APB trees
+# Small sink clusters keep every register clock pin under the 60 ps clock slew at TT;
+# the default clusters left 33 flops behind the lane clock gates at up to 84 ps.
 set clock_buffers {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R}
 clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_R -buf_list $clock_buffers \
-  -sink_clustering_enable -repair_clock_nets -dont_use_dummy_load
+  -sink_clustering_enable -sink_clustering_size 16 -sink_clustering_max_diameter 30 \
+  -repair_clock_nets -dont_use_dummy_load
 
-# SRAM clock pins onto the nearest ungated leaf of the core tree
+# SRAM clock pins, each on a buffer of its own beside the macro
+# The buffer hangs on the input net of the nearest ungated leaf buffer, so the SRAM is
+# clocked at about the registers' latency. Hung straight on a leaf, the FAR macros sat
+# 40 um from it and their clock pins were over the slew limit.
 proc tree_root {net} {
   while {1} {
     set driver ""
@@ -60,10 +66,11 @@ foreach inst [$block getInsts] {
   }
   if {$registers == 0} continue
   if {[tree_root $net] ne "u_core_clock_mux.u_mux"} continue
-  lappend leaves [list $inst $net]
+  lappend leaves $inst
 }
 puts "core leaf buffers: [llength $leaves]"
 
+set sram_buffer [[ord::get_db] findMaster BUFx8_ASAP7_75t_R]
 foreach pin $sram_clock_pins {
   set box [$pin getBBox]
   set x [expr {([$box xMin] + [$box xMax]) / 2}]
@@ -71,20 +78,55 @@ foreach pin $sram_clock_pins {
   set best ""
   set best_distance 1e18
   foreach leaf $leaves {
-    lassign $leaf inst net
-    lassign [$inst getLocation] leaf_x leaf_y
+    lassign [$leaf getLocation] leaf_x leaf_y
     set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
     if {$distance < $best_distance} {
       set best_distance $distance
       set best $leaf
     }
   }
-  $pin connect [lindex $best 1]
-  puts "[[$pin getInst] getName] on [[lindex $best 0] getName], [expr {$best_distance / 1000.0}] um away"
+  set macro [[$pin getInst] getName]
+  set name clkbuf_sram_[string map {. _} $macro]
+  set buffer [odb::dbInst_create $block $sram_buffer $name]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  set net [odb::dbNet_create $block ${name}_clk]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect [[$best findITerm A] getNet]
+  [$buffer findITerm Y] connect $net
+  $pin connect $net
+  puts "$macro on $name, fed beside [$best getName] ([expr {$best_distance / 1000.0}] um)"
 }
 
 # Legal positions for the clock buffers
 estimate_parasitics -placement
+detailed_placement
+global_connect
+
+# APB tree delayed to the core tree's latency
+# Both trees carry scan_clk in shift, and the short APB tree reached its registers about
+# 280 ps before the core tree, so every capture path between them missed hold. In func
+# the clocks are asynchronous and the APB ports count from the tree's mean arrival, so
+# the delay costs nothing there.
+set ::clock_tree_built 1
+estimate_parasitics -placement
+set core_latency [mean_clock_arrival core_clk SS]
+set apb_latency [mean_clock_arrival pclk SS]
+puts [format "mean arrival at SS before balancing: core_clk %.1f, pclk %.1f" $core_latency $apb_latency]
+set apb_mux [$block findInst u_apb_clock_mux.u_mux]
+lassign [$apb_mux getLocation] mux_x mux_y
+set location [list [expr {$mux_x / 1000.0}] [expr {$mux_y / 1000.0}]]
+set delay_buffers 0
+while {$core_latency - $apb_latency > 10.0 && $delay_buffers < 60} {
+  set root [[$apb_mux findITerm Y] getNet]
+  insert_buffer -net [$root getName] -buffer_cell BUFx4_ASAP7_75t_R -location $location \
+    -buffer_name apb_tree_delay_$delay_buffers
+  incr delay_buffers
+  estimate_parasitics -placement
+  set apb_latency [mean_clock_arrival pclk SS]
+}
+puts [format "mean arrival at SS after %d delay buffers: core_clk %.1f, pclk %.1f" $delay_buffers $core_latency $apb_latency]
+puts [format "mean arrival at FF: core_clk %.1f, pclk %.1f" [mean_clock_arrival core_clk FF] [mean_clock_arrival pclk FF]]
 detailed_placement
 global_connect
 write_db $out/4_1_tree.odb
@@ -93,36 +135,31 @@ write_db $out/4_1_tree.odb
 set ::clock_tree_built 1
 read_sdc sdc/func.sdc
 estimate_parasitics -placement
-set report $out/4_cts_timing.txt
+set report $out/4_cts_tree.txt
 puts "before repair"
 report_worst_slack -max -digits 1
 report_tns -digits 1
 report_worst_slack -min -digits 1
 report_clock_skew -digits 1 > $report
 
-# Setup at SS, then hold at FF
+# Slew and capacitance, setup at SS, then hold at FF
+# repair_design last ran before the tree, and an AO21 on the res_ready path into the
+# counters reached 838 ps of slew without it.
+repair_design
 repair_timing -setup -repair_tns $repair_tns -max_passes $repair_passes
-repair_timing -hold -hold_margin 5
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+estimate_parasitics -placement
+repair_timing -setup -repair_tns $repair_tns -max_passes $repair_passes
 detailed_placement
 optimize_mirroring
 estimate_parasitics -placement
 
 global_connect
 check_placement -verbose
-write_db $out/4_cts.odb
-write_def $out/4_cts.def
+write_db $out/4_2_func.odb
 
-# Reports in func
-report_clock_skew -digits 1 >> $report
-report_clock_latency -digits 1 >> $report
-foreach corner {SS FF} {
-  puts "mean core_clk arrival at $corner: [mean_clock_arrival core_clk $corner]"
-  puts "mean pclk arrival at $corner: [mean_clock_arrival pclk $corner]"
-}
-report_worst_slack -max -digits 1
-report_tns -max -digits 1
-report_worst_slack -min -digits 1
-report_tns -min -digits 1
+# Func after its repair
 foreach corner {SS FF} {
   set scene [sta::find_scene $corner]
   foreach side {max min} {
@@ -131,8 +168,3 @@ foreach corner {SS FF} {
     puts [format "func %s %s: worst slack %.1f, tns %.1f" $corner $side $worst $total]
   }
 }
-report_checks -path_delay max -scenes SS -group_path_count 5 -format end -digits 1 >> $report
-report_checks -path_delay min -scenes FF -group_path_count 5 -format end -digits 1 >> $report
-report_checks -path_delay max -scenes SS -fields {slew cap fanout} -digits 1 >> $report
-report_checks -path_delay min -scenes FF -fields {slew cap fanout} -digits 1 >> $report
-check_setup -verbose >> $report

@@ -2,7 +2,7 @@
 source flow/libraries.tcl
 source flow/settings.tcl
 
-read_db $out/5_route.odb
+read_db $out/5_eco.odb
 
 # Fill in every gap, taps kept
 # Decaps placed after routing can break spacing to the wires, so only fillers go in here.
@@ -18,3 +18,9 @@ check_placement -verbose
 write_db $out/6_final.odb
 write_def $out/6_final.def
 write_verilog -remove_cells $fill_cells $out/6_final.v
+
+# Parasitics for the project's own clock slew check
+# Extraction comes after the database and DEF are written, because it drops the
+# router's patches.
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $out/6_final.spef

@@ -68,22 +68,28 @@ picture: $(FLOW_BUILD)/3_place.odb
 	  -rd png=$(FLOW_BUILD)/3_place.png -rd lefs="$(PICTURE_LEFS)"
 
 # Clock trees and repair at SS and FF, routing, fill and GDS
-.PHONY: cts route finish
+.PHONY: cts route eco finish
 cts: $(FLOW_BUILD)/4_cts.odb
-$(FLOW_BUILD)/4_cts.odb: flow/cts.tcl flow/cts_shift.tcl flow/corners.tcl $(FLOW_TCL) sdc/func.sdc sdc/shift.sdc $(FLOW_BUILD)/3_place.odb
-	$(call run_stage,4_cts,openroad -exit -no_init -threads $(NUM_CORES) flow/cts.tcl)
-	$(call run_stage,4_cts_shift,openroad -exit -no_init -threads $(NUM_CORES) flow/cts_shift.tcl)
+$(FLOW_BUILD)/4_cts.odb: flow/cts.tcl flow/cts_shift.tcl flow/cts_check.tcl flow/corners.tcl $(FLOW_TCL) sdc/func.sdc sdc/shift.sdc \
+  $(FLOW_BUILD)/3_place.odb
+	$(call run_stage,4_1_cts,openroad -exit -no_init -threads $(NUM_CORES) flow/cts.tcl)
+	$(call run_stage,4_2_cts_shift,openroad -exit -no_init -threads $(NUM_CORES) flow/cts_shift.tcl)
+	$(call run_stage,4_3_cts_check,openroad -exit -no_init -threads $(NUM_CORES) flow/cts_check.tcl)
 
 route: $(FLOW_BUILD)/5_route.odb
 $(FLOW_BUILD)/5_route.odb: flow/route.tcl $(FLOW_TCL) $(FLOW_BUILD)/4_cts.odb
 	$(call run_stage,5_route,openroad -exit -no_init -threads $(NUM_CORES) flow/route.tcl)
+
+eco: $(FLOW_BUILD)/5_eco.odb
+$(FLOW_BUILD)/5_eco.odb: flow/eco.tcl $(FLOW_TCL) sdc/func.sdc $(FLOW_BUILD)/5_route.odb
+	$(call run_stage,5_eco,openroad -exit -no_init -threads $(NUM_CORES) flow/eco.tcl)
 
 # GDS from the final DEF with the kit's cell GDS and layer map. The .lyt names its LEFs
 # relative to the DEF's folder, so a copy is written there; the SRAMs and the sensor
 # have no GDS of their own and stay empty.
 KIT_GDS := $(foreach vt,L R SL,$(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 finish: $(FLOW_BUILD)/6_final.gds
-$(FLOW_BUILD)/6_final.odb: flow/finish.tcl $(FLOW_TCL) $(FLOW_BUILD)/5_route.odb
+$(FLOW_BUILD)/6_final.odb: flow/finish.tcl $(FLOW_TCL) $(FLOW_BUILD)/5_eco.odb
 	$(call run_stage,6_final,openroad -exit -no_init -threads $(NUM_CORES) flow/finish.tcl)
 $(FLOW_BUILD)/6_final.gds: $(FLOW_BUILD)/6_final.odb
 	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt \

@@ -15,7 +15,11 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 
 # Global route
 # Without -allow_congestion the router stops with an error if overflow is left.
+# M2 gets the most reserve: most end-of-line and short markers of the first detailed pass
+# were on M2 (run14) with 0.3 on every layer.
 set_global_routing_layer_adjustment $signal_layers 0.3
+set_global_routing_layer_adjustment M2 0.5
+set_global_routing_layer_adjustment M3 0.4
 global_route -congestion_iterations 30 -verbose -congestion_report_file $out/5_1_grt_congestion.rpt
 write_guides $out/5_1_grt.guide
 write_db $out/5_1_grt.odb
@@ -37,7 +41,9 @@ report_checks -path_delay max -scenes SS -group_path_count 5 -format end -digits
 report_checks -path_delay min -scenes FF -group_path_count 5 -format end -digits 1 >> $out/5_1_grt_timing.txt
 
 # Detailed route
-detailed_route -output_drc $out/5_route_drc.rpt -output_maze $out/5_route_maze.log \
+# The layer range is given again, or the router's patches may use M8 and M9.
+detailed_route -bottom_routing_layer M2 -top_routing_layer M7 \
+  -output_drc $out/5_route_drc.rpt -output_maze $out/5_route_maze.log \
   -drc_report_iter_step 5 -verbose 1
 write_db $out/5_route.odb
 

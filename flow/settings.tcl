@@ -14,3 +14,6 @@ set clock_layers M4-M7
 # capped so that the stage stays within CI's time
 set repair_tns 100
 set repair_passes 10
+
+# Hold repair at FF after the tree, in both modes
+set hold_margin 5
