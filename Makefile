@@ -7,6 +7,7 @@ all: bench
 
 include tests/tests.mk
 include flow/flow.mk
+include scripts/checks.mk
 include model/model.mk
 
 # Testbench, design and mutant checks on the RTL
@@ -14,7 +15,17 @@ bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out build/signoff-bench
 
 # What every landing runs
-ci: check-vectors bench place early floorplan-check
+ci: check-vectors bench coverage place early floorplan-check
+
+# Every result from a clean checkout to GDS, the sign-off command, then the project's own
+# checks on the final netlist and database. The clock slew check reads the sign-off run's
+# extracted parasitics of each corner.
+.PHONY: signoff own-checks
+signoff: finish
+	status=0; signoff run $(SIGNOFF_CONFIG) -j $(NUM_CORES) --out build/signoff || status=$$?; \
+	  $(MAKE) -k own-checks || status=1; exit $$status
+
+own-checks: four-state vt-share layout-check clock-slew
 
 clean:
 	rm -rf build/*

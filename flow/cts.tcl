@@ -16,10 +16,27 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 set_dont_use $dont_use_cells
 estimate_parasitics -placement
 
+# Clock muxes beside their functional clock pins
+# Each tree starts at its mux, so the port net up to it is a bare wire, which reached
+# 145 ps of slew at SS where placement left the core mux away from core_clk.
+set block [ord::get_db_block]
+proc pin_centre {port} {
+  set box [[lindex [[$::block findBTerm $port] getBPins] 0] getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+set core_area [$block getCoreArea]
+foreach {mux port} {u_core_clock_mux core_clk u_apb_clock_mux pclk} {
+  lassign [pin_centre $port] x y
+  set x [expr {min(max($x, [$core_area xMin] + 2000), [$core_area xMax] - 2000)}]
+  set y [expr {min(max($y, [$core_area yMin] + 2000), [$core_area yMax] - 2000)}]
+  foreach part {u_mux u_select_inv} {
+    [$block findInst $mux.$part] setLocation $x $y
+  }
+}
+
 # SRAM clock pins off the clock nets
 # The tree builder would put the SRAMs on a macro tree of their own, clocked well ahead
 # of the registers, so they are taken off and hung on the register tree afterwards.
-set block [ord::get_db_block]
 set sram_clock_pins {}
 foreach inst [$block getInsts] {
   if {[string match fakeram* [[$inst getMaster] getName]]} {
@@ -36,6 +53,31 @@ set clock_buffers {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R}
 clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_R -buf_list $clock_buffers \
   -sink_clustering_enable -sink_clustering_size 16 -sink_clustering_max_diameter 30 \
   -repair_clock_nets -dont_use_dummy_load
+
+# scan_clk repeaters
+# scan_clk enters on the west edge and feeds both muxes. The path to the core mux gets a
+# repeater every 50 um or so, and the path to the APB mux as many buffers beside its
+# mux, so both trees see scan_clk at about the same time in shift.
+proc insert_chain {load_pin count from to name} {
+  lassign $from x0 y0
+  lassign $to x1 y1
+  for {set index 1} {$index <= $count} {incr index} {
+    set fraction [expr {double($index) / ($count + 1)}]
+    set x [expr {($x0 + ($x1 - $x0) * $fraction) / 1000.0}]
+    set y [expr {($y0 + ($y1 - $y0) * $fraction) / 1000.0}]
+    lassign [split $load_pin /] inst_name pin_name
+    set net [[[$::block findInst $inst_name] findITerm $pin_name] getNet]
+    insert_buffer -net [$net getName] -load_pins [list $load_pin] -buffer_cell BUFx4_ASAP7_75t_R \
+      -location [list $x $y] -buffer_name ${name}_$index
+  }
+}
+set scan_pin [pin_centre scan_clk]
+lassign [[$block findInst u_core_clock_mux.u_mux] getLocation] core_x core_y
+lassign [[$block findInst u_apb_clock_mux.u_mux] getLocation] apb_x apb_y
+set scan_repeaters [expr {max(1, int(ceil((abs($core_x - [lindex $scan_pin 0]) + abs($core_y - [lindex $scan_pin 1])) / 50000.0)))}]
+insert_chain u_core_clock_mux.u_mux/A1 $scan_repeaters $scan_pin [list $core_x $core_y] scan_clk_core
+insert_chain u_apb_clock_mux.u_mux/A1 $scan_repeaters [list $apb_x [lindex $scan_pin 1]] [list $apb_x $apb_y] scan_clk_apb
+puts "scan_clk repeaters: $scan_repeaters on each path"
 
 # SRAM clock pins, each on a buffer of its own beside the macro
 # The buffer hangs on the input net of the nearest ungated leaf buffer, so the SRAM is

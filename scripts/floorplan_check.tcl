@@ -1,8 +1,9 @@
-# Floorplan and scan targets on the placed design and the flow's settings (openroad -exit -no_init scripts/floorplan_check.tcl)
+# Floorplan, scan and layout targets on the placed or routed design and the flow's settings (openroad -exit -no_init scripts/floorplan_check.tcl)
 source flow/settings.tcl
 
 set build [expr {[info exists ::env(FLOW_BUILD)] ? $::env(FLOW_BUILD) : "build/flow"}]
-set placed_db [expr {[info exists ::env(PLACED_DB)] ? $::env(PLACED_DB) : "$build/3_place.odb"}]
+set layout_db [expr {[info exists ::env(LAYOUT_DB)] ? $::env(LAYOUT_DB) :
+  [info exists ::env(PLACED_DB)] ? $::env(PLACED_DB) : "$build/3_place.odb"}]
 set failures 0
 
 proc check {name ok detail} {
@@ -57,8 +58,12 @@ check floorplan/utilization [expr {abs($floorplan_utilization - 54.0) <= 1.0}] \
   [format "%.2f%% of %.0f um2" $floorplan_utilization $core_area]
 odb::dbDatabase_destroy $floorplan
 
-# Placed design
-read_db $placed_db
+# Placed or routed design
+if {![file exists $layout_db]} {
+  puts "floorplan check: $layout_db is missing"
+  exit 1
+}
+read_db $layout_db
 set block [ord::get_db_block]
 lassign [box_um [$block getCoreArea]] core_lx core_ly core_ux core_uy
 lassign [box_um [$block getDieArea]] die_lx die_ly die_ux die_uy
@@ -297,19 +302,49 @@ if {[dict exists $span n4] && [dict exists $span descriptors] && [dict exists $s
       $n4_low $n4_high $descriptor_low $descriptor_high $clock_x $result_low $result_high $far_east]
 }
 
-# Routing layers: no signal shape above M7
+# Signal routing: nothing on M1 to M5 over the sensor, nothing above M7
+# A via counts on both of its layers.
+proc shape_layers {shape} {
+  if {![$shape isVia]} {
+    set number [layer_number [[$shape getTechLayer] getName]]
+    return [list $number $number]
+  }
+  set via [$shape getTechVia]
+  if {$via eq "NULL"} {
+    set via [$shape getVia]
+  }
+  return [list [layer_number [[$via getBottomLayer] getName]] [layer_number [[$via getTopLayer] getName]]]
+}
+set sensor_box [$sensor getBBox]
+set paths [odb::dbWirePathItr]
+set path [odb::dbWirePath]
+set item [odb::dbWirePathShape]
+set routed_nets 0
 set high 0
+set over_sensor {}
 foreach net [$block getNets] {
   if {[$net getSigType] in {POWER GROUND}} continue
   set wire [$net getWire]
   if {$wire eq "NULL"} continue
-  foreach shape [$wire getShapes] {
-    if {![$shape isVia] && [layer_number [[$shape getTechLayer] getName]] > 7} {
-      incr high
+  incr routed_nets
+  $paths begin $wire
+  while {[$paths getNextPath $path]} {
+    while {[$paths getNextShape $item]} {
+      set shape [$item cget -shape]
+      lassign [shape_layers $shape] low top
+      if {$top > 7} {
+        incr high
+      }
+      if {$low <= 5 && [$shape xMax] > [$sensor_box xMin] && [$shape xMin] < [$sensor_box xMax] &&
+          [$shape yMax] > [$sensor_box yMin] && [$shape yMin] < [$sensor_box yMax]} {
+        lappend over_sensor [$net getName]
+      }
     }
   }
 }
-check routing/top_layer [expr {$high == 0}] "$high signal shapes above M7"
+check sensor/signal_free [expr {[llength $over_sensor] == 0}] \
+  "[llength $over_sensor] signal shapes on M1 to M5 over the sensor, of $routed_nets routed nets: [lrange [lsort -unique $over_sensor] 0 9]"
+check routing/top_layer [expr {$high == 0}] "$high signal shapes above M7, of $routed_nets routed nets"
 
 # Scan: flops outside the synchronizers are SDFH with SE on scan_en, clock gates too
 # The placer buffers scan_en, so each SE net is followed back through buffers to the port.

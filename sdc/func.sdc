@@ -5,6 +5,8 @@ create_clock -name core_clk -period 1000 [get_ports core_clk]
 create_clock -name pclk -period 10000 [get_ports pclk]
 set_clock_uncertainty -setup 30 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
+# Sign-off holds clock pins to 60 ps at TT; the trees are built to meet it at every corner.
+set_max_transition -clock_path 60 [all_clocks]
 
 # Mode
 # test_mode low makes both clock muxes pass the functional clocks and the reset

@@ -4,6 +4,8 @@
 create_clock -name scan_clk -period 10000 [get_ports scan_clk]
 set_clock_uncertainty -setup 30 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
+# Sign-off holds clock pins to 60 ps at TT; the trees are built to meet it at every corner.
+set_max_transition -clock_path 60 [all_clocks]
 
 # Mode
 # test_mode high puts scan_clk on both trees and the reset ports straight onto the
