@@ -8,6 +8,7 @@ all: bench
 include tests/tests.mk
 include flow/flow.mk
 include scripts/checks.mk
+include scripts/scan.mk
 include model/model.mk
 
 # Testbench, design and mutant checks on the RTL
@@ -25,7 +26,7 @@ signoff: finish
 	status=0; signoff run $(SIGNOFF_CONFIG) -j $(NUM_CORES) --out build/signoff || status=$$?; \
 	  $(MAKE) -k own-checks || status=1; exit $$status
 
-own-checks: four-state vt-share layout-check clock-slew
+own-checks: scan-sim four-state vt-share layout-check clock-slew
 
 clean:
 	rm -rf build/*

@@ -33,6 +33,14 @@ foreach {mux port} {u_core_clock_mux core_clk u_apb_clock_mux pclk} {
     [$block findInst $mux.$part] setLocation $x $y
   }
 }
+# Legal now and held there, because clock_tree_synthesis moves a tree's root driver
+# towards its sinks (about 45 um for each mux, run16).
+detailed_placement
+foreach mux {u_core_clock_mux u_apb_clock_mux} {
+  foreach part {u_mux u_select_inv} {
+    [$block findInst $mux.$part] setPlacementStatus FIRM
+  }
+}
 
 # SRAM clock pins off the clock nets
 # The tree builder would put the SRAMs on a macro tree of their own, clocked well ahead
@@ -112,7 +120,7 @@ foreach inst [$block getInsts] {
 }
 puts "core leaf buffers: [llength $leaves]"
 
-set sram_buffer [[ord::get_db] findMaster BUFx8_ASAP7_75t_R]
+set sram_buffer [[ord::get_db] findMaster BUFx12_ASAP7_75t_R]
 foreach pin $sram_clock_pins {
   set box [$pin getBBox]
   set x [expr {([$box xMin] + [$box xMax]) / 2}]
@@ -139,6 +147,43 @@ foreach pin $sram_clock_pins {
   $pin connect $net
   puts "$macro on $name, fed beside [$best getName] ([expr {$best_distance / 1000.0}] um)"
 }
+
+# Long leaf nets split
+# Under the lane clock gates the builder left leaf nets of about ten registers spread
+# over 50 to 80 um, up to 106 ps of slew at TT (run16). The half of the loads farther
+# from the driver gets a buffer of its own at its centre.
+set split_nets 0
+foreach inst [$block getInsts] {
+  if {![string match clkbuf* [$inst getName]] || [string match clkbuf_sram* [$inst getName]]} continue
+  set net [[$inst findITerm Y] getNet]
+  if {$net eq "NULL"} continue
+  lassign [$inst getLocation] driver_x driver_y
+  set loads {}
+  foreach pin [$net getITerms] {
+    if {![$pin isInputSignal]} continue
+    lassign [[$pin getInst] getLocation] x y
+    lappend loads [list $pin $x $y]
+  }
+  if {[llength $loads] < 4} continue
+  set xs [lmap load $loads { lindex $load 1 }]
+  set ys [lmap load $loads { lindex $load 2 }]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {max($width, $height) <= 40000} continue
+  set axis [expr {$width >= $height ? 1 : 2}]
+  set driver_position [expr {$axis == 1 ? $driver_x : $driver_y}]
+  set ranked [lsort -real -index 0 [lmap load $loads {
+    list [expr {abs([lindex $load $axis] - $driver_position)}] {*}$load
+  }]]
+  set far [lrange $ranked [expr {[llength $ranked] / 2}] end]
+  set centre_x [expr {[tcl::mathop::+ {*}[lmap load $far { lindex $load 2 }]] / double([llength $far]) / 1000.0}]
+  set centre_y [expr {[tcl::mathop::+ {*}[lmap load $far { lindex $load 3 }]] / double([llength $far]) / 1000.0}]
+  set pins [lmap load $far { set pin [lindex $load 1]; string cat [[$pin getInst] getName] / [[$pin getMTerm] getName] }]
+  insert_buffer -net [$net getName] -load_pins $pins -buffer_cell BUFx4_ASAP7_75t_R \
+    -location [list $centre_x $centre_y] -buffer_name clkbuf_split
+  incr split_nets
+}
+puts "long clock leaf nets split: $split_nets"
 
 # Legal positions for the clock buffers
 estimate_parasitics -placement

@@ -70,7 +70,7 @@ if {$setup_slack < 0 || $hold_slack < 0} {
   }
   puts "eco: $changed nets rerouted"
   global_route -end_incremental
-  detailed_route -bottom_routing_layer M2 -top_routing_layer M7 \
+  detailed_route \
     -output_drc $out/5_eco_drc.rpt -verbose 1
 } else {
   # Markers that the router left are worked on again with the wires in place
@@ -84,7 +84,7 @@ if {$setup_slack < 0 || $hold_slack < 0} {
   }
   puts "eco: timing met, $violations routing markers"
   if {$violations > 0} {
-    detailed_route -bottom_routing_layer M2 -top_routing_layer M7 \
+    detailed_route \
       -output_drc $out/5_eco_drc.rpt -verbose 1
   }
 }

@@ -45,7 +45,7 @@ $(FLOW_BUILD)/2_3_pdn.odb: flow/pdn.tcl $(FLOW_TCL) $(FLOW_BUILD)/2_2_scan.odb
 	$(call run_stage,2_3_pdn,openroad -exit -no_init -threads $(NUM_CORES) flow/pdn.tcl)
 
 place: $(FLOW_BUILD)/3_place.odb
-$(FLOW_BUILD)/3_place.odb: flow/place.tcl flow/shift_report.tcl flow/congestion.tcl $(FLOW_TCL) sdc/func.sdc sdc/shift.sdc \
+$(FLOW_BUILD)/3_place.odb: flow/place.tcl flow/scan_stitch.tcl flow/shift_report.tcl flow/congestion.tcl $(FLOW_TCL) sdc/func.sdc sdc/shift.sdc \
   $(FLOW_BUILD)/2_3_pdn.odb
 	$(call run_stage,3_place,openroad -exit -no_init -threads $(NUM_CORES) flow/place.tcl)
 	$(call run_stage,3_place_shift,openroad -exit -no_init -threads $(NUM_CORES) flow/shift_report.tcl)
@@ -97,3 +97,12 @@ $(FLOW_BUILD)/6_final.gds: $(FLOW_BUILD)/6_final.odb
 	$(call run_stage,6_gds,GDS_ALLOW_EMPTY='fakeram.*|thermal_droop_sensor' klayout -zz -rd design_name=algenib_cls \
 	  -rd in_def=$(FLOW_BUILD)/6_final.def -rd in_files="$(KIT_GDS)" -rd seal_file="" -rd layer_map="" \
 	  -rd out_file=$(FLOW_BUILD)/6_final.gds -rd tech_file=$(FLOW_BUILD)/klayout.lyt -r $(FLOW_HOME)/util/def2stream.py)
+
+# Pictures of the final run: the routing demand of the global route and the final layout
+PYTHON_EXE ?= python3
+.PHONY: congestion-map final-picture
+congestion-map: $(FLOW_BUILD)/5_route.odb
+	$(PYTHON_EXE) scripts/congestion_map.py $(FLOW_BUILD)/5_1_grt.guide $(FLOW_BUILD)/5_1_grt_congestion.png
+final-picture: $(FLOW_BUILD)/6_final.odb
+	klayout -b -r scripts/layout_picture.py -rd placed=$(FLOW_BUILD)/6_final.def \
+	  -rd png=$(FLOW_BUILD)/6_final.png -rd lefs="$(PICTURE_LEFS)"

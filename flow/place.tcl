@@ -19,6 +19,9 @@ set_dont_use $dont_use_cells
 # repairs that follow.
 global_placement -density $place_density -pad_left 1 -pad_right 1
 
+# Scan chains by location
+source flow/scan_stitch.tcl
+
 # Slew, capacitance and fanout, then setup with ideal clocks
 # scan_en is held at 0 in func, and repair_design leaves a constant net alone, so it is
 # freed for this step to get its net to every scan flop buffered for shift.

@@ -21,6 +21,18 @@ set_global_routing_layer_adjustment $signal_layers 0.3
 set_global_routing_layer_adjustment M2 0.5
 set_global_routing_layer_adjustment M3 0.4
 global_route -congestion_iterations 30 -verbose -congestion_report_file $out/5_1_grt_congestion.rpt
+
+# Repair on the global routes
+# Hold at FF read a few picoseconds short on the routed wires after the tree's repair (run15
+# trial), so both sides are repaired here, where only the changed nets are routed again.
+estimate_parasitics -global_routing
+set_dont_use $dont_use_cells
+global_route -start_incremental
+repair_timing -setup -repair_tns $repair_tns -max_passes $repair_passes
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+global_route -end_incremental -congestion_report_file $out/5_1_grt_incremental.rpt
+global_connect
 write_guides $out/5_1_grt.guide
 write_db $out/5_1_grt.odb
 
@@ -41,8 +53,7 @@ report_checks -path_delay max -scenes SS -group_path_count 5 -format end -digits
 report_checks -path_delay min -scenes FF -group_path_count 5 -format end -digits 1 >> $out/5_1_grt_timing.txt
 
 # Detailed route
-# The layer range is given again, or the router's patches may use M8 and M9.
-detailed_route -bottom_routing_layer M2 -top_routing_layer M7 \
+detailed_route \
   -output_drc $out/5_route_drc.rpt -output_maze $out/5_route_maze.log \
   -drc_report_iter_step 5 -verbose 1
 write_db $out/5_route.odb

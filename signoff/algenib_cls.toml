@@ -26,6 +26,12 @@ lef = "views/thermal_droop_sensor.lef"
 lib = { slow = "views/thermal_droop_sensor_ss.lib", typical = "views/thermal_droop_sensor_tt.lib", fast = "views/thermal_droop_sensor_ff.lib" }
 model = ["tb/sensor_model_pkg.sv", "tb/thermal_droop_sensor_model.sv"]
 
+# Lockup latch of the scan chain that passes from the APB tree to the core tree
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latch where a scan chain passes from the APB clock tree to the core tree"
+
 # Scan flops and chains are added to the placed database
 [[inserted]]
 hold = { scan_en = 0 }
