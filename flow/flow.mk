@@ -106,3 +106,8 @@ congestion-map: $(FLOW_BUILD)/5_route.odb
 final-picture: $(FLOW_BUILD)/6_final.odb
 	klayout -b -r scripts/layout_picture.py -rd placed=$(FLOW_BUILD)/6_final.def \
 	  -rd png=$(FLOW_BUILD)/6_final.png -rd lefs="$(PICTURE_LEFS)"
+
+# Bump feed points for the configuration's [power] table, printed from the power grid
+.PHONY: power-sources
+power-sources: $(FLOW_BUILD)/2_3_pdn.odb
+	@openroad -exit -no_init scripts/power_sources.tcl | sed -n '/^# Generated/,$$p'
