@@ -7,7 +7,9 @@ requirements and the architecture itself. They worked concrete cases through it 
 faults they could show. R1 to R12 are their findings with the fix taken into the design. R1 stays
 open, because the macro count is fixed for the slice. R13 to R18 come from a second reading of the
 architecture, in which cases were worked through on paper and nothing was run. The design answers
-R13 to R16 by construction, and R17 and R18 remain open.
+R13 to R16 by construction. R17 and R18 were fixed later, each after a test had shown the failure
+on the design as it stood. Their fixes change the architecture (the chain of pending requests and
+the remembered last commit) and have not yet had a review of their own.
 
 Tests are runs of the top-level testbench (``+test=NAME``) and runs of the flow.
 
@@ -159,20 +161,26 @@ Tests are runs of the top-level testbench (``+test=NAME``) and runs of the flow.
        the session commits, then the SMF retransmits the first one, and the engine applies it
        again, undoing the later one.
      - high
-     - Open. The transaction entry is freed at commit, so a repeat is taken as a new request.
-       Remembering the sequence number and SEID of each committed request for the whole
-       retransmission period needs storage that the design does not have yet. The Murphi model
-       of the message protocol shows the failure when committed entries are not kept.
-     - None yet. Listed in the specification's open points.
+     - Each session keeps the sequence number of its last commit, in its record's state byte
+       and a spare session record, and a Modification or Deletion that is not newer is dropped
+       on arrival. The number is forgotten 2^22 requests later. The rule also drops a request
+       lost before the tap and retransmitted after a later commit, which is stated as a limit.
+     - ``+test=protocol``: a Modification repeated after a later one (FAR and a removed PDR),
+       and a session left alone while the sequence numbers run past half their range.
+       ``+test=registers``: the RETRANSMISSION event with the session index. The repeat failed
+       in both runs before the fix. Murphi variant NEWEST_COMMITTED for the limit.
    * - R18
      - Five requests are pending before the first response. The fifth finds the transaction
        table full and is dropped, although the UPF applies it, so the mirror keeps a deleted
        session or wrong rules.
      - high
-     - Open. A request that finds the table full is dropped and reported (TABLE_FULL), so the
-       host knows that the mirror differs. Chaining pending transactions through their
-       operation records would lift the four-entry limit.
-     - None yet. ``+test=protocol`` shows the drop and its event.
+     - The transaction table is gone. Each request ends with a trailer record, the trailers of
+       pending requests are chained, and a response searches the chain, so free records are the
+       only limit. CAPABILITY bits 11:8 read 0.
+     - ``+test=protocol``: five requests pending, and five Deletions answered out of order
+       followed by an Establishment that reuses the last SEID. ``+test=registers``: 22 pending
+       requests, no drop, timed out oldest first, then the records used up so that an operation,
+       a trailer and a request each find none. Both runs failed before the fix.
 
 Both Murphi models pass, and each fails when the choice behind R3, R14 or R15 is reversed. All ten
 testbench runs pass under the sign-off command. The placement run meets the placed timing target,

@@ -269,8 +269,7 @@ back.
   when the two-beat input buffer is full, and while the update engine holds up the parser: about
   20 cycles for each stored operation, and for the whole of every commit (about 500 cycles for a
   small Establishment, about 10,500 for a Modification or Deletion). It is never held low because
-  the transaction table is full or records are short, because the responses that free them are
-  behind in the same stream.
+  records are short, because the responses that free them are behind in the same stream.
 
 For example, a Heartbeat Request (16 bytes) followed by a Session Deletion Request (16 bytes)
 makes a packet of four full beats, and a 20-byte message alone takes three beats, the last with
@@ -313,18 +312,26 @@ its own, which assumes one SMF peer per N4 stream. A response that matches none 
 other than 1 ("Request accepted") discards the transaction. The events named below are listed under
 Event FIFO.
 
-* A request that finds four transactions pending is dropped (TABLE_FULL), and so is one that finds
-  no free record to stage in (NO_RECORDS). Its response later matches nothing.
+* Any number of requests may be pending. A request that finds no free record to stage in is
+  dropped (NO_RECORDS), and its response later matches nothing.
 * A request with the type and sequence number of a pending one is a retransmission and is dropped
   (RETRANSMISSION).
+* A Modification or Deletion whose session has committed a request with the same or a later
+  sequence number is a retransmission and is dropped when it arrives (RETRANSMISSION, with the
+  session index). Each session remembers the sequence number c of its last commit, and the slice
+  the newest number N of any Establishment, Modification or Deletion Request seen (a request
+  replaces N when (q - N) mod 2^24 lies from 1 to 2^23 - 1). A request with number q is dropped
+  exactly when (N - c) mod 2^24 < 2^22 and (c - q) mod 2^24 < 2^23. Its repeated response then
+  matches nothing. For example, after commits of requests 7 and 8 of one session, a
+  retransmitted 7 is dropped. A request of the session lost before the tap and retransmitted
+  after a later commit is dropped the same way, although the UPF applies it.
 * A Modification or Deletion whose SEID is not mirrored is dropped (UNKNOWN_SESSION), when it
   arrives and again at commit.
 * A transaction that waits longer than TXN_TIMEOUT is discarded (TIMEOUT). A malformed or
   truncated response leaves its transaction pending.
 * An Establishment whose UP F-SEID is already mirrored is a retransmission and is discarded at
   commit (RETRANSMISSION). A Create PDR or Create FAR whose ID the session already holds is
-  dropped and the rest of the message applies, so a retransmitted Modification applies its
-  updates again.
+  dropped and the rest of the message applies.
 * An Establishment, or a Modification that adds PDRs or FARs on balance, is refused whole
   (REFUSED) when it would take the committed sessions past 1,792 PDRs or 960 FARs, or when no
   session index is free. Staged operations and old rows waiting to be freed don't count. A
@@ -631,10 +638,11 @@ write.
      -
    * - 0x004
      - CAPABILITY
-     - 23:16, 11:8, 3:0
+     - 23:16, 3:0
      - RO
-     - 0x00100404
-     - Reorder slots (16), transaction entries (4), LANES (4 as built)
+     - 0x00100003
+     - Reorder slots (16), LANES (3 as built). Bits 11:8 read 0, because pending transactions
+       have no fixed number of entries
    * - 0x008
      - CONTROL
      - 0
@@ -646,7 +654,8 @@ write.
      - 1:0
      - RO
      -
-     - [0] init_done, [1] engine busy (a transaction pending or a commit running)
+     - [0] init_done, [1] engine busy (a message being taken, a transaction pending or a commit
+       running)
    * - 0x010
      - WALK_LIMIT
      - 7:0
@@ -659,7 +668,8 @@ write.
      - RW
      - 0xFFF
      - Transaction timeout in units of 1,024 core cycles, 0 disables. A transaction is
-       discarded after TXN_TIMEOUT - 1 to TXN_TIMEOUT units, about 4.2 ms at the reset value
+       discarded after TXN_TIMEOUT - 1 to TXN_TIMEOUT units, about 4.2 ms at the reset value,
+       oldest first
    * - 0x018
      - IRQ_STATUS
      - 1:0
@@ -736,13 +746,14 @@ initialization. Reading them during initialization ends with PSLVERR like every 
      - Transactions discarded by a response with a cause other than 1
    * - 3
      - TABLE_FULL
-     - Requests dropped because the transaction table was full
+     - Always 0, kept for the numbering (no transaction table)
    * - 4
      - NO_RECORDS
      - Requests dropped for lack of free records
    * - 5
      - RETRANSMISSIONS
-     - Retransmitted Establishments and duplicate Create PDR or Create FAR
+     - Requests repeated while pending or after their session's last commit, retransmitted
+       Establishments, and duplicate Create PDR or Create FAR
    * - 6
      - MALFORMED
      - Malformed or truncated messages
@@ -807,7 +818,7 @@ IRQ_STATUS[1], and neither source is ever held up by it. A read of EVENT pops on
      - PDR ID
    * - 3
      - TABLE_FULL
-     - A request found the transaction table full
+     - Never raised (no transaction table)
      - Sequence number
    * - 4
      - NO_RECORDS
@@ -815,9 +826,10 @@ IRQ_STATUS[1], and neither source is ever held up by it. A read of EVENT pops on
      - Sequence number
    * - 5
      - RETRANSMISSION
-     - A request repeated while pending, an Establishment whose UP F-SEID exists, or a Create
-       whose ID exists
-     - Sequence number, or the PDR ID, or FAR ID bits 15:0
+     - A request repeated while pending or not newer than its session's last commit, an
+       Establishment whose UP F-SEID exists, or a Create whose ID exists
+     - Sequence number, or the PDR ID, or FAR ID bits 15:0. The session field is the session's
+       index for a request not newer than its last commit, a repeated Establishment or a Create
    * - 6
      - MALFORMED
      - A malformed or truncated message
@@ -924,7 +936,12 @@ Where requests meet
    * - Two sessions that claim one TEID or UE address
      - The session committed last holds the key, without an event.
    * - Two pending transactions of one session
-     - Committed in the order of their responses, whatever the order of the requests.
+     - Committed in the order of their responses, whatever the order of the requests. The
+       session then remembers the one committed last.
+   * - A request of a session and that session's last commit
+     - Dropped when the request is not newer than the commit (see Messages), staged otherwise.
+       A request whose commit is still running is compared after it, because the stream is
+       held during every commit.
    * - Two operations of one message on different IDs
      - Independent, so the order in which they apply is free. A message that names one ID in two
        operations (a Remove PDR and a Create PDR of PDR 5, say) is outside the protocol, and its

@@ -28,8 +28,8 @@ Units
        parsed item and flags SDF filters with a Flow Description to the host.
    * - ``update_engine``
      - core
-     - Transaction table, staging, sorted insertion, copy-on-write, commit, FAR scan, grace
-       wait, free chains. Its ``key_table`` and ``seid_table`` do the hash inserts with
+     - Chain of pending transactions, staging, sorted insertion, copy-on-write, commit, FAR
+       scan, grace wait, free chains. Its ``key_table`` and ``seid_table`` do the hash inserts with
        relocation and hold the stashes, and its ``tos_table`` the ToS classes.
    * - ``lookup_front``
      - core
@@ -134,6 +134,11 @@ index. Cuckoo moves relocate SEID entries but never the record, so a lane's sess
 valid while the engine moves entries. An IPv4 PDU session has one UE address, so it is held once
 per session.
 
+Only indices 0 to 767 are sessions, so the record halves of indices 768 to 1023 (rows 192 to 255)
+are spare. The engine keeps bits 15:0 of each session's last committed sequence number there:
+session i uses bits 18k+15:18k of spare record 768 + (i mod 256), with k = i / 256. No other unit
+reads these halves.
+
 .. list-table::
    :header-rows: 1
    :widths: 15 20 65
@@ -164,7 +169,7 @@ per session.
      -
    * - 7:0
      - state
-     - Engine state bits
+     - Bits 23:16 of the sequence number of the session's last commit
 
 PDR record
 ----------
@@ -299,7 +304,37 @@ the free chain in arrival order, and the last one points at the free head that f
 message that is abandoned gives its records back by moving the free head back to its first
 record, and any finished chain goes back with one write that points its tail at the free head.
 The first record of a request chain is its OP_REQUEST, which holds the header SEID that a
-Modification or Deletion needs at commit.
+Modification or Deletion needs at commit. The last is a trailer (kind OP_END), written when the
+request ends, which describes the pending transaction (see Transactions):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 20 65
+
+   * - Bits
+     - Field
+     - Use
+   * - 109:76
+     - 0
+     -
+   * - 75:60
+     - stamp
+     - Time at the end of the request, in units of 1,024 cycles
+   * - 59:49
+     - link
+     - Trailer of the next younger pending request
+   * - 48:38
+     - head
+     - First record (the OP_REQUEST)
+   * - 37:26
+     - records
+     - Records of the request, trailer included
+   * - 25:24
+     - procedure
+     - Establishment, Modification or Deletion
+   * - 23:0
+     - sequence
+     - PFCP sequence number
 
 Free chains and initialization
 ------------------------------
@@ -335,11 +370,11 @@ The macros hold 768 session records, 2,048 PDR records, 1,024 FAR slots and 2,04
 capacity is less, because a transaction takes free rows twice over. Its request is staged in
 operation records as soon as it is parsed, and at commit the changed part of the list is copied
 to fresh records and changed FARs may go to fresh rows, while the old rows wait out the grace
-wait. The reserve covers the four entries of the transaction table, each sized as follows:
+wait. The reserve is sized for four transactions at once, each as follows:
 
-* up to 64 PDR records between staging and the end of the grace wait, counting two operation
-  records for a Create PDR, one or two for an Update PDR, one for every other operation, and the
-  records copied at commit;
+* up to 64 PDR records between staging and the end of the grace wait, counting the request and
+  its trailer, two operation records for a Create PDR, one or two for an Update PDR, one for every
+  other operation, and the records copied at commit;
 * up to 16 fresh FAR rows.
 
 That gives RESERVE_PDR = 4 x 64 = 256 records and RESERVE_FAR = 4 x 16 = 64 slots. A commit gathers
@@ -351,8 +386,8 @@ Establishment, or a Modification that adds PDRs or FARs on balance, is refused w
 take the committed sessions past the usable figures below, or when no session index is free. A
 Modification that doesn't grow the session (a FAR turned from buffer to forward after paging, a
 swap of PDRs) always applies, because the rows it takes return to the free chains after its grace
-wait. A larger transaction is still staged while free records last, but the reserve no longer
-guarantees it.
+wait. A larger transaction, or a fifth one pending at once, is still staged while free records
+last, but the reserve no longer guarantees it.
 
 .. list-table::
    :header-rows: 1
@@ -436,47 +471,84 @@ Transactions
 ------------
 
 The parser stores each request's operations in free PDR records as soon as it reads them, so the
-stream is never held waiting for a response. The transaction table has four entries. Several
-requests may be pending for one session, and they are committed in the order of their responses.
-A request that finds the table full or too few free records is dropped and reported. The stream
-is never back-pressured for that reason, because the responses that would free the table are
-behind the request in the same stream. A rejected transaction, or one older than TXN_TIMEOUT,
-is discarded and its operation records freed at once, since no lane can reach them. A timed-out
-entry goes between TXN_TIMEOUT - 1 and TXN_TIMEOUT units of 1,024 cycles after its request ended,
-once the engine is between messages. A malformed or truncated response leaves its transaction
-pending.
+stream is never held waiting for a response. There is no transaction table. Each request ends
+with a trailer record (see Operation records), and the trailers of pending requests form one
+chain, oldest first, whose first and last trailer are held in flip-flops. A request that ends
+well gets its trailer and is appended with one read and one write of the previous last trailer.
+A response searches the chain from the oldest trailer, one PDR read per trailer, for its sequence
+number and procedure, and the transaction it finds leaves the chain when the response ends, before
+its commit starts (one read and one write of the trailer before it, or a move of the chain's
+first trailer). Several requests may be pending for one session, and they are committed in the
+order of their responses.
 
-.. list-table::
-   :header-rows: 1
-   :widths: 20 10 70
+Pending requests are limited only by free records. A request that finds no free record for an
+operation or for its trailer is dropped and reported (NO_RECORDS). The stream is never
+back-pressured for that reason, because the responses that would free the records are behind the
+request in the same stream. The staging reserve covers four transactions at once, so a fifth one
+pending is staged from the records that the reserve leaves free. With five Deletion Requests
+sent before the first response, for example, all five are staged and all five commit, in the
+order of their responses.
 
-   * - Entry field
-     - Bits
-     - Use
-   * - valid
-     - 1
-     - Request waiting for its response
-   * - procedure
-     - 2
-     - Establishment, Modification or Deletion
-   * - sequence
-     - 24
-     - PFCP sequence number
-   * - head, tail
-     - 11 each
-     - First (the OP_REQUEST) and last record of the request chain
-   * - records
-     - 12
-     - Records in the chain
-   * - age
-     - 12
-     - Units of 1,024 cycles since the request ended, saturating
+A rejected transaction, or one older than TXN_TIMEOUT, is discarded and its operation records
+freed at once, since no lane can reach them. Every 1,024 cycles, once the engine is between
+messages, it reads the oldest trailer and discards that transaction when the time less its stamp
+has reached TXN_TIMEOUT, then looks at the next one. Trailers join the chain in the order their
+requests end, so the oldest is always first. A transaction therefore goes between TXN_TIMEOUT - 1
+and TXN_TIMEOUT units of 1,024 cycles after its request ended. The stamp has 16 bits, so after
+TXN_TIMEOUT has been 0 for more than 65,536 units (about 67 ms) an old transaction can look young
+when timeouts are enabled again, and then goes within another 65,536 units at most. A malformed
+or truncated response leaves its transaction pending.
 
-PFCP retransmits a request with the same sequence number when a response is lost. At commit, an
-Establishment whose UP F-SEID is already in the SEID table is a retransmission and is discarded,
-and a Create PDR or Create FAR whose ID the session already holds is dropped. A request repeated
-while its first copy is still pending is dropped when it arrives. All three are counted as
-retransmissions.
+A request costs one PDR read per pending transaction for the repeat check below, and its trailer
+and the append about 30 cycles more. A response costs one read per pending transaction up to its
+own, which is usually the oldest.
+
+Retransmissions
+---------------
+
+PFCP retransmits a request with the same sequence number when a response is lost, and the UPF
+answers a repeat from its stored response without executing the request again. The engine
+applies each request once:
+
+* A request whose procedure and sequence number match a pending one is dropped when it arrives,
+  so the first copy takes the response.
+* A Modification or Deletion whose session has committed a request with the same or a later
+  sequence number is dropped when it arrives.
+* An Establishment whose UP F-SEID is already in the SEID table is discarded at commit, and a
+  Create PDR or Create FAR whose ID the session already holds is dropped.
+
+All of them are counted as retransmissions (RETRANSMISSION). For the second rule each session
+remembers the sequence number of its last commit, bits 23:16 in the record's state byte and bits
+15:0 in its third of a spare record. Every Establishment and Modification commit writes them just
+before the switch, so every mirrored session has one from its Establishment on. On arrival of a
+Modification or Deletion the engine already looks up the SEID, and it then reads the record and
+the spare record, about 16 cycles more.
+
+Sequence numbers are compared over 24 bits with wrap: q is not newer than c when
+(c - q) mod 2^24 < 2^23. The engine also keeps N, the newest sequence number of any Establishment,
+Modification or Deletion Request seen, which a request replaces when (q - N) mod 2^24 lies from 1
+to 2^23 - 1. With c the number that its session remembers, a request with sequence number q is
+dropped by the second rule exactly when (N - c) mod 2^24 < 2^22 and (c - q) mod 2^24 < 2^23. The
+first condition forgets c once it is 2^22 behind N, so a session left alone while the SMF runs
+through half of the number space still takes its next request.
+
+For example, request 7 sets FAR 1 to drop and commits, and its response is lost after the tap.
+Request 8 sets FAR 1 to forward and commits, so the session remembers 8. The SMF retransmits 7 and
+the UPF repeats its stored response. Request 7 is dropped on arrival, since 7 is not newer than 8,
+and the repeated response then matches no transaction and is skipped.
+
+The rule has these limits:
+
+* Only the last commit is remembered, so every request of the session that is not newer is
+  dropped. That includes a request lost between the SMF and the tap and retransmitted after a
+  later request of the same session has committed. The UPF applies it and the mirror doesn't, and
+  the host sees the same RETRANSMISSION event as for a true repeat.
+* The remembered number follows the order of the responses at the tap. When the response of 8
+  arrives before that of 7, the session remembers 7, and a later retransmission of 8 is applied
+  again.
+* A retransmission must come within 2^22 requests of the commit that it repeats, and the SMF's
+  sequence numbers must grow by less than 2^22 from one request to the next as the tap sees them.
+  Over a retransmission period of 10 s the first allows about 400,000 requests a second.
 
 Commit order
 ------------
@@ -527,7 +599,9 @@ Deletion:
 #. Free the session index, its records and its FARs.
 
 An Establishment needs no grace wait, because it frees only operation records, which no lane can
-reach.
+reach. Just before the session record write of an Establishment or Modification, the engine
+writes the low bits of the commit's sequence number into the session's spare record, by a
+read-modify-write that no lane can see.
 
 An Establishment of two rules commits in about 500 cycles. A Modification or Deletion takes about
 10,500 cycles, nearly all of it the FAR scan, which reads one slot per engine access, and the N4
@@ -584,11 +658,16 @@ choice at a time and checks that each variant fails.
 The message model holds one session with four requests (an Establishment, two Modifications and
 the Deletion), an SMF that keeps two outstanding and retransmits each up to twice, a UPF that
 answers repeats from its cache, and four FIFO hops through the tap, which may lose two messages
-in a run. The mirror is the four-entry transaction table. It checks that no request is applied
+in a run. The mirror is a four-entry transaction table. It checks that no request is applied
 twice, that the mirror commits in the UPF's order unless a host event says otherwise, that both
 agree when nothing is pending, and that no state is stuck. It passed with 24.2 million states,
-with two choices that the engine doesn't make yet: a committed entry is kept for as long as the
-SMF can retransmit, and a commit out of tap order is reported (see Open points).
+with two choices of its own: a committed entry is kept for as long as the SMF can retransmit, and
+a commit out of tap order is reported (see Open points). The engine keeps only the session's last
+commit instead of every committed entry, and the variant NEWEST_COMMITTED models that rule. Its
+counterexample is the first limit under Retransmissions: a request lost before the tap is
+dropped when its retransmission arrives after a later request has committed. With at most two
+requests outstanding the model never needs more than four entries, so it does not tell a chain
+from a table.
 The liveness property, that every state can reach a completed run, takes about 11 minutes, so it
 was run once on a copy and passed, and ``make model`` checks only for stuck states.
 
@@ -613,6 +692,8 @@ last two are the open points of the message model.
 * a Deletion that leaves the record in place and an Establishment that inserts keys before its
   record: a lane reads a free row, and could hit another session's rule (R3);
 * a committed entry freed at once: a retransmitted Modification applied twice;
+* only the last commit of the session kept: a request lost before the tap and retransmitted after a
+  later commit is never applied, and the mirror differs from the UPF without a distinct report;
 * no report of a commit out of tap order: a silent reorder against the UPF.
 
 The message model leaves out more than one session or SMF peer, the contents of the requests,
@@ -768,7 +849,7 @@ the core reset. Fields, access and reset values are given in Algenib-CLS interfa
      - 0x414C0001
    * - 0x004
      - CAPABILITY
-     - Lanes, transaction entries, reorder slots
+     - Lanes and reorder slots
    * - 0x008
      - CONTROL
      - Sensor enable
@@ -1083,20 +1164,22 @@ Open points
   session in flip-flops.
 * The FAR table binds at about 480 two-FAR sessions, short of 768 sessions. The macro count is
   fixed for the slice, so this is left to chip integration.
-* The mirror keeps no memory of committed sequence numbers, because TXN_TIMEOUT reaches only
-  about 4.2 ms and an SMF retransmits for seconds. A Modification retransmitted after its own
-  commit, when a later Modification of the session has committed in between, is applied again.
-  Its Creates are dropped as duplicates, but its Updates and Removes repeat and can undo the later
-  message (message model, first counterexample).
+* Each session remembers only its last commit (see Retransmissions). A request lost before the
+  tap and retransmitted after a later commit of its session is dropped although the UPF applies
+  it, and its RETRANSMISSION event looks like that of a true repeat. Remembering every commit of
+  the retransmission period exactly would need about 24 bits for each commit that a session can
+  make in seconds, which no spare field of the macros holds. A distinct event for a request that
+  is older than the last commit, rather than equal to it, would at least tell the host.
 * Commits follow the order of the responses at the tap, which can differ from the UPF's order
   after a lost response and two retransmissions. The tap can't always tell, so the engine should
   report a response accepted while an older transaction of the same session is pending. No event
   kind is assigned to it yet.
 * Transactions are matched on sequence number and message type alone, which assumes one SMF
   peer per N4 stream.
-* A request that finds the four transaction entries in use is dropped and reported
-  (TABLE_FULL), although the UPF applies it, so the mirror then differs from the UPF until the
-  host acts.
-* STATUS bit 1 (engine busy) covers the transaction table and the commit, not operations still
-  inside the N4 parser, so a host must allow a few cycles after the last beat before it relies
-  on the bit.
+* Pending requests are limited by free records only, and beyond four at once the staging
+  reserve no longer guarantees their records. A request that finds none is dropped and reported
+  (NO_RECORDS), although the UPF applies it. The TABLE_FULL counter and event are kept in the
+  register map but are never raised.
+* STATUS bit 1 (engine busy) covers a message from its first operation to the end of its staging
+  or commit and every pending transaction, not operations still inside the N4 parser, so a host
+  must allow a few cycles after the last beat before it relies on the bit.

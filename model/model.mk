@@ -13,6 +13,7 @@ MURPHI_VARIANTS := \
   session_protocol:KEEP_COMMITTED \
   session_protocol:EARLY_RELEASE \
   session_protocol:REPORT_ORDER \
+  session_protocol:NEWEST_COMMITTED \
   commit_pipeline:ORIGINAL_ORDER \
   commit_pipeline:STAGE_SNAPSHOT \
   commit_pipeline:SNAPSHOT_AT_ACCEPT \

@@ -13,6 +13,10 @@ const
   EARLY_RELEASE: false;
   REPORT_ORDER: true;
 
+  -- The engine's own rule, kept off here: a Modification or Deletion not newer than the
+  -- session's last commit is dropped on arrival
+  NEWEST_COMMITTED: false;
+
 type
   Seq: 1..REQUESTS;
   Entry: 0..ENTRIES-1;
@@ -204,10 +208,26 @@ begin
   return false;
 end;
 
+function committed_since(s: Seq): boolean;
+begin
+  for i: Count do
+    if i < mirror_history.count then
+      if mirror_history.seq[i] >= s then
+        return true;
+      end;
+    end;
+  end;
+  return false;
+end;
+
 procedure mirror_request(s: Seq);
 var
   others: boolean;
 begin
+  if NEWEST_COMMITTED & !is_establishment(s) & mirror_exists & committed_since(s) then
+    return;
+  end;
+
   others := false;
   for e: Entry do
     if e < table_count then

@@ -9,13 +9,13 @@ package algenib_pkg;
   localparam int STASH_ENTRIES = 8;
   localparam int ROB_SLOTS = 16;
   localparam int TOS_CLASSES = 16;
-  localparam int TXN_ENTRIES = 4;
   localparam int WALK_LIMIT_DEFAULT = 64;
   localparam int SESSION_EMPTY = 1023;
 
-  // Staging reserve, held back from admission for four transactions
-  localparam int RESERVE_PDR = 256;
-  localparam int RESERVE_FAR = 64;
+  // Staging reserve, held back from admission for four transactions at once
+  localparam int RESERVE_TRANSACTIONS = 4;
+  localparam int RESERVE_PDR = RESERVE_TRANSACTIONS * 64;
+  localparam int RESERVE_FAR = RESERVE_TRANSACTIONS * 16;
 
   typedef logic [10:0] pdr_index_t;
   typedef logic [9:0] session_t;

@@ -140,7 +140,7 @@ module core_regs
     register_data = '0;
     case (word[3:0])
       4'd0: register_data = ID_VALUE;
-      4'd1: register_data = {8'd0, 8'(ROB_SLOTS), 4'd0, 4'(TXN_ENTRIES), 4'd0, 4'(LANES)};
+      4'd1: register_data = {8'd0, 8'(ROB_SLOTS), 12'd0, 4'(LANES)};
       4'd2: register_data = {31'd0, sensor_enable};
       4'd3: register_data = {30'd0, engine_busy, init_done};
       4'd4: register_data = {24'd0, walk_limit};

@@ -1,8 +1,11 @@
 // Update engine of the classifier slice. Each request's operations are
-// stored in free PDR records as they arrive and the message is applied when
-// its accepted response comes. The new rule list is built by copy-on-write,
-// the single session record write is the switch, and old rows go back to the
-// free lists only after a grace wait on the reorder buffer.
+// stored in free PDR records as they arrive, closed by a trailer record, and
+// the trailers of pending requests form one chain that each response searches.
+// A message is applied when its accepted response comes. The new rule list is
+// built by copy-on-write, the single session record write is the switch, and
+// old rows go back to the free lists only after a grace wait on the reorder
+// buffer. Each session remembers the sequence number of its last commit, so
+// a repeated request is dropped when it arrives.
 module update_engine
   import algenib_pkg::*;
 (
@@ -144,22 +147,52 @@ module update_engine
     logic release_old;
   } far_entry_t;
 
+  // Last record of a pending request. Trailers are chained oldest first
+  // through link, and the chain ends at chain_last.
+  typedef struct packed {
+    logic [33:0] spare;
+    logic [15:0] stamp;
+    pdr_index_t link;
+    pdr_index_t head;
+    logic [11:0] records;
+    procedure_t procedure;
+    logic [23:0] sequence_number;
+  } trailer_t;
+
   // Write data of the PDR port, held until the access is finished
-  typedef enum logic [1:0] {
+  typedef enum logic [2:0] {
     SOURCE_OPERATION,
     SOURCE_FREE,
-    SOURCE_RECORD
+    SOURCE_RECORD,
+    SOURCE_TRAILER,
+    SOURCE_RELINK
   } write_source_t;
 
   typedef enum logic [6:0] {
     STATE_INIT,
     STATE_IDLE,
     STATE_DISPATCH,
+    STATE_SEARCH,
+    STATE_SEARCH_READ,
+    STATE_SEARCH_CHECK,
+    STATE_REQUEST_SEARCHED,
     STATE_REQUEST_CHECK,
+    STATE_REQUEST_RECORD,
+    STATE_REQUEST_MEMORY,
     STATE_REQUEST_STORE,
     STATE_STORE_WRITE,
+    STATE_RESPONSE_SEARCHED,
+    STATE_TRAILER,
+    STATE_TRAILER_WRITE,
+    STATE_APPEND,
+    STATE_APPEND_WRITE,
+    STATE_APPENDED,
+    STATE_UNLINK,
+    STATE_UNLINK_WRITE,
+    STATE_UNLINKED,
     STATE_EMIT,
-    STATE_EXPIRE,
+    STATE_EXPIRE_CHECK,
+    STATE_EXPIRE_DECIDE,
     STATE_PDR_WAIT,
     STATE_FAR_WAIT,
     STATE_SEID_WAIT,
@@ -216,6 +249,8 @@ module update_engine
     STATE_KEY_REMOVE_CHECK,
     STATE_KEY_REMOVED,
     STATE_SWITCH,
+    STATE_MEMORY_WRITE,
+    STATE_SWITCH_WRITE,
     STATE_SWITCHED,
     STATE_SEID_INSERTED,
     STATE_KEY_INSERT,
@@ -232,6 +267,7 @@ module update_engine
   state_t resume;
   state_t push_resume;
   state_t emit_resume;
+  state_t search_resume;
 
   // Memory ports
   logic pdr_start;
@@ -484,18 +520,36 @@ module update_engine
   logic [10:0] committed_pdr;
   logic [9:0] committed_far;
 
-  // Transaction table
-  logic [TXN_ENTRIES-1:0] txn_valid;
-  procedure_t txn_procedure [TXN_ENTRIES];
-  logic [23:0] txn_sequence [TXN_ENTRIES];
-  pdr_index_t txn_head [TXN_ENTRIES];
-  pdr_index_t txn_tail [TXN_ENTRIES];
-  logic [11:0] txn_records [TXN_ENTRIES];
-  logic [11:0] txn_age [TXN_ENTRIES];
-  logic [TXN_ENTRIES-1:0] txn_expired;
-  logic [TXN_ENTRIES-1:0] txn_expired_q;
-  logic [TXN_ENTRIES-1:0] txn_timed_out;
+  // Chain of pending requests, oldest first, and the time in units of 1024 cycles
+  logic chain_valid;
+  pdr_index_t chain_first;
+  pdr_index_t chain_last;
   logic [9:0] age_prescaler;
+  logic [15:0] tick;
+  logic expire_due;
+  logic [15:0] expire_age;
+
+  // Chain search and its result
+  procedure_t search_procedure;
+  logic [23:0] search_sequence;
+  pdr_index_t search_cursor;
+  pdr_index_t search_previous;
+  logic search_has_previous;
+  logic found;
+  pdr_index_t found_trailer;
+  pdr_index_t found_previous;
+  logic found_has_previous;
+  pdr_index_t found_head;
+  pdr_index_t found_link;
+  logic [11:0] found_records;
+  pdr_index_t relink_target;
+
+  // Newest request sequence number seen, and the last commit of a session
+  logic [23:0] newest_sequence;
+  session_t message_session;
+  logic [7:0] remembered_high;
+  session_record_t memory_record;
+  logic memory_select;
 
   // Message being received
   mode_t mode;
@@ -504,7 +558,6 @@ module update_engine
   op_message_t message;
   /* verilator lint_on UNUSEDSIGNAL */
   procedure_t message_procedure;
-  logic [1:0] message_entry;
   pdr_index_t message_first;
   pdr_index_t message_tail;
   logic [11:0] message_records;
@@ -512,11 +565,12 @@ module update_engine
   logic [7:0] response_cause;
   logic response_has_cause;
   logic response_has_fseid;
+  logic response_accepted;
 
   // Commit context
   logic committing;
   logic committed;
-  logic [1:0] commit_entry;
+  logic [23:0] commit_sequence;
   procedure_t commit_procedure;
   logic [63:0] commit_seid;
   session_t commit_session;
@@ -579,6 +633,67 @@ module update_engine
   logic [4:0] far_replaced_count;
   logic tos_was_full;
   logic [4:0] prefix_records;
+
+  // Trailers: the one read last, a new one, and the one read with a new link
+  trailer_t trailer_read;
+  trailer_t trailer_new;
+  trailer_t trailer_relinked;
+  logic [15:0] trailer_age;
+
+  assign trailer_read = trailer_t'(operation_read.body);
+  assign trailer_age = tick - trailer_read.stamp;
+
+  always_comb begin
+    trailer_new = '0;
+    trailer_new.stamp = tick;
+    trailer_new.head = message_first;
+    trailer_new.records = message_records + 12'd1;
+    trailer_new.procedure = message_procedure;
+    trailer_new.sequence_number = message_sequence;
+    trailer_relinked = trailer_read;
+    trailer_relinked.link = relink_target;
+  end
+
+  // A session's third of its spare record, and the sequence number compares.
+  // The remembered number is forgotten once it is 2**22 behind the newest.
+  logic [1:0] memory_lane;
+  logic [53:0] memory_bits;
+  logic [15:0] memory_low;
+  logic [53:0] memory_update;
+  logic [23:0] remembered;
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [23:0] remembered_lag;
+  logic [23:0] remembered_lead;
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic repeated;
+  logic [23:0] newest_lead;
+
+  assign memory_lane = committing ? commit_session[9:8] : message_session[9:8];
+  assign memory_bits = record_loaded;
+
+  always_comb begin
+    memory_update = memory_bits;
+    case (memory_lane)
+      2'd0: begin
+        memory_low = memory_bits[15:0];
+        memory_update[15:0] = commit_sequence[15:0];
+      end
+      2'd1: begin
+        memory_low = memory_bits[33:18];
+        memory_update[33:18] = commit_sequence[15:0];
+      end
+      default: begin
+        memory_low = memory_bits[51:36];
+        memory_update[51:36] = commit_sequence[15:0];
+      end
+    endcase
+  end
+
+  assign remembered = {remembered_high, memory_low};
+  assign remembered_lag = newest_sequence - remembered;
+  assign remembered_lead = remembered - message_sequence;
+  assign repeated = remembered_lag[23:22] == 2'b00 && !remembered_lead[23];
+  assign newest_lead = message.sequence_number - newest_sequence;
 
   // Push of a chain of records onto the free list
   pdr_index_t push_head;
@@ -882,21 +997,25 @@ module update_engine
     end
   end
 
-  // Record of a commit's session after the switch
-
+  // Record of a commit's session after the switch. Its state byte keeps bits
+  // 23:16 of the commit's sequence number, and bits 15:0 go to the session's
+  // third of a spare record (index 768 + session mod 256).
   always_comb begin
     new_record.valid = 1'b1;
     new_record.head_empty = !successor_valid;
     new_record.head = successor;
     new_record.ue_valid = new_ue_count != 4'd0;
     new_record.ue_ipv4 = new_ue_count != 4'd0 ? new_ue : 32'd0;
-    new_record.state = '0;
-    if (commit_procedure == PROCEDURE_DELETION) begin
+    new_record.state = commit_sequence[23:16];
+    if (memory_select) begin
+      new_record = memory_record;
+    end else if (commit_procedure == PROCEDURE_DELETION) begin
       new_record.valid = 1'b0;
       new_record.head_empty = 1'b1;
       new_record.head = 11'(free_session_head);
       new_record.ue_valid = 1'b0;
       new_record.ue_ipv4 = '0;
+      new_record.state = '0;
     end
   end
 
@@ -930,12 +1049,6 @@ module update_engine
     far_freed.far_id = {21'd0, 1'b0, free_far_head};
     if (free_far == 11'd0) begin
       far_freed.far_id = {21'd0, 11'h7FF};
-    end
-  end
-
-  always_comb begin
-    for (int e = 0; e < TXN_ENTRIES; e++) begin
-      txn_expired[e] = txn_valid[e] && txn_timeout != 12'd0 && txn_age[e] >= txn_timeout;
     end
   end
 
@@ -1162,6 +1275,12 @@ module update_engine
         pdr_wdata[121] = free_pdr == 12'd0;
         pdr_wdata[120:110] = free_pdr_head;
       end
+      SOURCE_TRAILER: begin
+        pdr_wdata = {OP_END, 2'b00, pdr_read_record.last, pdr_read_record.next, trailer_new};
+      end
+      SOURCE_RELINK: begin
+        pdr_wdata = {pdr_read_data[127:110], trailer_relinked};
+      end
       default: begin
         pdr_wdata = build_final;
       end
@@ -1173,16 +1292,9 @@ module update_engine
   assign far_we = far_write;
   assign far_wdata = far_freeing ? far_freed : far_build;
 
-  assign busy = |txn_valid || committing;
-  // The age compares are registered, because op_ready holds the parser's
-  // operation register in the same cycle. An entry freed meanwhile is masked
-  // by its valid bit.
-  always_ff @(posedge clk) begin
-    txn_expired_q <= txn_expired;
-  end
-
-  assign txn_timed_out = txn_expired_q & txn_valid;
-  assign op_ready = state == STATE_IDLE && !(mode == MODE_NONE && |txn_timed_out);
+  // Busy from the start of a message to the end of its staging or commit
+  assign busy = chain_valid || committing || mode != MODE_NONE || state != STATE_IDLE;
+  assign op_ready = state == STATE_IDLE && !(mode == MODE_NONE && expire_due);
 
   // Sequencer
   always_ff @(posedge clk) begin
@@ -1199,8 +1311,12 @@ module update_engine
       free_sessions <= 10'(SESSIONS);
       committed_pdr <= '0;
       committed_far <= '0;
-      txn_valid <= '0;
+      chain_valid <= 1'b0;
       age_prescaler <= '0;
+      tick <= '0;
+      expire_due <= 1'b0;
+      newest_sequence <= '0;
+      memory_select <= 1'b0;
       mode <= MODE_NONE;
       committing <= 1'b0;
       event_valid <= 1'b0;
@@ -1237,12 +1353,11 @@ module update_engine
         event_valid <= 1'b0;
       end
 
-      // Transaction ages in units of 1024 cycles
+      // Time in units of 1024 cycles, and a look at the oldest request each unit
       age_prescaler <= age_prescaler + 10'd1;
-      for (int e = 0; e < TXN_ENTRIES; e++) begin
-        if (age_prescaler == 10'h3FF && txn_age[e] != 12'hFFF) begin
-          txn_age[e] <= txn_age[e] + 12'd1;
-        end
+      if (age_prescaler == 10'h3FF) begin
+        tick <= tick + 16'd1;
+        expire_due <= 1'b1;
       end
 
       case (state)
@@ -1257,8 +1372,16 @@ module update_engine
         end
 
         STATE_IDLE: begin
-          if (mode == MODE_NONE && |txn_timed_out) begin
-            state <= STATE_EXPIRE;
+          if (mode == MODE_NONE && expire_due) begin
+            if (chain_valid) begin
+              pdr_start <= 1'b1;
+              pdr_write <= 1'b0;
+              pdr_address <= chain_first;
+              resume <= STATE_EXPIRE_CHECK;
+              state <= STATE_PDR_WAIT;
+            end else begin
+              expire_due <= 1'b0;
+            end
           end else if (op_valid) begin
             operation <= op;
             state <= STATE_DISPATCH;
@@ -1285,48 +1408,22 @@ module update_engine
                 if (message.message_type == MSG_ESTABLISHMENT_REQUEST ||
                     message.message_type == MSG_MODIFICATION_REQUEST ||
                     message.message_type == MSG_DELETION_REQUEST) begin
-                  if (message.message_type == MSG_ESTABLISHMENT_REQUEST) begin
-                    message_procedure <= PROCEDURE_ESTABLISHMENT;
-                  end else if (message.message_type == MSG_MODIFICATION_REQUEST) begin
-                    message_procedure <= PROCEDURE_MODIFICATION;
-                  end else begin
-                    message_procedure <= PROCEDURE_DELETION;
+                  message_procedure <= procedure_of(message.message_type);
+                  if (newest_lead != 24'd0 && !newest_lead[23]) begin
+                    newest_sequence <= message.sequence_number;
                   end
-                  for (int e = TXN_ENTRIES - 1; e >= 0; e--) begin
-                    if (!txn_valid[e]) begin
-                      message_entry <= 2'(e);
-                    end
-                  end
-                  if (request_pending(message.message_type, message.sequence_number)) begin
-                    count[COUNT_RETRANSMISSIONS] <= 1'b1;
-                    emit_kind <= EVENT_RETRANSMISSION;
-                    emit_detail <= message.sequence_number[15:0];
-                    commit_session <= session_t'(SESSION_EMPTY);
-                    emit_resume <= STATE_IDLE;
-                    state <= STATE_EMIT;
-                  end else if (&txn_valid) begin
-                    count[COUNT_TABLE_FULL] <= 1'b1;
-                    emit_kind <= EVENT_TABLE_FULL;
-                    emit_detail <= message.sequence_number[15:0];
-                    commit_session <= session_t'(SESSION_EMPTY);
-                    emit_resume <= STATE_IDLE;
-                    state <= STATE_EMIT;
-                  end else if (message.message_type == MSG_ESTABLISHMENT_REQUEST) begin
-                    state <= STATE_REQUEST_STORE;
-                  end else begin
-                    seid_lookup_start <= 1'b1;
-                    resume <= STATE_REQUEST_CHECK;
-                    state <= STATE_SEID_WAIT;
-                  end
+                  search_procedure <= procedure_of(message.message_type);
+                  search_sequence <= message.sequence_number;
+                  search_resume <= STATE_REQUEST_SEARCHED;
+                  state <= STATE_SEARCH;
                 end
-              end else begin
-                for (int e = TXN_ENTRIES - 1; e >= 0; e--) begin
-                  if (txn_valid[e] && txn_sequence[e] == message.sequence_number &&
-                      response_type(txn_procedure[e]) == message.message_type) begin
-                    message_entry <= 2'(e);
-                    mode <= MODE_RESPONSE;
-                  end
-                end
+              end else if (message.message_type == MSG_ESTABLISHMENT_RESPONSE ||
+                           message.message_type == MSG_MODIFICATION_RESPONSE ||
+                           message.message_type == MSG_DELETION_RESPONSE) begin
+                search_procedure <= procedure_of(message.message_type);
+                search_sequence <= message.sequence_number;
+                search_resume <= STATE_RESPONSE_SEARCHED;
+                state <= STATE_SEARCH;
               end
             end
 
@@ -1371,37 +1468,22 @@ module update_engine
 
             OP_END: begin
               mode <= MODE_NONE;
-              message_records <= '0;
               if (mode == MODE_REQUEST && operation.payload[3:0] == END_OK) begin
-                txn_valid[message_entry] <= 1'b1;
-                txn_procedure[message_entry] <= message_procedure;
-                txn_sequence[message_entry] <= message_sequence;
-                txn_head[message_entry] <= message_first;
-                txn_tail[message_entry] <= message_tail;
-                txn_records[message_entry] <= message_records;
-                txn_age[message_entry] <= '0;
+                state <= STATE_TRAILER;
               end else if (mode == MODE_RESPONSE && operation.payload[3:0] == END_OK) begin
-                commit_entry <= message_entry;
-                commit_procedure <= txn_procedure[message_entry];
-                request_head <= txn_head[message_entry];
-                request_tail <= txn_tail[message_entry];
-                request_records <= txn_records[message_entry];
+                commit_sequence <= search_sequence;
+                commit_procedure <= search_procedure;
+                request_head <= found_head;
+                request_tail <= found_trailer;
+                request_records <= found_records;
                 response_head <= message_first;
                 response_tail <= message_tail;
                 response_records <= message_records;
+                response_accepted <= response_has_cause && response_cause == CAUSE_ACCEPTED;
                 committing <= 1'b1;
                 committed <= 1'b0;
                 commit_session <= session_t'(SESSION_EMPTY);
-                if (response_has_cause && response_cause == CAUSE_ACCEPTED) begin
-                  state <= STATE_COMMIT;
-                end else begin
-                  // The response records were the last taken, so they go back at once
-                  free_pdr_head <= message_first;
-                  free_pdr <= free_pdr + message_records;
-                  response_records <= '0;
-                  count[COUNT_REJECTED] <= 1'b1;
-                  state <= STATE_FREE_REQUEST;
-                end
+                state <= STATE_UNLINK;
               end else if (mode == MODE_REQUEST || mode == MODE_RESPONSE) begin
                 free_pdr_head <= message_first;
                 free_pdr <= free_pdr + message_records;
@@ -1413,15 +1495,206 @@ module update_engine
           endcase
         end
 
+        // Search of the pending chain for a procedure and sequence number
+        STATE_SEARCH: begin
+          found <= 1'b0;
+          search_cursor <= chain_first;
+          search_has_previous <= 1'b0;
+          state <= chain_valid ? STATE_SEARCH_READ : search_resume;
+        end
+
+        STATE_SEARCH_READ: begin
+          pdr_start <= 1'b1;
+          pdr_write <= 1'b0;
+          pdr_address <= search_cursor;
+          resume <= STATE_SEARCH_CHECK;
+          state <= STATE_PDR_WAIT;
+        end
+
+        STATE_SEARCH_CHECK: begin
+          search_previous <= search_cursor;
+          search_has_previous <= 1'b1;
+          search_cursor <= trailer_read.link;
+          state <= STATE_SEARCH_READ;
+          if (trailer_read.sequence_number == search_sequence && trailer_read.procedure == search_procedure) begin
+            found <= 1'b1;
+            found_trailer <= search_cursor;
+            found_previous <= search_previous;
+            found_has_previous <= search_has_previous;
+            found_head <= trailer_read.head;
+            found_link <= trailer_read.link;
+            found_records <= trailer_read.records;
+            state <= search_resume;
+          end else if (search_cursor == chain_last) begin
+            state <= search_resume;
+          end
+        end
+
+        // A request repeated while pending is dropped, so its response
+        // commits the first copy
+        STATE_REQUEST_SEARCHED: begin
+          state <= STATE_REQUEST_STORE;
+          if (found) begin
+            count[COUNT_RETRANSMISSIONS] <= 1'b1;
+            emit_kind <= EVENT_RETRANSMISSION;
+            emit_detail <= message_sequence[15:0];
+            commit_session <= session_t'(SESSION_EMPTY);
+            emit_resume <= STATE_IDLE;
+            state <= STATE_EMIT;
+          end else if (message_procedure != PROCEDURE_ESTABLISHMENT) begin
+            seid_lookup_start <= 1'b1;
+            resume <= STATE_REQUEST_CHECK;
+            state <= STATE_SEID_WAIT;
+          end
+        end
+
         STATE_REQUEST_CHECK: begin
           if (seid_hit) begin
-            state <= STATE_REQUEST_STORE;
+            message_session <= seid_hit_session;
+            session_argument <= seid_hit_session;
+            record_read_start <= 1'b1;
+            resume <= STATE_REQUEST_RECORD;
+            state <= STATE_SEID_WAIT;
           end else begin
             emit_kind <= EVENT_UNKNOWN_SESSION;
             emit_detail <= message_sequence[15:0];
             commit_session <= session_t'(SESSION_EMPTY);
             emit_resume <= STATE_IDLE;
             state <= STATE_EMIT;
+          end
+        end
+
+        // The session's last committed sequence number. Every mirrored
+        // session has one, written by its Establishment.
+        STATE_REQUEST_RECORD: begin
+          remembered_high <= record_loaded.state;
+          session_argument <= {2'b11, message_session[7:0]};
+          record_read_start <= 1'b1;
+          resume <= STATE_REQUEST_MEMORY;
+          state <= STATE_SEID_WAIT;
+        end
+
+        STATE_REQUEST_MEMORY: begin
+          state <= STATE_REQUEST_STORE;
+          if (repeated) begin
+            count[COUNT_RETRANSMISSIONS] <= 1'b1;
+            emit_kind <= EVENT_RETRANSMISSION;
+            emit_detail <= message_sequence[15:0];
+            commit_session <= message_session;
+            emit_resume <= STATE_IDLE;
+            state <= STATE_EMIT;
+          end
+        end
+
+        STATE_RESPONSE_SEARCHED: begin
+          if (found) begin
+            mode <= MODE_RESPONSE;
+          end
+          state <= STATE_IDLE;
+        end
+
+        // A finished request gets a trailer and joins the end of the chain
+        STATE_TRAILER: begin
+          if (free_pdr == 12'd0) begin
+            free_pdr_head <= message_first;
+            free_pdr <= free_pdr + message_records;
+            count[COUNT_NO_RECORDS] <= 1'b1;
+            emit_kind <= EVENT_NO_RECORDS;
+            emit_detail <= message_sequence[15:0];
+            commit_session <= session_t'(SESSION_EMPTY);
+            emit_resume <= STATE_IDLE;
+            state <= STATE_EMIT;
+          end else begin
+            pdr_start <= 1'b1;
+            pdr_write <= 1'b0;
+            pdr_address <= free_pdr_head;
+            resume <= STATE_TRAILER_WRITE;
+            state <= STATE_PDR_WAIT;
+          end
+        end
+
+        STATE_TRAILER_WRITE: begin
+          pdr_start <= 1'b1;
+          pdr_write <= 1'b1;
+          pdr_address <= free_pdr_head;
+          pdr_source <= SOURCE_TRAILER;
+          message_tail <= free_pdr_head;
+          free_pdr_head <= pdr_read_record.next;
+          free_pdr <= free_pdr - 12'd1;
+          resume <= STATE_APPEND;
+          state <= STATE_PDR_WAIT;
+        end
+
+        STATE_APPEND: begin
+          relink_target <= message_tail;
+          state <= STATE_APPENDED;
+          if (chain_valid) begin
+            pdr_start <= 1'b1;
+            pdr_write <= 1'b0;
+            pdr_address <= chain_last;
+            resume <= STATE_APPEND_WRITE;
+            state <= STATE_PDR_WAIT;
+          end
+        end
+
+        STATE_APPEND_WRITE: begin
+          pdr_start <= 1'b1;
+          pdr_write <= 1'b1;
+          pdr_address <= chain_last;
+          pdr_source <= SOURCE_RELINK;
+          resume <= STATE_APPENDED;
+          state <= STATE_PDR_WAIT;
+        end
+
+        STATE_APPENDED: begin
+          if (!chain_valid) begin
+            chain_first <= message_tail;
+          end
+          chain_valid <= 1'b1;
+          chain_last <= message_tail;
+          state <= STATE_IDLE;
+        end
+
+        // The answered request leaves the chain before its commit starts
+        STATE_UNLINK: begin
+          relink_target <= found_link;
+          if (found_has_previous) begin
+            pdr_start <= 1'b1;
+            pdr_write <= 1'b0;
+            pdr_address <= found_previous;
+            resume <= STATE_UNLINK_WRITE;
+            state <= STATE_PDR_WAIT;
+          end else begin
+            chain_first <= found_link;
+            if (found_trailer == chain_last) begin
+              chain_valid <= 1'b0;
+            end
+            state <= STATE_UNLINKED;
+          end
+        end
+
+        STATE_UNLINK_WRITE: begin
+          pdr_start <= 1'b1;
+          pdr_write <= 1'b1;
+          pdr_address <= found_previous;
+          pdr_source <= SOURCE_RELINK;
+          if (found_trailer == chain_last) begin
+            chain_last <= found_previous;
+          end
+          resume <= STATE_UNLINKED;
+          state <= STATE_PDR_WAIT;
+        end
+
+        STATE_UNLINKED: begin
+          if (response_accepted) begin
+            state <= STATE_COMMIT;
+          end else begin
+            // The response records were the last taken, so they go back at once
+            free_pdr_head <= response_head;
+            free_pdr <= free_pdr + response_records;
+            response_records <= '0;
+            count[COUNT_REJECTED] <= 1'b1;
+            state <= STATE_FREE_REQUEST;
           end
         end
 
@@ -1470,24 +1743,34 @@ module update_engine
           end
         end
 
-        STATE_EXPIRE: begin
-          for (int e = TXN_ENTRIES - 1; e >= 0; e--) begin
-            if (txn_timed_out[e]) begin
-              commit_entry <= 2'(e);
-              request_head <= txn_head[e];
-              request_tail <= txn_tail[e];
-              request_records <= txn_records[e];
-              emit_detail <= txn_sequence[e][15:0];
+        // The oldest pending request, discarded once older than TXN_TIMEOUT
+        STATE_EXPIRE_CHECK: begin
+          expire_age <= trailer_age;
+          state <= STATE_EXPIRE_DECIDE;
+        end
+
+        STATE_EXPIRE_DECIDE: begin
+          state <= STATE_IDLE;
+          if (txn_timeout != 12'd0 && expire_age >= 16'(txn_timeout)) begin
+            chain_first <= trailer_read.link;
+            if (chain_first == chain_last) begin
+              chain_valid <= 1'b0;
             end
+            request_head <= trailer_read.head;
+            request_tail <= chain_first;
+            request_records <= trailer_read.records;
+            emit_detail <= trailer_read.sequence_number[15:0];
+            response_records <= '0;
+            committing <= 1'b1;
+            committed <= 1'b0;
+            commit_session <= session_t'(SESSION_EMPTY);
+            count[COUNT_TIMEOUTS] <= 1'b1;
+            emit_kind <= EVENT_TIMEOUT;
+            emit_resume <= STATE_FREE_REQUEST;
+            state <= STATE_EMIT;
+          end else begin
+            expire_due <= 1'b0;
           end
-          response_records <= '0;
-          committing <= 1'b1;
-          committed <= 1'b0;
-          commit_session <= session_t'(SESSION_EMPTY);
-          count[COUNT_TIMEOUTS] <= 1'b1;
-          emit_kind <= EVENT_TIMEOUT;
-          emit_resume <= STATE_FREE_REQUEST;
-          state <= STATE_EMIT;
         end
 
         STATE_PDR_WAIT: begin
@@ -1575,7 +1858,7 @@ module update_engine
             state <= STATE_PDR_WAIT;
           end else if (!response_has_fseid) begin
             emit_kind <= EVENT_UNKNOWN_SESSION;
-            emit_detail <= txn_sequence[commit_entry][15:0];
+            emit_detail <= commit_sequence[15:0];
             emit_resume <= STATE_FREE_REQUEST;
             state <= STATE_EMIT;
           end else begin
@@ -1601,7 +1884,7 @@ module update_engine
               commit_session <= seid_hit_session;
               count[COUNT_RETRANSMISSIONS] <= 1'b1;
               emit_kind <= EVENT_RETRANSMISSION;
-              emit_detail <= txn_sequence[commit_entry][15:0];
+              emit_detail <= commit_sequence[15:0];
               emit_resume <= STATE_FREE_REQUEST;
               state <= STATE_EMIT;
             end else begin
@@ -1609,7 +1892,7 @@ module update_engine
             end
           end else if (!seid_hit) begin
             emit_kind <= EVENT_UNKNOWN_SESSION;
-            emit_detail <= txn_sequence[commit_entry][15:0];
+            emit_detail <= commit_sequence[15:0];
             emit_resume <= STATE_FREE_REQUEST;
             state <= STATE_EMIT;
           end else begin
@@ -1922,7 +2205,7 @@ module update_engine
           end else if (refuse) begin
             count[COUNT_REFUSED] <= 1'b1;
             emit_kind <= EVENT_REFUSED;
-            emit_detail <= txn_sequence[commit_entry][15:0];
+            emit_detail <= commit_sequence[15:0];
             emit_resume <= STATE_FREE_REQUEST;
             state <= STATE_EMIT;
           end else if (commit_procedure == PROCEDURE_ESTABLISHMENT) begin
@@ -2190,8 +2473,28 @@ module update_engine
           state <= STATE_KEY_REMOVE;
         end
 
-        // The switch: one write of the session record
+        // The commit's sequence number goes to the spare record first, then
+        // the switch: one write of the session record
         STATE_SWITCH: begin
+          state <= STATE_SWITCH_WRITE;
+          if (commit_procedure != PROCEDURE_DELETION) begin
+            session_argument <= {2'b11, commit_session[7:0]};
+            record_read_start <= 1'b1;
+            resume <= STATE_MEMORY_WRITE;
+            state <= STATE_SEID_WAIT;
+          end
+        end
+
+        STATE_MEMORY_WRITE: begin
+          memory_record <= session_record_t'(memory_update);
+          memory_select <= 1'b1;
+          record_write_start <= 1'b1;
+          resume <= STATE_SWITCH_WRITE;
+          state <= STATE_SEID_WAIT;
+        end
+
+        STATE_SWITCH_WRITE: begin
+          memory_select <= 1'b0;
           session_argument <= commit_session;
           record_write_start <= 1'b1;
           resume <= STATE_SWITCHED;
@@ -2306,7 +2609,6 @@ module update_engine
         end
 
         STATE_FINISH: begin
-          txn_valid[commit_entry] <= 1'b0;
           committing <= 1'b0;
           if (committed) begin
             count[COUNT_COMMITTED] <= 1'b1;
@@ -2335,28 +2637,15 @@ module update_engine
     end
   end
 
-  function automatic logic request_pending(input logic [7:0] message_type, input logic [23:0] sequence_number);
-    logic pending;
-    pending = 1'b0;
-    for (int e = 0; e < TXN_ENTRIES; e++) begin
-      if (txn_valid[e] && txn_sequence[e] == sequence_number && request_type(txn_procedure[e]) == message_type) begin
-        pending = 1'b1;
-      end
-    end
-    return pending;
-  endfunction
-
-  function automatic logic [7:0] request_type(input logic [1:0] procedure);
-    case (procedure)
-      PROCEDURE_ESTABLISHMENT: return MSG_ESTABLISHMENT_REQUEST;
-      PROCEDURE_MODIFICATION: return MSG_MODIFICATION_REQUEST;
-      default: return MSG_DELETION_REQUEST;
+  // Procedure of a request type or of its response type
+  function automatic procedure_t procedure_of(input logic [7:0] message_type);
+    case (message_type)
+      MSG_ESTABLISHMENT_REQUEST,
+      MSG_ESTABLISHMENT_RESPONSE: return PROCEDURE_ESTABLISHMENT;
+      MSG_MODIFICATION_REQUEST,
+      MSG_MODIFICATION_RESPONSE: return PROCEDURE_MODIFICATION;
+      default: return PROCEDURE_DELETION;
     endcase
   endfunction
-
-  function automatic logic [7:0] response_type(input logic [1:0] procedure);
-    return request_type(procedure) + 8'd1;
-  endfunction
-
 
 endmodule

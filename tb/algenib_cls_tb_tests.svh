@@ -16,7 +16,7 @@ task automatic read_capability();
   if (lanes < 3 || lanes > 6) begin
     fail($sformatf("CAPABILITY gives %0d lanes", lanes));
   end
-  if (capability_value[11:8] != 4'(TXN_ENTRIES) || capability_value[23:16] != 8'(ROB_SLOTS) ||
+  if (capability_value[11:8] != 4'd0 || capability_value[23:16] != 8'(ROB_SLOTS) ||
       capability_value[31:24] != 0 || capability_value[15:12] != 0 || capability_value[7:4] != 0) begin
     fail($sformatf("CAPABILITY reads %08h", capability_value));
   end
@@ -487,7 +487,6 @@ task automatic run_registers();
   logic [31:0] skipped_before;
   int first_sequence;
   logic [23:0] sequence_number;
-  logic [3:0] timed_out;
   pdr_spec_t rule;
   descriptor_t descriptor;
   longint unsigned request_cycle;
@@ -555,7 +554,8 @@ task automatic run_registers();
   read_expect(REG_TXN_TIMEOUT, 32'hFFF, '1, "TXN_TIMEOUT after unmapped writes");
   read_expect(REG_IRQ_ENABLE, 32'h0, '1, "IRQ_ENABLE after unmapped writes");
 
-  // Four requests fill the transaction table and 18 more are dropped, one event each
+  // Twenty-two requests wait at once and none is dropped, because pending requests are
+  // limited only by free records
   first_sequence = int'(next_sequence);
   for (int i = 0; i < 22; i++) begin
     message.delete();
@@ -564,10 +564,17 @@ task automatic run_registers();
     push_message(message);
   end
   wait_n4_sent(20000);
+  poll_register(REG_COUNT_BASE + 12'(4 * COUNT_MESSAGES), 32'd22, 200, "message counter");
+  wait_core_cycles(4000);
+  read_expect(REG_EVENT_COUNT, 32'd0, '1, "EVENT_COUNT with 22 requests pending");
+  read_expect(REG_COUNT_BASE + 12'(4 * COUNT_TABLE_FULL), 32'd0, '1, "table-full counter");
+  read_expect(REG_STATUS, 32'h3, '1, "STATUS with 22 requests pending");
+
+  // A timeout of 1024 cycles discards all of them, oldest first: 16 events fill the FIFO and six are lost
+  write_ok(REG_TXN_TIMEOUT, 32'h1, "TXN_TIMEOUT");
   poll_register(REG_EVENT_COUNT, 32'd16, 200, "EVENT_COUNT with the FIFO full");
+  poll_register(REG_COUNT_BASE + 12'(4 * COUNT_TIMEOUTS), 32'd22, 200, "timeout counter");
   read_expect(REG_IRQ_STATUS, 32'h3, '1, "IRQ_STATUS with events lost");
-  read_expect(REG_COUNT_BASE + 12'(4 * COUNT_TABLE_FULL), 32'd18, '1, "table-full counter");
-  read_expect(REG_COUNT_BASE + 12'(4 * COUNT_MESSAGES), 32'd22, '1, "message counter");
   wait_irq(1'b0, "events with IRQ_ENABLE 0");
   write_ok(REG_IRQ_ENABLE, 32'h1, "IRQ_ENABLE");
   wait_irq(1'b1, "FIFO not empty enabled");
@@ -580,16 +587,16 @@ task automatic run_registers();
   wait_irq(1'b1, "FIFO not empty enabled again");
   write_ok(REG_EVENT, 32'hFFFF_FFFF, "EVENT");
   read_expect(REG_EVENT_COUNT, 32'd16, '1, "EVENT_COUNT after a write to EVENT");
-  read_expect(REG_STATUS, 32'h3, '1, "STATUS with four transactions pending");
+  wait_engine_idle();
+  read_expect(REG_STATUS, 32'h1, '1, "STATUS after the timeouts");
 
-  // The dropped requests had sequence numbers 5 to 22, and the first 16 of them are in the FIFO
   for (int i = 0; i < 16; i++) begin
     read_value(REG_EVENT, rdata);
     entry = rdata;
-    if (entry.kind != EVENT_TABLE_FULL || entry.session != 10'd1023 || entry.detail != 16'(first_sequence + 4 + i) ||
+    if (entry.kind != EVENT_TIMEOUT || entry.session != 10'd1023 || entry.detail != 16'(first_sequence + i) ||
         entry.reserved != 0) begin
-      fail($sformatf("event %0d is %08h, expected table full, session 1023, sequence %0d", i, rdata,
-                     first_sequence + 4 + i));
+      fail($sformatf("event %0d is %08h, expected a timeout, session 1023, sequence %0d", i, rdata,
+                     first_sequence + i));
     end
     if (i == 7) begin
       read_expect(REG_EVENT_COUNT, 32'd8, '1, "EVENT_COUNT after eight pops");
@@ -599,28 +606,42 @@ task automatic run_registers();
   read_expect(REG_EVENT, 32'd0, '1, "EVENT when empty");
   read_expect(REG_IRQ_STATUS, 32'h0, '1, "IRQ_STATUS with the FIFO empty");
   wait_irq(1'b0, "FIFO empty");
+  check_free_counts(SESSIONS, PDR_RECORDS, FAR_SLOTS);
+  write_ok(REG_TXN_TIMEOUT, 32'hFFF, "TXN_TIMEOUT");
 
-  // A timeout of 1024 cycles discards the four and frees their records
-  write_ok(REG_TXN_TIMEOUT, 32'h1, "TXN_TIMEOUT");
-  poll_register(REG_EVENT_COUNT, 32'd4, 200, "EVENT_COUNT after the timeouts");
-  wait_irq(1'b1, "timeout events");
-  timed_out = '0;
-  for (int i = 0; i < 4; i++) begin
-    read_value(REG_EVENT, rdata);
-    entry = rdata;
-    if (entry.kind != EVENT_TIMEOUT || entry.detail < 16'(first_sequence) || entry.detail > 16'(first_sequence + 3)) begin
-      fail($sformatf("event %0d is %08h, expected a timeout of sequence %0d to %0d", i, rdata, first_sequence,
-                     first_sequence + 3));
-    end else begin
-      timed_out[entry.detail - 16'(first_sequence)] = 1'b1;
+  // Free records are the only limit. Eleven pending Establishments of Create FARs leave three
+  // records, then requests of 3, 2, 1 and 1 FARs run out in an operation, in the trailer, not at
+  // all (the last three records) and in the request itself. Each request takes a record for
+  // itself, one a FAR and a trailer.
+  first_sequence = int'(next_sequence);
+  for (int i = 0; i < 15; i++) begin
+    message.delete();
+    body.delete();
+    put_node_id(body, CP_NODE_IPV4);
+    put_f_seid(body, cp_seid(SESSION_C), CP_NODE_IPV4);
+    for (int far_id = 1; far_id <= (i < 10 ? 198 : i == 10 ? 43 : i == 11 ? 3 : i == 12 ? 2 : 1); far_id++) begin
+      put_create_far(body, far_of(SESSION_C, far_id));
     end
+    put_message(message, MSG_ESTABLISHMENT_REQUEST, 64'd0, next_sequence, body);
+    next_sequence++;
+    push_message(message);
   end
-  if (timed_out != 4'hF) begin
-    fail($sformatf("timeout events covered sequences %b of the four pending", timed_out));
+  wait_n4_sent(200000);
+  poll_register(REG_EVENT_COUNT, 32'd3, 200, "EVENT_COUNT with the records used up");
+  for (int i = 0; i < 3; i++) begin
+    expect_event(EVENT_NO_RECORDS, 10'd1023, 16'(first_sequence + (i == 0 ? 11 : i == 1 ? 12 : 14)),
+                 "request without records");
   end
-  read_expect(REG_COUNT_BASE + 12'(4 * COUNT_TIMEOUTS), 32'd4, '1, "timeout counter");
+  read_expect(REG_COUNT_BASE + 12'(4 * COUNT_NO_RECORDS), 32'd3, '1, "no-records counter");
+  read_expect(REG_FREE_PDR, 32'd0, '1, "FREE_PDR with the records used up");
+  write_ok(REG_TXN_TIMEOUT, 32'h1, "TXN_TIMEOUT");
+  poll_register(REG_COUNT_BASE + 12'(4 * COUNT_TIMEOUTS), 32'd34, 200, "timeout counter after the records ran out");
   wait_engine_idle();
   check_free_counts(SESSIONS, PDR_RECORDS, FAR_SLOTS);
+  read_expect(REG_EVENT_COUNT, 32'd12, '1, "EVENT_COUNT after the timeouts");
+  for (int i = 0; i < 12; i++) begin
+    expect_event(EVENT_TIMEOUT, 10'd1023, 16'(first_sequence + (i < 11 ? i : 13)), "request without records");
+  end
   write_ok(REG_TXN_TIMEOUT, 32'hFFF, "TXN_TIMEOUT");
 
   // A committed session and classification counters
@@ -634,7 +655,7 @@ task automatic run_registers();
   push_probe(PROBE_A + 8'd5);
   wait_results(2000);
   read_expect(REG_COUNT_BASE + 12'(4 * COUNT_COMMITTED), 32'd1, '1, "commit counter");
-  read_expect(REG_COUNT_BASE + 12'(4 * COUNT_MESSAGES), 32'd24, '1, "message counter");
+  read_expect(REG_COUNT_BASE + 12'(4 * COUNT_MESSAGES), 32'd39, '1, "message counter");
   read_expect(REG_COUNT_BASE + 12'(4 * COUNT_DESCRIPTORS), 32'd5, '1, "descriptor counter");
   read_expect(REG_COUNT_BASE + 12'(4 * COUNT_HITS), 32'd3, '1, "hit counter");
   read_expect(REG_STATUS, 32'h1, '1, "STATUS when idle");
@@ -723,6 +744,20 @@ task automatic run_registers();
   poll_register(REG_EVENT_COUNT, 32'd1, 200, "EVENT_COUNT after a second Deletion");
   expect_event(EVENT_UNKNOWN_SESSION, 10'd1023, 16'(sequence_number + 24'd1), "second Deletion");
   read_expect(REG_COUNT_BASE + 12'(4 * COUNT_COMMITTED), 32'd3, '1, "commit counter after two Deletions");
+
+  // A third Deletion finds the SEID gone when it arrives, and its response matches nothing
+  sequence_number = next_sequence;
+  next_sequence++;
+  message.delete();
+  deletion_request(SESSION_B, sequence_number, message);
+  push_message(message);
+  message.delete();
+  deletion_response(SESSION_B, sequence_number, message);
+  push_message(message);
+  wait_engine_idle();
+  poll_register(REG_EVENT_COUNT, 32'd1, 200, "EVENT_COUNT after a third Deletion");
+  expect_event(EVENT_UNKNOWN_SESSION, 10'd1023, sequence_number[15:0], "third Deletion");
+  read_expect(REG_COUNT_BASE + 12'(4 * COUNT_COMMITTED), 32'd3, '1, "commit counter after a third Deletion");
   check_free_counts(SESSIONS - 1, PDR_RECORDS - RULES_A, FAR_SLOTS - 2);
   push_probe(PROBE_B);
   push_probe(PROBE_A + 8'd3);
@@ -797,6 +832,24 @@ task automatic run_registers();
   push_rule_d_probe(2, 1'b0);
   push_rule_d_probe(3, 1'b1);
   wait_results(4000);
+
+  // The same Modification again after its commit, with the UPF's stored response: dropped on arrival
+  // with the session's index, so its Create is not even looked at
+  message.delete();
+  body.delete();
+  put_create_pdr(body, rule);
+  put_remove_pdr(body, rule_d(2).pdr_id);
+  put_message(message, MSG_MODIFICATION_REQUEST, up_seid(SESSION_D), sequence_number, body);
+  push_message(message);
+  message.delete();
+  modification_response(SESSION_D, sequence_number, message);
+  push_message(message);
+  wait_engine_idle();
+  poll_register(REG_EVENT_COUNT, 32'd1, 200, "EVENT_COUNT after a Modification repeated after its commit");
+  expect_event(EVENT_RETRANSMISSION, 10'd1, sequence_number[15:0], "Modification repeated after its commit");
+  read_expect(REG_COUNT_BASE + 12'(4 * COUNT_RETRANSMISSIONS), 32'd3, '1, "retransmission counter after a repeated commit");
+  read_expect(REG_COUNT_BASE + 12'(4 * COUNT_COMMITTED), 32'd6, '1, "commit counter after a repeated commit");
+  check_free_counts(SESSIONS - 2, PDR_RECORDS - RULES_A - (RULES_D - 1), FAR_SLOTS - 3);
 
   // Four SEIDs fill the candidate rows of a fifth, which has to move one: all five stay reachable
   make_crowd_seids();
@@ -887,7 +940,7 @@ task automatic run_registers();
                    cycle - request_cycle));
   end
   expect_event(EVENT_TIMEOUT, 10'd1023, sequence_number[15:0], "fresh transaction");
-  read_expect(REG_COUNT_BASE + 12'(4 * COUNT_TIMEOUTS), 32'd6, '1, "timeout counter");
+  read_expect(REG_COUNT_BASE + 12'(4 * COUNT_TIMEOUTS), 32'd36, '1, "timeout counter");
   read_expect(REG_STATUS, 32'h1, '1, "STATUS after the timeouts");
   write_ok(REG_TXN_TIMEOUT, 32'hFFF, "TXN_TIMEOUT");
 

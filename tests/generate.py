@@ -584,7 +584,7 @@ def case_protocol():
     case.end_phase()
     assert index_of(case, alpha) == 0 and index_of(case, beta) == 1
 
-    # Retransmitted Modification: its Creates are dropped, so one Remove clears them
+    # Retransmitted Modification after its commit: dropped whole, so one Remove clears its Creates
     extra_teid = numbers.teid()
     extra = PdrSpec(7, 5, IF_ACCESS, 4, teid=extra_teid, ue=alpha.ue, qfi=4)
     sequence, request = modify(case, peers, alpha, create_pdrs=[extra], create_fars=[FarSpec(4, FORW, IF_SGI_LAN)])
@@ -775,6 +775,89 @@ def case_protocol():
     case.check(uplink(delta.teid_of(1), delta.ue, qfi=1), (HIT, 1))
     case.end_phase()
     assert index_of(case, delta) == 1
+
+    # A committed Modification whose response was lost after the tap comes again after a later one,
+    # with the UPF's stored response: it is a retransmission and must not undo the later message
+    added = PdrSpec(40, 12, IF_ACCESS, 1, teid=delta.teid_of(1), ue=delta.ue, qfi=9)
+    first_sequence, first = modify(case, peers, delta, update_fars=[FarSpec(1, DROP, None)], create_pdrs=[added])
+    modify(case, peers, delta, update_fars=[FarSpec(1, FORW | DUPL, IF_SGI_LAN)], remove_pdrs=[40])
+    case.send(first)
+    case.send(peers.modification_response(first_sequence, delta.cp_seid))
+    case.end_phase()
+    assert "retransmission: sequence %d committed" % first_sequence in case.mirror.log
+    case.check(uplink(delta.teid_of(1), delta.ue, qfi=1), (HIT, 1))
+    case.check(uplink(delta.teid_of(1), delta.ue, qfi=9), (HIT, 5))
+    case.end_phase()
+
+    # The committed sequence number is forgotten once it falls 2**22 behind the newest request, so a
+    # session left alone while the SMF's numbers run on more than half their range still takes a new one
+    jump = 3 << 20
+    for session in (alpha, gamma, alpha):
+        peers.sequence = (peers.sequence + jump) & 0xFFFFFF
+        modify(case, peers, session, update_fars=[FarSpec(3, FORW, IF_SGI_LAN)])
+    modify(case, peers, delta, update_fars=[FarSpec(1, FORW, IF_CORE)])
+    case.end_phase()
+    case.check(uplink(delta.teid_of(1), delta.ue, qfi=1), (HIT, 1))
+    case.check(downlink(gamma.ue, tos=0x8A), (HIT, 4))
+    case.end_phase()
+
+    # Five Deletions before the first response: every one applies, whatever the order of the
+    # responses, and the UPF may then give the last SEID to a new session
+    doomed = [template(numbers) for _ in range(5)]
+    for session in doomed:
+        establish(case, peers, session)
+    case.end_phase()
+    requests = [peers.deletion(session.up_seid) for session in doomed]
+    for _, frame in requests:
+        case.send(frame)
+    for position in (1, 4, 0, 3, 2):
+        case.send(peers.deletion_response(requests[position][0], doomed[position].cp_seid))
+    case.end_phase()
+    for session in doomed:
+        case.check(uplink(session.teid_of(1), session.ue, qfi=1), NO_SESSION)
+    case.end_phase()
+    heir = template(numbers)
+    heir.up_seid = doomed[4].up_seid
+    establish(case, peers, heir)
+    case.end_phase()
+    case.check(uplink(heir.teid_of(1), heir.ue, qfi=1), (HIT, 1))
+    case.check(uplink(doomed[4].teid_of(1), doomed[4].ue, qfi=1), NO_SESSION)
+    case.end_phase()
+
+    # A retransmission more than 2**22 requests after its commit is taken as new and applied again
+    late_sequence, late = modify(case, peers, heir, update_fars=[FarSpec(1, DROP, None)])
+    modify(case, peers, heir, update_fars=[FarSpec(1, FORW, IF_CORE)])
+    for _ in range(2):
+        peers.sequence = (peers.sequence + (1 << 21) + 8) & 0xFFFFFF
+        modify(case, peers, alpha, update_fars=[FarSpec(3, FORW, IF_SGI_LAN)])
+    case.send(late)
+    case.send(peers.modification_response(late_sequence, heir.cp_seid))
+    case.end_phase()
+    case.check(uplink(heir.teid_of(1), heir.ue, qfi=1), (HIT, 1))
+    case.end_phase()
+
+    # Sessions past index 256 and 512 keep their last commit in the second and third part of their
+    # spare record
+    indices = list(case.mirror.free_sessions)
+    small = []
+    for _ in range(indices.index(519) + 1):
+        session = Session(numbers, [PdrSpec(1, 10, IF_ACCESS, 1, teid=numbers.teid())], [FarSpec(1, FORW, IF_CORE)])
+        establish(case, peers, session)
+        small.append(session)
+        if len(small) % 64 == 0:
+            case.end_phase()
+    case.end_phase()
+    far = [s for s in small if index_of(case, s) in (300, 519)]
+    assert len(far) == 2
+    for session in far:
+        first_sequence, first = modify(case, peers, session, update_fars=[FarSpec(1, DROP, None)])
+        modify(case, peers, session, update_fars=[FarSpec(1, FORW | DUPL, IF_SGI_LAN)])
+        case.send(first)
+        case.send(peers.modification_response(first_sequence, session.cp_seid))
+    case.end_phase()
+    for session in far + small[:2]:
+        case.check(uplink(session.teid_of(1), 0), (HIT, 1))
+    case.end_phase()
     return case
 
 

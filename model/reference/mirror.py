@@ -10,12 +10,14 @@ PDR_RECORDS = 2048
 FAR_ROWS = 1024
 RESERVE_PDR = 256
 RESERVE_FAR = 64
-TXN_ENTRIES = 4
+RESERVE_TRANSACTIONS = 4
+SEQUENCE_BITS = 24
+SEQUENCE_STALE = 1 << 22
 TOS_CLASSES = 16
 STASH_ENTRIES = 8
 CUCKOO_MOVES = 16
-TXN_RECORDS = RESERVE_PDR // TXN_ENTRIES
-TXN_FARS = RESERVE_FAR // TXN_ENTRIES
+TXN_RECORDS = RESERVE_PDR // RESERVE_TRANSACTIONS
+TXN_FARS = RESERVE_FAR // RESERVE_TRANSACTIONS
 SESSION_PDRS = 8
 SESSION_FARS = 8
 SESSION_TEIDS = 8
@@ -71,6 +73,7 @@ class Session:
         self.pdrs = {}
         self.fars = {}
         self.keys = set()
+        self.sequence = None
 
     def rules(self):
         return sorted(self.pdrs.values(), key=lambda p: (p.precedence, p.serial))
@@ -220,6 +223,7 @@ class Mirror:
         self.free_sessions = deque(range(SESSIONS))
         self.tos_classes = {}
         self.pending = []
+        self.newest = None
         self.commits = 0
         self.log = []
         self.key_table = HashTable(2, lambda key: hashing.key_rows(*key))
@@ -254,14 +258,39 @@ class Mirror:
             self.note("malformed: %s" % error)
             return
         if message.kind in pfcp.REQUESTS:
-            if len(self.pending) == TXN_ENTRIES:
-                self.note("table full: sequence %d dropped" % message.sequence)
-                return
-            self.pending.append(transaction)
+            self.request(transaction)
         elif message.kind in pfcp.RESPONSES:
             self.respond(message, response)
         else:
             self.note("skipped type %d" % message.kind)
+
+    def request(self, transaction):
+        """A request is staged unless it repeats a pending one or one its session has committed."""
+        newest = self.newest
+        if newest is None or 0 < (transaction.sequence - newest) % (1 << SEQUENCE_BITS) < 1 << (SEQUENCE_BITS - 1):
+            self.newest = transaction.sequence
+        for other in self.pending:
+            if other.sequence == transaction.sequence and other.kind == transaction.kind:
+                self.note("retransmission: sequence %d pending" % transaction.sequence)
+                return
+        if transaction.kind != pfcp.ESTABLISHMENT_REQUEST:
+            session = self.by_seid.get(transaction.seid)
+            if session is None:
+                self.note("request for unknown SEID: sequence %d" % transaction.sequence)
+                return
+            if self.committed_before(session, transaction.sequence):
+                self.note("retransmission: sequence %d committed" % transaction.sequence)
+                return
+        self.pending.append(transaction)
+
+    def committed_before(self, session, sequence):
+        """The sequence number is not newer than the session's last committed one, which is forgotten
+        once it falls 2**22 behind the newest request seen."""
+        last = session.sequence
+        modulus = 1 << SEQUENCE_BITS
+        if last is None or (self.newest - last) % modulus >= SEQUENCE_STALE:
+            return False
+        return (last - sequence) % modulus < modulus // 2
 
     def respond(self, message, response):
         for transaction in self.pending:
@@ -305,6 +334,7 @@ class Mirror:
         self.by_seid[seid] = session
         self.seid_table.insert(seid)
         self.update_keys(session)
+        session.sequence = transaction.sequence
         self.commits += 1
 
     def modify(self, transaction, response):
@@ -333,6 +363,7 @@ class Mirror:
         self.resolve(session, pdrs, response, released)
         session.fars = fars
         self.update_keys(session)
+        session.sequence = transaction.sequence
         self.commits += 1
 
     def delete(self, transaction):
