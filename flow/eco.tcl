@@ -39,6 +39,10 @@ proc net_signature {net} {
 
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 report_scenes "before"
+set report $out/5_eco_timing.txt
+report_checks -path_delay min -scenes FF -group_path_count 10 -format end -digits 1 > $report
+report_checks -path_delay min -scenes FF -fields {slew cap} -digits 1 >> $report
+report_checks -path_delay max -scenes SS -group_path_count 5 -format end -digits 1 >> $report
 set setup_slack [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene SS] max]]
 set hold_slack [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene FF] min]]
 
@@ -50,7 +54,13 @@ if {$setup_slack < 0 || $hold_slack < 0} {
   }
 
   # Repairs on the extracted parasitics, then legal places for the new cells
-  global_route -start_incremental
+  # The global router gets the capacities of the routing stage. Its estimate of the
+  # changed nets may show congestion where the detailed wires already run, which the
+  # detailed router settles, so congestion is allowed here.
+  set_global_routing_layer_adjustment $signal_layers 0.3
+  set_global_routing_layer_adjustment M2 0.5
+  set_global_routing_layer_adjustment M3 0.4
+  global_route -start_incremental -allow_congestion
   if {$setup_slack < 0} {
     repair_timing -setup -repair_tns $repair_tns -max_passes $repair_passes
   }
@@ -69,7 +79,7 @@ if {$setup_slack < 0 || $hold_slack < 0} {
     incr changed
   }
   puts "eco: $changed nets rerouted"
-  global_route -end_incremental
+  global_route -end_incremental -allow_congestion
   detailed_route \
     -output_drc $out/5_eco_drc.rpt -verbose 1
 } else {

@@ -102,8 +102,10 @@ proc snake {members} {
   return [concat $north $south]
 }
 
-# APB tree as one segment at the head of the chain whose band holds its median flop
-# Only one change of tree then remains, taken by one lockup latch.
+# APB tree as one segment behind the first flop of the chain whose band holds its median flop
+# A lockup latch takes each of the two changes of tree. With the segment at the head,
+# scan_in reached an APB flop through the core-timed port budget and missed the one-period
+# bound between the clocks by 30.6 ps (run17).
 set apb [snake [lsearch -all -inline -exact -index 3 $flops pclk]]
 set core [lsort -real -decreasing -index 2 [lsearch -all -inline -exact -index 3 $flops core_clk]]
 set apb_host -1
@@ -126,7 +128,7 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   set band [snake [lrange $core $first [expr {$first + $length - 1}]]]
   incr first $length
   if {$chain == $apb_host} {
-    set band [concat $apb $band]
+    set band [concat [lrange $band 0 0] $apb [lrange $band 1 end]]
   }
   lappend chains $band
 }
