@@ -167,6 +167,7 @@ module algenib_cls_tb;
   desc_item_t desc_queue[$];
   inflight_t inflight[$];
   longint unsigned descriptors_accepted = 0;
+  longint unsigned hits_taken = 0;
   longint unsigned descriptors_dropped = 0;
   longint unsigned results_checked = 0;
   longint unsigned last_accept_cycle = 0;
@@ -244,6 +245,10 @@ module algenib_cls_tb;
     end
     result_stalled <= core_rst_n && res_valid && !res_ready;
     stalled_data <= res_data;
+
+    if (core_rst_n && res_valid && res_ready && res_data[63:62] == STATUS_HIT) begin
+      hits_taken <= hits_taken + 1;
+    end
 
     if (checks_armed && core_rst_n && res_valid && res_ready) begin
       if (inflight.size() == 0) begin

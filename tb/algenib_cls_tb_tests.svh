@@ -113,8 +113,14 @@ localparam int HELD_RESULTS = 17;
 
 task automatic held_results_check();
   longint unsigned accepted_before;
+  longint unsigned hits_before;
+  logic [31:0] counted_before;
+  logic [31:0] counted_after;
   int taken;
 
+  // HITS counts each hit once, however long it waits at the port
+  read_value(REG_COUNT_BASE + 12'(4 * COUNT_HITS), counted_before);
+  hits_before = hits_taken;
   res_ready_percent = 0;
   wait_core_cycles(4);
   accepted_before = descriptors_accepted;
@@ -144,6 +150,11 @@ task automatic held_results_check();
   end else if (result_cycles[HELD_RESULTS - 1] - result_cycles[0] != HELD_RESULTS - 1) begin
     fail($sformatf("the %0d held results took %0d cycles to leave, expected %0d", HELD_RESULTS,
                    result_cycles[HELD_RESULTS - 1] - result_cycles[0] + 1, HELD_RESULTS));
+  end
+  wait_core_cycles(4);
+  read_value(REG_COUNT_BASE + 12'(4 * COUNT_HITS), counted_after);
+  if (counted_after - counted_before != 32'(hits_taken - hits_before)) begin
+    fail($sformatf("HITS rose by %0d over %0d held hits", counted_after - counted_before, hits_taken - hits_before));
   end
   $display("held results: %0d taken with res_ready low, %0d cycles to leave", taken,
            result_cycles.size() >= HELD_RESULTS ? result_cycles[HELD_RESULTS - 1] - result_cycles[0] + 1 : 0);
