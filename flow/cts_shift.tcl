@@ -32,6 +32,33 @@ report_clock_skew -digits 1 > $report
 report_scenes "before repair"
 report_checks -path_delay min -scenes FF -group_path_count 5 -format end -digits 1 >> $report
 
+# Reset removal at the synchronizers
+# In test mode the reset ports reach the synchronizers' asynchronous pins almost at once,
+# and sign-off found removal at SS short by up to 32.5 ps (run15). Three buffers ahead of
+# each group of those pins delay the release; in func the ports are bounded to one core
+# period and have no removal check.
+set block [ord::get_db_block]
+set reset_groups [dict create]
+foreach inst [$block getInsts] {
+  if {![string match DFFASRHQN* [[$inst getMaster] getName]]} continue
+  foreach pin_name {RESETN} {
+    set pin [$inst findITerm $pin_name]
+    if {$pin eq "NULL" || [$pin getNet] eq "NULL"} continue
+    dict lappend reset_groups [[$pin getNet] getName] "[$inst getName]/$pin_name"
+  }
+}
+set reset_buffers 0
+dict for {net_name pins} $reset_groups {
+  set net $net_name
+  for {set stage 0} {$stage < 3} {incr stage} {
+    insert_buffer -net $net -load_pins $pins -buffer_cell BUFx2_ASAP7_75t_R -buffer_name reset_delay
+    set net [[[[$block findInst [lindex [split [lindex $pins 0] /] 0]] findITerm [lindex [split [lindex $pins 0] /] 1]] getNet] getName]
+    incr reset_buffers
+  }
+}
+puts "reset delay buffers: $reset_buffers on [dict size $reset_groups] nets"
+estimate_parasitics -placement
+
 # Hold of the shift and capture paths
 # scan_en is free here, so the chains and the capture paths between the trees are
 # both repaired. Setup in shift has microseconds to spare.

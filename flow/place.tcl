@@ -22,6 +22,12 @@ global_placement -density $place_density -pad_left 1 -pad_right 1
 # Scan chains by location
 source flow/scan_stitch.tcl
 
+# Tie cells beside their loads
+# Synthesis leaves one tie cell of each kind, and the TIELO drove 925 inputs with 14 ns of
+# slew at sign-off (run15).
+repair_tie_fanout -separation 1.0 TIELOx1_ASAP7_75t_L/L
+repair_tie_fanout -separation 1.0 TIEHIx1_ASAP7_75t_L/H
+
 # Slew, capacitance and fanout, then setup with ideal clocks
 # scan_en is held at 0 in func, and repair_design leaves a constant net alone, so it is
 # freed for this step to get its net to every scan flop buffered for shift.

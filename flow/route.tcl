@@ -24,10 +24,12 @@ global_route -congestion_iterations 30 -verbose -congestion_report_file $out/5_1
 
 # Repair on the global routes
 # Hold at FF read a few picoseconds short on the routed wires after the tree's repair (run15
-# trial), so both sides are repaired here, where only the changed nets are routed again.
+# trial), and a few outputs were over their capacitance limit at sign-off, so slew,
+# capacitance, setup and hold are repaired here, where only the changed nets are routed again.
 estimate_parasitics -global_routing
 set_dont_use $dont_use_cells
 global_route -start_incremental
+repair_design
 repair_timing -setup -repair_tns $repair_tns -max_passes $repair_passes
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
