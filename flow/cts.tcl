@@ -151,7 +151,8 @@ foreach pin $sram_clock_pins {
 # Long leaf nets split
 # Under the lane clock gates the builder left leaf nets of about ten registers spread
 # over 50 to 80 um, up to 106 ps of slew at TT (run16). The half of the loads farther
-# from the driver gets a buffer of its own at its centre.
+# from the driver gets a buffer of its own at its centre, fed beside the driver so that
+# both halves keep the leaf's latency.
 set split_nets 0
 foreach inst [$block getInsts] {
   if {![string match clkbuf* [$inst getName]] || [string match clkbuf_sram* [$inst getName]]} continue
@@ -178,9 +179,18 @@ foreach inst [$block getInsts] {
   set far [lrange $ranked [expr {[llength $ranked] / 2}] end]
   set centre_x [expr {[tcl::mathop::+ {*}[lmap load $far { lindex $load 2 }]] / double([llength $far]) / 1000.0}]
   set centre_y [expr {[tcl::mathop::+ {*}[lmap load $far { lindex $load 3 }]] / double([llength $far]) / 1000.0}]
-  set pins [lmap load $far { set pin [lindex $load 1]; string cat [[$pin getInst] getName] / [[$pin getMTerm] getName] }]
-  insert_buffer -net [$net getName] -load_pins $pins -buffer_cell BUFx4_ASAP7_75t_R \
-    -location [list $centre_x $centre_y] -buffer_name clkbuf_split
+  set sibling [odb::dbInst_create $block [$inst getMaster] clkbuf_split_$split_nets]
+  $sibling setLocation [expr {int($centre_x * 1000)}] [expr {int($centre_y * 1000)}]
+  $sibling setPlacementStatus PLACED
+  set sibling_net [odb::dbNet_create $block clknet_split_$split_nets]
+  $sibling_net setSigType CLOCK
+  [$sibling findITerm A] connect [[$inst findITerm A] getNet]
+  [$sibling findITerm Y] connect $sibling_net
+  foreach load $far {
+    set pin [lindex $load 1]
+    $pin disconnect
+    $pin connect $sibling_net
+  }
   incr split_nets
 }
 puts "long clock leaf nets split: $split_nets"
@@ -216,6 +226,21 @@ puts [format "mean arrival at SS after %d delay buffers: core_clk %.1f, pclk %.1
 puts [format "mean arrival at FF: core_clk %.1f, pclk %.1f" [mean_clock_arrival core_clk FF] [mean_clock_arrival pclk FF]]
 detailed_placement
 global_connect
+
+# Clock nets left to the tree
+# With the SDC's clock-path slew limit, repair_design put wire buffers into the finished
+# tree, and APB registers on port paths ended up to 142 ps after the mean (run19).
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {![regexp {^(clkbuf|clkload|apb_tree_delay|scan_clk_)} [$inst getName]] && ![string match ICG* $master]
+      && ![string match *clock_mux.u_mux [$inst getName]]} continue
+  foreach pin [$inst getITerms] {
+    if {[$pin isOutputSignal] && [$pin getNet] ne "NULL"} { [$pin getNet] setDoNotTouch 1 }
+  }
+}
+foreach port {core_clk pclk scan_clk} {
+  [[$block findBTerm $port] getNet] setDoNotTouch 1
+}
 write_db $out/4_1_tree.odb
 
 # Port budgets against the built tree

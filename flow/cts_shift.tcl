@@ -62,7 +62,7 @@ estimate_parasitics -placement
 # Hold of the shift and capture paths
 # scan_en is free here, so the chains and the capture paths between the trees are
 # both repaired. Setup in shift has microseconds to spare.
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $shift_hold_margin
 detailed_placement
 optimize_mirroring
 global_connect

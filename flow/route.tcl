@@ -3,7 +3,7 @@ source flow/libraries.tcl
 source flow/settings.tcl
 source flow/corners.tcl
 
-read_db $out/4_cts.odb
+read_db $out/5_0_repair.odb
 define_corners SS FF
 read_corner_views SS
 read_corner_views FF
@@ -22,19 +22,6 @@ set_global_routing_layer_adjustment M2 0.5
 set_global_routing_layer_adjustment M3 0.4
 global_route -congestion_iterations 30 -verbose -congestion_report_file $out/5_1_grt_congestion.rpt
 
-# Repair on the global routes
-# Hold at FF read a few picoseconds short on the routed wires after the tree's repair (run15
-# trial), and a few outputs were over their capacitance limit at sign-off, so slew,
-# capacitance, setup and hold are repaired here, where only the changed nets are routed again.
-estimate_parasitics -global_routing
-set_dont_use $dont_use_cells
-global_route -start_incremental
-repair_design
-repair_timing -setup -repair_tns $repair_tns -max_passes $repair_passes
-repair_timing -hold -hold_margin $hold_margin
-detailed_placement
-global_route -end_incremental -congestion_report_file $out/5_1_grt_incremental.rpt
-global_connect
 write_guides $out/5_1_grt.guide
 write_db $out/5_1_grt.odb
 

@@ -1,0 +1,38 @@
+# Repair on the global routes of the clocked design (openroad -exit flow/grt_repair.tcl)
+source flow/libraries.tcl
+source flow/settings.tcl
+source flow/corners.tcl
+
+read_db $out/4_cts.odb
+define_corners SS FF
+read_corner_views SS
+read_corner_views FF
+set ::clock_tree_built 1
+read_sdc sdc/func.sdc
+set_thread_count [expr {min($::env(NUM_CORES), 8)}]
+source $platform/setRC.tcl
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+# Global route
+# Without -allow_congestion the router stops with an error if overflow is left.
+# M2 gets the most reserve: most end-of-line and short markers of the first detailed pass
+# were on M2 (run14) with 0.3 on every layer.
+set_global_routing_layer_adjustment $signal_layers 0.3
+set_global_routing_layer_adjustment M2 0.5
+set_global_routing_layer_adjustment M3 0.4
+global_route -congestion_iterations 30 -verbose -congestion_report_file $out/5_0_grt_congestion.rpt
+
+# Repair on the global routes
+# Hold at FF read a few picoseconds short on the routed wires after the tree's repair (run15
+# trial), and a few outputs were over their capacitance limit at sign-off, so slew,
+# capacitance, setup and hold are repaired here. The routing stage routes again from the
+# result, because the incremental router stopped with GRT-0229 on run19.
+estimate_parasitics -global_routing
+set_dont_use $dont_use_cells
+repair_design
+repair_timing -setup -repair_tns $repair_tns -max_passes $repair_passes
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+global_connect
+check_placement -verbose
+write_db $out/5_0_repair.odb
