@@ -1150,6 +1150,14 @@ analysis are 1.8 mW per active 256x128 macro and 1.2 mW per 256x64 macro, 33.6 m
 active (48 mA), and the cells' share comes from the activity of the sustained workload. On VDDA the
 sensor draws 0.4 mA, so the feed from the bump may have at most 35 ohm.
 
+The bumps of VDD and VSS alternate on a 25 um checkerboard over the block, so each supply's bumps
+are 50 um apart along both axes, and the site nearest the sensor carries VDDA. The chip's array
+runs on past the block, so every site whose centre lies on the die counts, the row along the north
+edge included (60 VDD and 59 VSS bumps). The sign-off takes up to three feed points on the M9
+strap under each bump, listed in the configuration by ``make power-sources``. When only whole
+pads on the die counted, the row along the north edge was missing and the cells there, 25 um from
+the nearest bump row, saw 3.5% on VDD and 5.3% on VSS (run15).
+
 .. list-table::
    :header-rows: 1
    :widths: 40 30 30
