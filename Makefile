@@ -24,6 +24,9 @@ ci: check-vectors bench coverage place early floorplan-check
 .PHONY: signoff own-checks
 signoff: finish
 	status=0; signoff run $(SIGNOFF_CONFIG) -j $(NUM_CORES) --out build/signoff || status=$$?; \
+	  for corner in SS TT FF; do \
+	    ln -sf $(CURDIR)/build/signoff/parasitics/$$corner.spef $(FLOW_BUILD)/6_final_$$(echo $$corner | tr A-Z a-z).spef; \
+	  done; \
 	  $(MAKE) -k own-checks || status=1; exit $$status
 
 own-checks: scan-sim four-state vt-share layout-check clock-slew

@@ -18,9 +18,3 @@ check_placement -verbose
 write_db $out/6_final.odb
 write_def $out/6_final.def
 write_verilog -remove_cells $fill_cells $out/6_final.v
-
-# Parasitics for the project's own clock slew check
-# Extraction comes after the database and DEF are written, because it drops the
-# router's patches.
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $out/6_final.spef
