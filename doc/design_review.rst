@@ -152,10 +152,11 @@ Tests are runs of the top-level testbench (``+test=NAME``) and runs of the flow.
        as asynchronous and shift fixes ``scan_en`` at 1.
      - medium
      - The shift mode fixes ``test_mode`` at 1 and leaves ``scan_en`` free, so ``scan_clk`` times
-       the capture paths too, those between the two trees included. Hold on them is repaired
-       after the clock tree.
-     - Placement run with the shift mode (run12: no setup miss). Hold at FF after the clock tree
-       is not run yet.
+       the capture paths too, those between the two trees included. The APB tree is delayed at
+       its root to the core tree's latency, and hold in shift is repaired after the clock tree.
+     - run15 and run20 in shift. Before the delay and the repair, shift hold missed by 424 ps
+       (run14). At sign-off (run20) the paths between the trees meet hold; N4 input ports into
+       the beat buffer still miss by up to 17.2 ps, listed as pending.
    * - R17
      - A Modification is committed and its response lost after the tap. A later Modification of
        the session commits, then the SMF retransmits the first one, and the engine applies it

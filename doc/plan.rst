@@ -900,14 +900,14 @@ There are two modes:
   and the capture cycles (``scan_en`` at 0), including the paths between the core and APB trees
   that func leaves to the synchronizers.
 
-Every flip-flop outside the synchronizers is a scan flop, in 16 chains of 840 or 841 (13,441
-flops before the update engine's last changes). The chains are stitched by location after global
-placement: the core flops are cut into 16 bands from north to south, matching the order of the
-scan pins on the west edge, and each chain runs east on the north half of its band and back on
-the south half, so it starts and ends near its pins. The 73 flops on the APB tree form one
-segment at the head of chain 4, followed by a lockup latch (``DLLx1``) on the APB clock, so no
-other chain changes clock. ASAP7's scan flop has only an inverted output, so a chain of odd length
-inverts. Every clock
+Every flip-flop outside the synchronizers is a scan flop, in 16 chains of 840 or 841 (13,455
+flops in run20). The chains are stitched by location after global placement: the core flops are
+cut into 16 bands from north to south, matching the order of the scan pins on the west edge, and
+each chain runs east on the north half of its band and back on the south half, so it starts and
+ends near its pins. The 73 flops on the APB tree form one segment behind the first flop of the
+chain whose band holds them, with a lockup latch (``DLLx1``) at each change of tree, so scan_in
+and scan_out always meet core flops and no other chain changes clock. ASAP7's scan flop has only
+an inverted output, so a chain of odd length inverts. Every clock
 gate is an ICG (``clock_gate``) whose test enable is ``scan_en``, so every gated flop shifts.
 The lanes sit behind one gate each, enabled while the lane holds a descriptor and whenever the
 front end holds a job that could start (its last stage valid or its wait queue not empty). That

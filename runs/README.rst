@@ -26,15 +26,28 @@ run13     placement, early,         95,601             +0.7 ps      0           
 run14     clock trees, global       95,601             -70.0 ps     -0.20 ns    +3.1 ps     0          36,431    --
           route, detailed route
           stopped
+run15     run13's placement to      95,601             -28.4 ps     -0.98 ns    -1.2 ps     0          0 router  --
+          GDS, sign-off trial                          (sign-off)               (sign-off)             73 deck
+run16     clock trees, RTL with     95,420             +0.8 ps      0           +5.0 ps     --         not run   --
+          wake and hit register
+run17     clock trees, stitched     95,420             -30.6 ps     -0.03 ns    +5.0 ps     --         not run   --
+          chains
+run19     clock trees, engine       95,825             -74.8 ps     -1.80 ns    -0.2 ps     0          not run   --
+          changes; route stopped
+          at GRT-0229
+run20     synthesis to GDS and      95,825;            -64.3 ps     -1.65 ns    -2.8 ps     0          0 router  39,979
+          the whole sign-off run    108,100 placed     (sign-off)               (sign-off)             80 deck
 ========  ========================  =================  ===========  ==========  ==========  =========  ========  =================
 
 Cells are the synthesized count unless marked placed. Hold is at SS with ideal clocks, except
-run14's, which is at FF after the clock tree, where WNS and TNS are the func setup figures at SS.
+from run14 on, where it is func hold at FF (after the clock tree, or at sign-off where marked) and
+WNS and TNS are func setup at SS. The DRC column of run15 and run20 gives the detailed router's
+markers and the kit deck's markers in the sampled windows. run20's area is the sign-off's cells
+(14,298.2 um2) and macros (25,680.6 um2).
 run14's DRC count is the detailed router's after its first pass. Overflow is
 the total of a global route with two rip-up rounds (flow/congestion.tcl), without the clock
 (also without a 1,043-pin net in run5 and the unbuffered scan_en in run9). Area is report_design_area after placement (cells and macros), except for run3. run11's
-slack is where repair_timing started, after repair_design. No run has finished detailed routing
-yet, so no run has a final DRC count.
+slack is where repair_timing started, after repair_design.
 
 Records
 -------
@@ -53,4 +66,8 @@ run13.rst     init_active and the timeout compares from flip-flops; global_conne
               after the repairs, found by the floorplan check's new supply item
 run14.rst     first clock trees and global route; detailed routing stopped at its
               first pass; what the SDC and the tree need next
+run15.rst     APB tree delayed to the core tree's latency, hold repair in shift,
+              routing to zero router markers, the first sign-off trial and its fixes
+run20.rst     the first full pass of the frozen RTL: scan chains, clock trees,
+              routing, GDS and the whole sign-off run
 ============  ========================================================================
