@@ -462,7 +462,9 @@ then sent to the engine as operations (``operation_t`` in the package):
 
 The engine acts on a message only at its OP_END, so a fault found late in a message still
 discards it whole. When the engine can't take an operation the walker stops, then the byte
-register, then the two-beat buffer and finally ``n4_tready``, so no byte is lost. With every
+register, then the two-beat buffer and finally ``n4_tready``, so no byte is lost. The buffer is
+a ring of two slots with a write and a read pointer, because ``n4_tvalid`` comes with half the
+cycle gone and can only enable the slot that the write pointer names. With every
 operation taken at once the parser kept 0.95 bytes a cycle (about 7.6 Gb/s) on random
 well-formed traffic. In the block the engine sets the rate, with about 20 cycles for each stored
 operation and the commits below, which is still far above the N4 rate of one UPF.

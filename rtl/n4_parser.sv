@@ -68,6 +68,11 @@ module n4_parser
   logic [1:0][63:0] beat_data;
   logic [1:0][7:0] beat_keep;
   logic [1:0] beat_last;
+  logic write_slot;
+  logic read_slot;
+  logic [63:0] head_data;
+  logic [7:0] head_keep;
+  logic head_last;
   logic [2:0] byte_pointer;
   logic [2:0] next_pointer;
   logic head_final;
@@ -225,9 +230,15 @@ module n4_parser
   logic send_malformed_event;
 
   // Beat buffer, n4_tready comes straight from a flop
+  // The buffer is a ring of two slots, so n4_tvalid only enables the slot that the
+  // write pointer names. It arrives with half the period gone, and as the select of a
+  // shifting buffer it missed setup at the slow corner by 62 ps (run20).
   assign beat_push = n4_tvalid & n4_tready;
+  assign head_data = beat_data[read_slot];
+  assign head_keep = beat_keep[read_slot];
+  assign head_last = beat_last[read_slot];
   assign next_pointer = byte_pointer + 3'd1;
-  assign head_final = (byte_pointer == 3'd7) | ~beat_keep[0][next_pointer] | ~beat_keep[0][0];
+  assign head_final = (byte_pointer == 3'd7) | ~head_keep[next_pointer] | ~head_keep[0];
   assign byte_load = (beat_count != 2'd0) & (~byte_valid | take);
   assign beat_pop = byte_load & head_final;
 
@@ -243,10 +254,14 @@ module n4_parser
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       beat_count <= '0;
+      write_slot <= 1'b0;
+      read_slot <= 1'b0;
       byte_pointer <= '0;
       n4_tready <= 1'b0;
     end else begin
       beat_count <= beat_count_next;
+      write_slot <= write_slot ^ beat_push;
+      read_slot <= read_slot ^ beat_pop;
       n4_tready <= init_done & (beat_count_next != 2'd2);
       if (beat_pop) begin
         byte_pointer <= '0;
@@ -257,19 +272,10 @@ module n4_parser
   end
 
   always_ff @(posedge clk) begin
-    if (beat_pop && (beat_count == 2'd2)) begin
-      beat_data[0] <= beat_data[1];
-      beat_keep[0] <= beat_keep[1];
-      beat_last[0] <= beat_last[1];
-    end else if (beat_push && ((beat_count == 2'd0) || (beat_pop && (beat_count == 2'd1)))) begin
-      beat_data[0] <= n4_tdata;
-      beat_keep[0] <= n4_tkeep;
-      beat_last[0] <= n4_tlast;
-    end
-    if (beat_push && (beat_count_next == 2'd2)) begin
-      beat_data[1] <= n4_tdata;
-      beat_keep[1] <= n4_tkeep;
-      beat_last[1] <= n4_tlast;
+    if (beat_push) begin
+      beat_data[write_slot] <= n4_tdata;
+      beat_keep[write_slot] <= n4_tkeep;
+      beat_last[write_slot] <= n4_tlast;
     end
   end
 
@@ -286,15 +292,15 @@ module n4_parser
 
   // Zero and one flags of the byte are found here to shorten the walker's
   // length checks
-  assign next_byte = beat_data[0][8*byte_pointer +: 8];
+  assign next_byte = head_data[8*byte_pointer +: 8];
 
   always_ff @(posedge clk) begin
     if (byte_load) begin
       byte_data <= next_byte;
       byte_zero <= (next_byte == 8'd0);
       byte_one <= (next_byte == 8'd1);
-      byte_present <= beat_keep[0][0];
-      byte_last <= beat_last[0] & head_final;
+      byte_present <= head_keep[0];
+      byte_last <= head_last & head_final;
     end
   end
 
