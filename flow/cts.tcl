@@ -227,6 +227,37 @@ puts [format "mean arrival at FF: core_clk %.1f, pclk %.1f" [mean_clock_arrival 
 detailed_placement
 global_connect
 
+# Clock buffers upsized where the slew is high
+# A few leaves of 8 to 16 sinks over 40 um still had 61 to 76 ps of clock slew at TT
+# after routing (run20). Any clock buffer whose net reads over 45 ps at SS here moves up
+# one size, in two rounds.
+set clock_sizes {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R BUFx16f_ASAP7_75t_R}
+set upsized 0
+foreach round {1 2} {
+  estimate_parasitics -placement
+  set drivers [dict create]
+  foreach pin [get_pins -hierarchical {*/CLK */clk}] {
+    if {[get_property $pin slew_max] <= 45.0} continue
+    foreach driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
+      dict set drivers [get_full_name [get_cells -of_objects $driver]] 1
+    }
+  }
+  foreach name [dict keys $drivers] {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      set inst [$block findInst [string map {[ \\[ ] \\]} $name]]
+    }
+    if {$inst eq "NULL"} continue
+    set size [lsearch -exact $clock_sizes [[$inst getMaster] getName]]
+    if {$size < 0 || $size == [llength $clock_sizes] - 1} continue
+    $inst swapMaster [[ord::get_db] findMaster [lindex $clock_sizes [expr {$size + 1}]]]
+    incr upsized
+  }
+}
+puts "clock buffers upsized: $upsized"
+detailed_placement
+global_connect
+
 # Clock nets left to the tree
 # With the SDC's clock-path slew limit, repair_design put wire buffers into the finished
 # tree, and APB registers on port paths ended up to 142 ps after the mean (run19).

@@ -77,8 +77,10 @@ $(FLOW_BUILD)/4_cts.odb: flow/cts.tcl flow/cts_shift.tcl flow/cts_check.tcl flow
 	$(call run_stage,4_3_cts_check,openroad -exit -no_init -threads $(NUM_CORES) flow/cts_check.tcl)
 
 route: $(FLOW_BUILD)/5_route.odb
-$(FLOW_BUILD)/5_route.odb: flow/grt_repair.tcl flow/route.tcl $(FLOW_TCL) sdc/func.sdc $(FLOW_BUILD)/4_cts.odb
+$(FLOW_BUILD)/5_route.odb: flow/grt_repair.tcl flow/grt_shift.tcl flow/route.tcl $(FLOW_TCL) sdc/func.sdc sdc/shift.sdc \
+  $(FLOW_BUILD)/4_cts.odb
 	$(call run_stage,5_0_grt_repair,openroad -exit -no_init -threads $(NUM_CORES) flow/grt_repair.tcl)
+	$(call run_stage,5_0_grt_shift,openroad -exit -no_init -threads $(NUM_CORES) flow/grt_shift.tcl)
 	$(call run_stage,5_route,openroad -exit -no_init -threads $(NUM_CORES) flow/route.tcl)
 
 eco: $(FLOW_BUILD)/5_eco.odb

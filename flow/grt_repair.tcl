@@ -29,7 +29,15 @@ global_route -congestion_iterations 30 -verbose -congestion_report_file $out/5_0
 # result, because the incremental router stopped with GRT-0229 on run19.
 estimate_parasitics -global_routing
 set_dont_use $dont_use_cells
-repair_design
+# test_mode is held at 0 in func and repair_design leaves a constant net alone, so its
+# net to the clock muxes' selects had 739 ps of slew at SS (run20). It is freed for
+# this step, as scan_en is at placement.
+# The margins cover what detailed routing adds: 326 pins over the slew limit and one
+# output over its capacitance limit at SS (run20), most on INVx1 and BUFx2 drivers of six
+# to eleven loads.
+unset_case_analysis [get_ports {scan_en test_mode}]
+repair_design -slew_margin 20 -cap_margin 10
+set_case_analysis 0 [get_ports {scan_en test_mode}]
 repair_timing -setup -repair_tns $repair_tns -max_passes $repair_passes
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement

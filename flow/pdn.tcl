@@ -22,6 +22,41 @@ add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 10.8 -off
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.352 -pitch 12.5 -offset 3.0
 add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 0.8 -pitch 25.0 -offset 6.0
 add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 0.8 -pitch 25.0 -offset 6.0
+
+# Top VDD strap on M6
+# The pattern's last VDD strap on M6 is 10.8 um below the core's top edge, which leaves
+# the top rows and the upper half of the FAR macros on M5 alone. One more VDD strap
+# under the top M8 VDD strap (centre 8.4 um into its 25 um pattern) closes the gap.
+# Placed any higher, it would pull the M7 VDD straps up under the north pins.
+set dbu [$block getDbUnitsPerMicron]
+set core_height [expr {[[$block getCoreArea] dy] / double($dbu)}]
+add_pdn_stripe -grid core -layer M6 -width 0.288 -pitch 10.8 -nets VDD -number_of_straps 1 \
+  -offset [expr {8.4 + 25.0 * floor(($core_height - 9.2) / 25.0)}]
+
+# Strap pairs at SRAM halo edges
+# A row that stops at an SRAM's halo has its rails fed from one end only, and cts.tcl
+# places the SRAM clock buffers (about 19 uW each) at that end. A pair of M5 straps
+# 0.1 um outside the halo feeds that end. The offset is the centre of the pair's VSS strap.
+set sram_halo 2.0
+set core_x [expr {[[$block getCoreArea] xMin] / double($dbu)}]
+set pair_starts {}
+foreach inst [$block getInsts] {
+  if {![string match fakeram* [[$inst getMaster] getName]]} continue
+  set box [$inst getBBox]
+  set west [expr {[$box xMin] / double($dbu) - $sram_halo}]
+  set east [expr {[$box xMax] / double($dbu) + $sram_halo}]
+  foreach row [$block getRows] {
+    set row_box [$row getBBox]
+    if {[$row_box yMax] <= [$box yMin] || [$row_box yMin] >= [$box yMax]} continue
+    if {abs([$row_box xMax] / double($dbu) - $west) < 0.1} { lappend pair_starts [expr {$west - 0.1 - 0.312}] }
+    if {abs([$row_box xMin] / double($dbu) - $east) < 0.1} { lappend pair_starts [expr {$east + 0.1}] }
+  }
+}
+foreach start [lsort -real -unique $pair_starts] {
+  add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 10.8 \
+    -offset [expr {$start + 0.06 - $core_x}] -number_of_straps 1
+}
+
 add_pdn_connect -grid core -layers {M1 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 # The default via arrays break the V6 and V8 spacing rules.
@@ -32,9 +67,12 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 # SRAM grids
 # Each SRAM takes its M4 supply stripes up on three M5 strap pairs over the half away
 # from its pins. The pin side keeps one pair, so the pin nets can climb over it.
+# The south halo is 1.8 um because at 2.0 um the via to the VSS rail of the last row
+# under the FAR macros touches the halo and is dropped, which left that rail fed only
+# where a strap passes the macros (18 mV in run20).
 foreach {orient back pin_side} {R0 9.0 3.0 MY 0.6 12.8} {
   define_pdn_grid -name sram_$orient -voltage_domains CORE -macro -orient $orient \
-    -cells {fakeram_256x128 fakeram_256x64} -halo {2.0 2.0 2.0 2.0} -grid_over_boundary
+    -cells {fakeram_256x128 fakeram_256x64} -halo [list $sram_halo 1.8 $sram_halo $sram_halo] -grid_over_boundary
   add_pdn_stripe -grid sram_$orient -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset $back -number_of_straps 3
   add_pdn_stripe -grid sram_$orient -layer M5 -width 0.12 -spacing 0.072 -pitch 10.0 -offset $pin_side -number_of_straps 1
   add_pdn_connect -grid sram_$orient -layers {M4 M5}
@@ -52,13 +90,30 @@ add_pdn_stripe -grid sensor -layer M8 -width 0.8 -spacing 0.4 -pitch 4.8 -offset
 add_pdn_connect -grid sensor -layers {M7 M8}
 add_pdn_connect -grid sensor -layers {M8 M9} -cut_pitch 0.114
 
+# Rail vias
+# pdngen gives the end cuts of the M1-M2 rail vias only the 5 nm M2 end cap of the V2
+# array above, and the deck holds such a cut and a diagonal V1 on the next M2 track to
+# the 30 nm corner rule (V1.S.3). With a 10 nm M2 enclosure the 27 nm rule applies, which
+# the 28.5 nm diagonal meets. The kit value is put back after pdngen, so the router and
+# the signal vias keep the kit rule.
+set rail_via_rule [[[ord::get_db] getTech] findViaGenerateRule M2_M1]
+foreach index {0 1 2} {
+  set layer_rule [$rail_via_rule getViaLayerRule $index]
+  if {[[$layer_rule getLayer] getName] eq "M2"} {
+    set rail_via_m2 $layer_rule
+  }
+}
+set kit_enclosure [$rail_via_m2 getEnclosure]
+$rail_via_m2 setEnclosure [expr {round(0.010 * $dbu)}] 0
+
 pdngen
+
+$rail_via_m2 setEnclosure {*}$kit_enclosure
 
 # VDDA
 # pdngen puts every net of a domain on every strap, so VDDA is drawn here: an M9
 # strap over the sensor's VDDA pin, where its bump lands, joined to the pin by M8
 # pads in the gaps between the VDD and VSS pairs. The strap is the net's block pin.
-set dbu [$block getDbUnitsPerMicron]
 set tech [[ord::get_db] getTech]
 set analog [$block findNet VDDA]
 $analog setSpecial

@@ -14,10 +14,43 @@ set_wire_rc -clock -layer M5
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_dont_use $dont_use_cells
 
+# Synthesis buffers removed
+# abc strings its fan-out buffers into chains (nine BUFx2 of fan-out ten in a row on the
+# engine's build_position, 430 ps at SS in run20), so they are taken out here and
+# repair_design buffers those nets again after placement.
+remove_buffers
+
 # Global placement
 # Timing-driven placement ran for over an hour at this size, so timing is left to the
 # repairs that follow.
 global_placement -density $place_density -pad_left 1 -pad_right 1
+
+# APB registers gathered
+# The placer pulled a few APB-tree registers up to 180 um from the others, towards the
+# core logic that they feed, and their leaf of the small APB tree reached 157 ps of clock
+# slew at TT (run20). Every register of that tree more than 40 um from the median
+# goes to the median, and detailed placement finds it a legal site; the paths into the
+# core are crossings with a whole core period.
+set block [ord::get_db_block]
+set apb_registers {}
+foreach pin [[[[$block findInst u_apb_clock_mux.u_mux] findITerm Y] getNet] getITerms] {
+  if {[$pin isInputSignal] && [[$pin getMTerm] getName] eq "CLK"} {
+    lappend apb_registers [$pin getInst]
+  }
+}
+set xs [lsort -integer [lmap inst $apb_registers { lindex [$inst getLocation] 0 }]]
+set ys [lsort -integer [lmap inst $apb_registers { lindex [$inst getLocation] 1 }]]
+set median_x [lindex $xs [expr {[llength $xs] / 2}]]
+set median_y [lindex $ys [expr {[llength $ys] / 2}]]
+set gathered 0
+foreach inst $apb_registers {
+  lassign [$inst getLocation] x y
+  if {abs($x - $median_x) + abs($y - $median_y) > 40 * [$block getDbUnitsPerMicron]} {
+    $inst setLocation $median_x $median_y
+    incr gathered
+  }
+}
+puts "APB registers: [llength $apb_registers], $gathered gathered to ([expr {$median_x / 1000.0}], [expr {$median_y / 1000.0}])"
 
 # Scan chains by location
 source flow/scan_stitch.tcl

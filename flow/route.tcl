@@ -3,7 +3,7 @@ source flow/libraries.tcl
 source flow/settings.tcl
 source flow/corners.tcl
 
-read_db $out/5_0_repair.odb
+read_db $out/5_0_shift.odb
 define_corners SS FF
 read_corner_views SS
 read_corner_views FF

@@ -15,9 +15,8 @@ set clock_layers M4-M7
 set repair_tns 100
 set repair_passes 10
 
-# Hold repair at FF after the tree, in both modes, and on the global routes
-# With 5 ps, sign-off found one func endpoint 1.2 ps short at FF on run15's routed design.
-set hold_margin 10
-# Shift keeps more hold margin, because it is not repaired again on the global routes
-# (sign-off found up to 4.5 ps short at FF on run15's routed design with 5 ps).
-set shift_hold_margin 12
+# Hold repair at FF after the tree and on the global routes, in both modes
+# Sign-off read func hold 12.8 ps below the global-route estimate on run20's routed
+# design (-2.8 ps at FF with 10 ps), and shift lost as much.
+set hold_margin 15
+set shift_hold_margin 15

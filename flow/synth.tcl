@@ -44,7 +44,9 @@ hierarchy -check -top algenib_cls
 
 # Generic synthesis with the units kept apart
 # No adder map: the kit's FAx1 and HAxp5 are slow, so adders become Kogge-Stone gates.
-synth -top algenib_cls -run :fine
+# State machines keep their RTL encoding. Recoded ones (sdf_step, pdr_source, command,
+# modify_change went one-hot) leave the sign-off rtl check with registers it cannot match.
+synth -top algenib_cls -nofsm -run :fine
 synth -top algenib_cls -run fine: -noabc -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v
 chformal -remove
 renames -wire
