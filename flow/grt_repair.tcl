@@ -40,7 +40,9 @@ repair_design -slew_margin 20 -cap_margin 10
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 repair_timing -setup -repair_tns $repair_tns -max_passes $repair_passes
 repair_timing -hold -hold_margin $hold_margin
-detailed_placement
+# Buffers on nets that pass over the FAR macros land where no row lies within the
+# legalizer's default reach (wire19267 of run22, 40 um above the nearest row).
+detailed_placement -max_displacement {1500 200}
 global_connect
 check_placement -verbose
 write_db $out/5_0_repair.odb

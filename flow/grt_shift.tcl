@@ -40,7 +40,9 @@ repair_timing -hold -hold_margin $shift_hold_margin
 report_hold "after repair"
 report_checks -path_delay min -scenes FF -group_path_count 5 -format end -digits 1
 
-detailed_placement
+# Buffers on nets that pass over the FAR macros land where no row lies within the
+# legalizer's default reach (wire19267 of run22, 40 um above the nearest row).
+detailed_placement -max_displacement {1500 200}
 global_connect
 check_placement -verbose
 write_db $out/5_0_shift.odb
