@@ -17,8 +17,19 @@ set_dont_use $dont_use_cells
 # Synthesis buffers removed
 # abc strings its fan-out buffers into chains (nine BUFx2 of fan-out ten in a row on the
 # engine's build_position, 430 ps at SS in run20), so they are taken out here and
-# repair_design buffers those nets again after placement.
-remove_buffers
+# repair_design buffers those nets again after placement. Buffers next to a port stay:
+# without them the 16 scan_out ports shared the tie-low net, and stitching the chains
+# cut every load off that net (run23).
+set block [ord::get_db_block]
+set synthesis_buffers {}
+foreach inst [$block getInsts] {
+  if {![string match BUF* [[$inst getMaster] getName]]} continue
+  set input [[$inst findITerm A] getNet]
+  set output [[$inst findITerm Y] getNet]
+  if {[llength [$input getBTerms]] > 0 || [llength [$output getBTerms]] > 0} continue
+  lappend synthesis_buffers [$inst getName]
+}
+remove_buffers {*}$synthesis_buffers
 
 # Global placement
 # Timing-driven placement ran for over an hour at this size, so timing is left to the
@@ -31,7 +42,6 @@ global_placement -density $place_density -pad_left 1 -pad_right 1
 # slew at TT (run20). Every register of that tree more than 40 um from the median
 # goes to the median, and detailed placement finds it a legal site; the paths into the
 # core are crossings with a whole core period.
-set block [ord::get_db_block]
 set apb_registers {}
 foreach pin [[[[$block findInst u_apb_clock_mux.u_mux] findITerm Y] getNet] getITerms] {
   if {[$pin isInputSignal] && [[$pin getMTerm] getName] eq "CLK"} {
