@@ -154,9 +154,9 @@ Tests are runs of the top-level testbench (``+test=NAME``) and runs of the flow.
      - The shift mode fixes ``test_mode`` at 1 and leaves ``scan_en`` free, so ``scan_clk`` times
        the capture paths too, those between the two trees included. The APB tree is delayed at
        its root to the core tree's latency, and hold in shift is repaired after the clock tree.
-     - run15 and run20 in shift. Before the delay and the repair, shift hold missed by 424 ps
-       (run14). At sign-off (run20) the paths between the trees meet hold; N4 input ports into
-       the beat buffer still miss by up to 17.2 ps, listed as pending.
+     - run15, run20 and run23 in shift. Before the delay and the repair, shift hold missed by
+       424 ps (run14). At sign-off run20 still missed by 17.2 ps on N4 input ports; with shift
+       hold repaired on the global routes too, run23 meets it (+6.0 ps at FF).
    * - R17
      - A Modification is committed and its response lost after the tap. A later Modification of
        the session commits, then the SMF retransmits the first one, and the engine applies it

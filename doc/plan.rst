@@ -1160,6 +1160,15 @@ strap under each bump, listed in the configuration by ``make power-sources``. Wh
 pads on the die counted, the row along the north edge was missing and the cells there, 25 um from
 the nearest bump row, saw 3.5% on VDD and 5.3% on VSS (run15).
 
+A row that ends against an SRAM's halo is fed from one end only, and the SRAM clock buffers sit at
+that end, so a pair of M5 straps runs just outside the halo wherever rows end there. The last VDD
+strap of the M6 pattern lies 10.8 um below the core's top edge, so one more VDD strap on M6 runs
+under the top M8 VDD strap, and the SRAM grid's south halo is 1.8 um so that the rail just below
+the FAR macros keeps its vias. Without these, run20 saw 3.96% on VDD and 3.26% on VSS at the FAR
+macros' clock buffers; run23 saw 1.80% and 1.83%. The rail vias are drawn with a 10 nm M2
+enclosure, because the deck counts the 5 nm end cap of the V2 array above as none and then holds
+a pin-access cut on the next track to the 30 nm corner rule (V1.S.3).
+
 .. list-table::
    :header-rows: 1
    :widths: 40 30 30

@@ -37,13 +37,23 @@ run19     clock trees, engine       95,825             -74.8 ps     -1.80 ns    
           at GRT-0229
 run20     synthesis to GDS and      95,825;            -64.3 ps     -1.65 ns    -2.8 ps     0          0 router  39,979
           the whole sign-off run    108,100 placed     (sign-off)               (sign-off)             80 deck
+run21     placement of run20's      95,825             +0.6 ps      0           --          --         not run   --
+          netlist, synthesis
+          buffers removed
+run22     clock trees, new RTL;     95,826             +1.5 ps      0           +15.0 ps    --         not run   --
+          global-route repair
+          stopped at DPL-0036
+run23     synthesis to GDS and      95,926;            -63.4 ps     -2.04 ns    +6.0 ps     30         0 router  40,570
+          the whole sign-off run    110,063 placed     (sign-off)               (sign-off)             0 deck
 ========  ========================  =================  ===========  ==========  ==========  =========  ========  =================
 
 Cells are the synthesized count unless marked placed. Hold is at SS with ideal clocks, except
 from run14 on, where it is func hold at FF (after the clock tree, or at sign-off where marked) and
-WNS and TNS are func setup at SS. The DRC column of run15 and run20 gives the detailed router's
+WNS and TNS are func setup at SS. The DRC column of run15, run20 and run23 gives the detailed router's
 markers and the kit deck's markers in the sampled windows. run20's area is the sign-off's cells
-(14,298.2 um2) and macros (25,680.6 um2).
+(14,298.2 um2) and macros (25,680.6 um2). run21 and run22 kept 10 and 12 undriven nets from
+removing the scan_out ports' buffers (runs/run23.rst), so their slack is only a guide. run23's
+area is the sign-off's cells (14,889.1 um2) and macros.
 run14's DRC count is the detailed router's after its first pass. Overflow is
 the total of a global route with two rip-up rounds (flow/congestion.tcl), without the clock
 (also without a 1,043-pin net in run5 and the unbuffered scan_en in run9). Area is report_design_area after placement (cells and macros), except for run3. run11's
@@ -70,4 +80,7 @@ run15.rst     APB tree delayed to the core tree's latency, hold repair in shift,
               routing to zero router markers, the first sign-off trial and its fixes
 run20.rst     the first full pass of the frozen RTL: scan chains, clock trees,
               routing, GDS and the whole sign-off run
+run23.rst     the fixes for run20's misses (beat buffer ring, synthesis buffers
+              removed, -nofsm, grid straps and rail via caps, shift hold on the
+              global routes) and the whole sign-off run
 ============  ========================================================================
