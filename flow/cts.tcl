@@ -87,6 +87,17 @@ insert_chain u_core_clock_mux.u_mux/A1 $scan_repeaters $scan_pin [list $core_x $
 insert_chain u_apb_clock_mux.u_mux/A1 $scan_repeaters [list $apb_x [lindex $scan_pin 1]] [list $apb_x $apb_y] scan_clk_apb
 puts "scan_clk repeaters: $scan_repeaters on each path"
 
+# A strong buffer at each clock mux's output
+# The mux is an AO22x2 at the north edge, and the builder hung the register tree's root
+# buffer 90 um south of it: 71.7 ps at the mux output and 80.6 ps at the root's input
+# at TT (run23). A BUFx16f beside the mux drives that wire instead.
+foreach mux {u_core_clock_mux u_apb_clock_mux} {
+  set mux_inst [$block findInst $mux.u_mux]
+  lassign [$mux_inst getLocation] x y
+  insert_buffer -net [[[$mux_inst findITerm Y] getNet] getName] -buffer_cell BUFx16f_ASAP7_75t_R \
+    -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] -buffer_name clkbuf_mux_${mux}_
+}
+
 # SRAM clock pins, each on a buffer of its own beside the macro
 # The buffer hangs on the input net of the nearest ungated leaf buffer, so the SRAM is
 # clocked at about the registers' latency. Hung straight on a leaf, the FAR macros sat
@@ -195,6 +206,38 @@ foreach inst [$block getInsts] {
 }
 puts "long clock leaf nets split: $split_nets"
 
+# Leaf buffers beside their registers
+# Under the lane clock gates the builder left some leaf buffers 50 to 64 um from every
+# register that they drive (clkbuf_4_9_0 of lane 0: 16 registers 58 um west of it,
+# 127.8 ps of clock slew at TT in run23). A buffer that drives no other buffer and
+# stands more than 15 um from its loads' centre moves to that centre; the wire from its
+# parent, which drives only buffers, gets longer instead.
+set moved_leaves 0
+foreach inst [$block getInsts] {
+  if {![string match clkbuf* [$inst getName]] || [string match clkbuf_sram* [$inst getName]]} continue
+  set net [[$inst findITerm Y] getNet]
+  if {$net eq "NULL"} continue
+  set xs {}
+  set ys {}
+  set leaf 1
+  foreach pin [$net getITerms] {
+    if {![$pin isInputSignal]} continue
+    set load [$pin getInst]
+    if {[string match BUF* [[$load getMaster] getName]]} { set leaf 0; break }
+    lassign [$load getLocation] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  if {!$leaf || [llength $xs] == 0} continue
+  set centre_x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
+  set centre_y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+  lassign [$inst getLocation] x y
+  if {abs($x - $centre_x) + abs($y - $centre_y) <= 15000} continue
+  $inst setLocation $centre_x $centre_y
+  incr moved_leaves
+}
+puts "clock leaf buffers moved to their loads: $moved_leaves"
+
 # Legal positions for the clock buffers
 estimate_parasitics -placement
 detailed_placement
@@ -230,13 +273,15 @@ global_connect
 # Clock buffers upsized where the slew is high
 # A few leaves of 8 to 16 sinks over 40 um still had 61 to 76 ps of clock slew at TT
 # after routing (run20). Any clock buffer whose net reads over 45 ps at SS here moves up
-# one size, in two rounds.
+# one size, in two rounds. The tree buffers' own inputs count too: with the leaf buffers
+# moved to their registers, their parents' wires are longer.
 set clock_sizes {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R BUFx16f_ASAP7_75t_R}
 set upsized 0
 foreach round {1 2} {
   estimate_parasitics -placement
   set drivers [dict create]
-  foreach pin [get_pins -hierarchical {*/CLK */clk}] {
+  set tree_inputs [get_pins -quiet -of_objects [get_cells -quiet -hierarchical clkbuf*] -filter "direction == input"]
+  foreach pin [concat [get_pins -hierarchical {*/CLK */clk}] $tree_inputs] {
     if {[get_property $pin slew_max] <= 45.0} continue
     foreach driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
       dict set drivers [get_full_name [get_cells -of_objects $driver]] 1

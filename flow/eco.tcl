@@ -1,30 +1,15 @@
 # Routed database: timing on extracted parasitics, and the router's markers worked on again (openroad -exit flow/eco.tcl)
 source flow/libraries.tcl
 source flow/settings.tcl
-source flow/corners.tcl
+source flow/modes.tcl
 
 read_db $out/5_route.odb
-define_corners SS FF
-read_corner_views SS
-read_corner_views FF
-set ::clock_tree_built 1
-read_sdc sdc/func.sdc
+read_both_modes
 set_thread_count [expr {min($::env(NUM_CORES), 8)}]
 source $platform/setRC.tcl
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_dont_use $dont_use_cells
 set block [ord::get_db_block]
-
-proc report_scenes {label} {
-  foreach corner {SS FF} {
-    set scene [sta::find_scene $corner]
-    foreach side {max min} {
-      set worst [sta::time_sta_ui [sta::worst_slack_scene $scene $side]]
-      set total [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene $side]]
-      puts [format "eco %s func %s %s: worst slack %.1f, tns %.1f" $label $corner $side $worst $total]
-    }
-  }
-}
 
 # Markers that the router left are worked on again with the wires in place
 # Timing is repaired on the global routes, not here. On run15 OpenRCX read hold at FF 26.9 ps
@@ -50,6 +35,6 @@ write_db $out/5_eco.odb
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 report_scenes "extracted"
 set report $out/5_eco_timing.txt
-report_checks -path_delay min -scenes FF -group_path_count 10 -format end -digits 1 > $report
-report_checks -path_delay min -scenes FF -fields {slew cap} -digits 1 >> $report
-report_checks -path_delay max -scenes SS -group_path_count 5 -format end -digits 1 >> $report
+report_checks -path_delay min -scenes {func_FF shift_FF} -group_path_count 10 -format end -digits 1 > $report
+report_checks -path_delay min -scenes {func_FF shift_FF} -fields {slew cap} -digits 1 >> $report
+report_checks -path_delay max -scenes func_SS -group_path_count 5 -format end -digits 1 >> $report

@@ -13,7 +13,7 @@ export RTL_FILES
 
 SENSOR_VIEWS := views/thermal_droop_sensor.lef views/thermal_droop_sensor_ss.lib \
   views/thermal_droop_sensor_tt.lib views/thermal_droop_sensor_ff.lib
-FLOW_TCL := flow/libraries.tcl flow/settings.tcl
+FLOW_TCL := flow/libraries.tcl flow/settings.tcl flow/ports.tcl flow/modes.tcl
 
 # Each stage appends its wall time to stage_times.txt
 define run_stage
@@ -77,10 +77,9 @@ $(FLOW_BUILD)/4_cts.odb: flow/cts.tcl flow/cts_shift.tcl flow/cts_check.tcl flow
 	$(call run_stage,4_3_cts_check,openroad -exit -no_init -threads $(NUM_CORES) flow/cts_check.tcl)
 
 route: $(FLOW_BUILD)/5_route.odb
-$(FLOW_BUILD)/5_route.odb: flow/grt_repair.tcl flow/grt_shift.tcl flow/route.tcl $(FLOW_TCL) sdc/func.sdc sdc/shift.sdc \
+$(FLOW_BUILD)/5_route.odb: flow/grt_repair.tcl flow/route.tcl $(FLOW_TCL) sdc/func.sdc sdc/shift.sdc \
   $(FLOW_BUILD)/4_cts.odb
 	$(call run_stage,5_0_grt_repair,openroad -exit -no_init -threads $(NUM_CORES) flow/grt_repair.tcl)
-	$(call run_stage,5_0_grt_shift,openroad -exit -no_init -threads $(NUM_CORES) flow/grt_shift.tcl)
 	$(call run_stage,5_route,openroad -exit -no_init -threads $(NUM_CORES) flow/route.tcl)
 
 eco: $(FLOW_BUILD)/5_eco.odb

@@ -1,6 +1,7 @@
 # Placement at the slow corner: global placement, repairs with ideal clocks, detailed placement (openroad -exit flow/place.tcl)
 source flow/libraries.tcl
 source flow/settings.tcl
+source flow/ports.tcl
 
 read_db $out/2_3_pdn.odb
 read_corner_libs SS
@@ -30,6 +31,11 @@ foreach inst [$block getInsts] {
   lappend synthesis_buffers [$inst getName]
 }
 remove_buffers {*}$synthesis_buffers
+
+# A buffer at each port
+# Synthesis left most ports straight on logic, and the repairs buffered only some of
+# them: 26 ports had no buffer at sign-off (run23). Global placement places the new ones.
+buffer_bare_ports
 
 # Global placement
 # Timing-driven placement ran for over an hour at this size, so timing is left to the
@@ -64,6 +70,8 @@ puts "APB registers: [llength $apb_registers], $gathered gathered to ([expr {$me
 
 # Scan chains by location
 source flow/scan_stitch.tcl
+# Stitching puts scan_in on the first flop and the last flop's output on scan_out.
+buffer_bare_ports 1
 
 # Tie cells beside their loads
 # Synthesis leaves one tie cell of each kind, and the TIELO drove 925 inputs with 14 ns of

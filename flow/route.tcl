@@ -1,14 +1,10 @@
 # Global and detailed routing of the clocked design (openroad -exit flow/route.tcl)
 source flow/libraries.tcl
 source flow/settings.tcl
-source flow/corners.tcl
+source flow/modes.tcl
 
-read_db $out/5_0_shift.odb
-define_corners SS FF
-read_corner_views SS
-read_corner_views FF
-set ::clock_tree_built 1
-read_sdc sdc/func.sdc
+read_db $out/5_0_repair.odb
+read_both_modes
 set_thread_count [expr {min($::env(NUM_CORES), 8)}]
 source $platform/setRC.tcl
 set_routing_layers -signal $signal_layers -clock $clock_layers
@@ -27,19 +23,9 @@ write_db $out/5_1_grt.odb
 
 # Timing on the global routes
 estimate_parasitics -global_routing
-report_worst_slack -max -digits 1
-report_tns -max -digits 1
-report_worst_slack -min -digits 1
-foreach corner {SS FF} {
-  set scene [sta::find_scene $corner]
-  foreach side {max min} {
-    set worst [sta::time_sta_ui [sta::worst_slack_scene $scene $side]]
-    set total [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene $side]]
-    puts [format "global route %s %s: worst slack %.1f, tns %.1f" $corner $side $worst $total]
-  }
-}
-report_checks -path_delay max -scenes SS -group_path_count 5 -format end -digits 1 > $out/5_1_grt_timing.txt
-report_checks -path_delay min -scenes FF -group_path_count 5 -format end -digits 1 >> $out/5_1_grt_timing.txt
+report_scenes "global route"
+report_checks -path_delay max -scenes func_SS -group_path_count 5 -format end -digits 1 > $out/5_1_grt_timing.txt
+report_checks -path_delay min -scenes {func_FF shift_FF} -group_path_count 5 -format end -digits 1 >> $out/5_1_grt_timing.txt
 
 # Detailed route
 detailed_route \
