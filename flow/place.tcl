@@ -32,11 +32,6 @@ foreach inst [$block getInsts] {
 }
 remove_buffers {*}$synthesis_buffers
 
-# A buffer at each port
-# Synthesis left most ports straight on logic, and the repairs buffered only some of
-# them: 26 ports had no buffer at sign-off (run23). Global placement places the new ones.
-buffer_bare_ports
-
 # Global placement
 # Timing-driven placement ran for over an hour at this size, so timing is left to the
 # repairs that follow.
@@ -70,7 +65,13 @@ puts "APB registers: [llength $apb_registers], $gathered gathered to ([expr {$me
 
 # Scan chains by location
 source flow/scan_stitch.tcl
-# Stitching puts scan_in on the first flop and the last flop's output on scan_out.
+
+# A buffer at each port, beside its pin
+# Synthesis left most ports straight on logic, and the repairs buffered only some of
+# them: 26 ports had no buffer at sign-off (run23). Stitching puts scan_in on the first
+# flop and the last flop's output on scan_out. The buffers come after global placement,
+# which then places the same netlist as in run23; added before it, they changed its
+# result, and one flop found no legal site (run24's first attempt).
 buffer_bare_ports 1
 
 # Tie cells beside their loads
@@ -89,10 +90,14 @@ set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -repair_tns $repair_tns -max_passes $repair_passes
 
 # Legal rows, then a second setup pass on what legalization lost
-detailed_placement
+# Global placement stops at 19% overflow here (it diverges and goes back to its best
+# iteration, run23 and run24), and with the default reach of 500 sites and 100 rows one
+# flop found no site (u_pdr3.rdata[70], DPL-0036 in run24's first attempt), so the
+# legalizer reaches as far as in the later repairs.
+detailed_placement -max_displacement {1500 200}
 estimate_parasitics -placement
 repair_timing -setup -repair_tns $repair_tns -max_passes $repair_passes
-detailed_placement
+detailed_placement -max_displacement {1500 200}
 optimize_mirroring
 
 # Supply pins of the buffers and resized cells that the repairs added
