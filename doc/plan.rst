@@ -923,6 +923,13 @@ sit by unit. The pclk tree is small and stays in the west, beside the APB pins. 
 buffers at its root delays it to the core tree's mean latency, so that in shift the capture
 paths between the two trees need only a little hold repair. In func the clocks are asynchronous
 and the APB port budgets count from the tree's own mean arrival, so the delay costs nothing there.
+Each leaf buffer stands at the centre of the registers that it drives, and a BUFx16f beside each
+mux drives the wire to its tree's root.
+
+Both modes are repaired together: on the global routes the flow loads the func and shift
+constraints as four scenes (each mode at SS and FF), so that the hold buffers that shift needs
+on the input ports go only where func setup can afford them. Every switching port keeps a buffer
+between it and the logic.
 
 Resets
 ------
