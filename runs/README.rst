@@ -45,15 +45,19 @@ run22     clock trees, new RTL;     95,826             +1.5 ps      0           
           stopped at DPL-0036
 run23     synthesis to GDS and      95,926;            -63.4 ps     -2.04 ns    +6.0 ps     30         0 router  40,570
           the whole sign-off run    110,063 placed     (sign-off)               (sign-off)             0 deck
+run24     synthesis to GDS and      95,926;            -51.1 ps     -1.14 ns    -11.4 ps    32         0 router  40,306
+          the whole sign-off run,   108,692 placed     (sign-off)               (sign-off)             0 deck
+          both modes repaired
+          together
 ========  ========================  =================  ===========  ==========  ==========  =========  ========  =================
 
 Cells are the synthesized count unless marked placed. Hold is at SS with ideal clocks, except
 from run14 on, where it is func hold at FF (after the clock tree, or at sign-off where marked) and
-WNS and TNS are func setup at SS. The DRC column of run15, run20 and run23 gives the detailed router's
+WNS and TNS are func setup at SS. The DRC column of run15, run20, run23 and run24 gives the detailed router's
 markers and the kit deck's markers in the sampled windows. run20's area is the sign-off's cells
 (14,298.2 um2) and macros (25,680.6 um2). run21 and run22 kept 10 and 12 undriven nets from
 removing the scan_out ports' buffers (runs/run23.rst), so their slack is only a guide. run23's
-area is the sign-off's cells (14,889.1 um2) and macros.
+area is the sign-off's cells (14,889.1 um2) and macros, and run24's likewise (14,625.0 um2).
 run14's DRC count is the detailed router's after its first pass. Overflow is
 the total of a global route with two rip-up rounds (flow/congestion.tcl), without the clock
 (also without a 1,043-pin net in run5 and the unbuffered scan_en in run9). Area is report_design_area after placement (cells and macros), except for run3. run11's
@@ -83,4 +87,7 @@ run20.rst     the first full pass of the frozen RTL: scan chains, clock trees,
 run23.rst     the fixes for run20's misses (beat buffer ring, synthesis buffers
               removed, -nofsm, grid straps and rail via caps, shift hold on the
               global routes) and the whole sign-off run
+run24.rst     func and shift repaired together in four scenes, port buffers, clock
+              leaf buffers beside their registers; the routing stage's fresh
+              global route as the next cause; the whole sign-off run
 ============  ========================================================================
