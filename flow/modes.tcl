@@ -8,9 +8,9 @@
 # while it is the newest, and func comes last so that later case-analysis commands act
 # on func.
 #
-# The port budgets' helper looks up, by name in the current mode, the clock of every
+# The port-budget script (signoff's sdc.tcl) looks up, by name in the current mode, the clock of every
 # path tag that it meets, and the other mode's clocks are not there. While the second SDC
-# is read, a clock that the current mode lacks answers with a zero edge time; the helper
+# is read, a clock that the current mode lacks answers with a zero edge time; the script
 # keeps only the named clock's latencies, so those entries are dropped unread.
 
 proc modes_corner_files {corner} {
@@ -45,7 +45,7 @@ proc read_both_modes {} {
     foreach corner {SS FF} {
       define_scene ${mode}_$corner -mode $mode -liberty [modes_corner_files $corner]
     }
-    # The helper refuses a second input delay with a reference pin on a port; that
+    # The script refuses a second input delay with a reference pin on a port; that
     # guard is per session, and the other mode's delays are other objects.
     if {[namespace exists ::clock_arrival]} { set ::clock_arrival::referenced {} }
     read_sdc sdc/$mode.sdc

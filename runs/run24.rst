@@ -48,9 +48,9 @@ inputs over 50 ps from 233 to 42.
 
 OpenSTA in this OpenROAD does not switch back to a mode once a second one exists (``set_mode``
 on an existing mode leaves the newest current), so ``flow/modes.tcl`` gives each mode its
-scenes and SDC while it is the newest, shift first and func last. The port budgets' helper looks
+scenes and SDC while it is the newest, shift first and func last. The port-budget script looks
 up the clock of every path tag by name in the current mode; while the second SDC is read, a
-clock of the other mode answers with a zero edge time, and the helper keeps only the named
+clock of the other mode answers with a zero edge time, and the script keeps only the named
 clock's latencies.
 
 The first attempt
