@@ -1,40 +1,195 @@
-# Routed database: timing on extracted parasitics, and the router's markers worked on again (openroad -exit flow/eco.tcl)
+# Timing ECO on the routed database, on extracted parasitics (openroad -exit flow/eco.tcl)
+# Both modes' setup, hold and slew are judged on the sign-off extraction of the routed
+# wires and repaired there; the changed nets lose their wires, get new global routes
+# incrementally, and flow/eco_route.tcl routes them in detail.
+# Why: the repair on the global routes met every scene (func setup 0.0 ps at SS, hold
+# +15.0 ps), and the routed design read -51.1 ps setup at SS and -11.4 ps hold at FF
+# at sign-off (run24); rerouting the whole design after the repair moved slack by 30 to
+# 70 ps either way in trials on run24.
 source flow/libraries.tcl
 source flow/settings.tcl
 source flow/modes.tcl
+source flow/ports.tcl
 
-read_db $out/5_route.odb
+set round $::env(ECO_ROUND)
+set input [expr {$round == 1 ? "$out/5_route.odb" : "$out/5_eco_[expr {$round - 1}].odb"}]
+set spef $out/5_eco_${round}_in.spef
+set threads [expr {min($::env(NUM_CORES), 8)}]
+# Margins over the extracted slack (ps)
+set eco_setup_margin 10
+set eco_hold_margin 8
+# Clock-path slew at which a tree buffer is moved or upsized: the SDC's limit of 60 ps
+# at every corner, less 5 ps
+set eco_clock_slew 55
+
+# Extraction in its own session (flow/extract.tcl)
+exec env EXTRACT_ODB=$input EXTRACT_SPEF=$spef \
+  openroad -exit -no_init -threads $threads flow/extract.tcl >@ stdout 2>@ stderr
+
+read_db $input
 read_both_modes
-set_thread_count [expr {min($::env(NUM_CORES), 8)}]
+set_thread_count $threads
 source $platform/setRC.tcl
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_dont_use $dont_use_cells
 set block [ord::get_db_block]
 
-# Markers that the router left are worked on again with the wires in place
-# Timing is repaired on the global routes, not here. On run15 OpenRCX read hold at FF 26.9 ps
-# short where the sign-off's extraction found 1.2 ps, and the incremental reroute of the
-# repaired nets failed (GRT-0229, then over two million markers), so this stage only reports it.
-set violations 0
-if {[file exists $out/5_route_drc.rpt]} {
-  set drc [open $out/5_route_drc.rpt]
-  while {[gets $drc line] >= 0} {
-    if {[string match "violation type*" $line]} { incr violations }
+# Every scene reads the one extraction, as sign-off reads it at each corner
+foreach scene {func_SS func_FF shift_SS shift_FF} {
+  read_spef -corner $scene $spef
+}
+set report $out/5_eco_${round}_scenes.txt
+set scenes [open $report w]
+report_scenes "routed, extracted" $scenes
+puts [exec cat $report]
+report_check_types -max_slew -max_capacitance -violators
+
+# What each instance and net was before the repairs
+proc eco_snapshot {block} {
+  set instances [dict create]
+  foreach inst [$block getInsts] {
+    dict set instances [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
   }
-  close $drc
+  set nets [dict create]
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} continue
+    set pins {}
+    foreach iterm [$net getITerms] { lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName] }
+    foreach bterm [$net getBTerms] { lappend pins [$bterm getName] }
+    dict set nets [$net getName] [lsort $pins]
+  }
+  return [list $instances $nets]
 }
-puts "eco: $violations routing markers"
-if {$violations > 0} {
-  detailed_route -output_drc $out/5_eco_drc.rpt -verbose 1
+lassign [eco_snapshot $block] instances_before nets_before
+
+# Repairs on the extracted wires
+# Nets that a repair changes lose their extracted parasitics and are judged without
+# wire (EST-0027), so the repairs keep margins: the new wires' delay shows only in the
+# next round's extraction.
+global_route -start_incremental
+proc repair_design_free {} {
+  unset_case_analysis [get_ports {scan_en test_mode}]
+  repair_design -slew_margin 10 -cap_margin 10
+  set_case_analysis 0 [get_ports {scan_en test_mode}]
 }
+repair_design_free
+report_scenes "repair_design" $scenes
+repair_timing -setup -setup_margin $eco_setup_margin -repair_tns $repair_tns -max_passes $repair_passes
+report_scenes "setup" $scenes
+repair_timing -hold -hold_margin $eco_hold_margin
+report_scenes "hold" $scenes
+buffer_bare_ports 1
+repair_design_free
+report_scenes "final repairs" $scenes
 
-write_db $out/5_eco.odb
+# Clock tree buffers whose inputs are over the clock-path slew limit
+# The tree builder left some lane subtree buffers at a corner of the buffers that they
+# drive: clkbuf_2_0_0 of lane 0 stood 25 um west and 24 um north of its six loads'
+# centre, and their inputs read 90.7 ps of slew at SS (run24, limit 60 ps). Each tree
+# buffer that drives a pin over the limit less the margin moves to its loads' centre if it
+# stands more than 10 um from it, and is upsized one step otherwise; the buffer that
+# feeds a moved one is upsized one step, since its wire gets longer. This comes after the
+# timing repairs, which judge the clock on the extracted tree; the next round's
+# extraction sees the new tree and repairs what it moved.
+set clock_sizes {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R BUFx16f_ASAP7_75t_R}
+proc eco_find_inst {block name} {
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} { set inst [$block findInst [string map {[ \\[ ] \\]} $name]] }
+  return $inst
+}
+proc eco_upsize {inst} {
+  global clock_sizes
+  set size [lsearch -exact $clock_sizes [[$inst getMaster] getName]]
+  if {$size < 0 || $size == [llength $clock_sizes] - 1} { return 0 }
+  $inst swapMaster [[ord::get_db] findMaster [lindex $clock_sizes [expr {$size + 1}]]]
+  return 1
+}
+set tree_pins [get_pins -quiet -of_objects [get_cells -quiet -hierarchical clkbuf*] -filter "direction == input"]
+set drivers [dict create]
+foreach pin [concat $tree_pins [get_pins -hierarchical {*/CLK */clk}]] {
+  if {[get_property $pin slew_max] <= $eco_clock_slew} continue
+  foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
+    dict set drivers [get_full_name [get_cells -of_objects $driver]] [get_full_name $pin]
+  }
+}
+set clock_moved 0
+set clock_upsized 0
+dict for {name pin} $drivers {
+  set inst [eco_find_inst $block $name]
+  if {$inst eq "NULL" || ![string match clkbuf* [$inst getName]]} {
+    puts "eco clock: $pin over the limit, driven by $name, which is not a tree buffer; left"
+    continue
+  }
+  set xs {}
+  set ys {}
+  foreach load [[[$inst findITerm Y] getNet] getITerms] {
+    if {![$load isInputSignal]} continue
+    lassign [[$load getInst] getLocation] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  set centre_x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
+  set centre_y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+  lassign [$inst getLocation] x y
+  set distance [expr {abs($x - $centre_x) + abs($y - $centre_y)}]
+  if {$distance > 10000} {
+    $inst setLocation $centre_x $centre_y
+    incr clock_moved
+    set parent [[[$inst findITerm A] getNet] getFirstOutput]
+    if {$parent ne "NULL" && [string match clkbuf* [[$parent getInst] getName]]} {
+      incr clock_upsized [eco_upsize [$parent getInst]]
+    }
+    puts [format "eco clock: %s moved %.1f um to its %d loads' centre (%s)" $name [expr {$distance / 1000.0}] [llength $xs] $pin]
+  } else {
+    incr clock_upsized [eco_upsize $inst]
+    puts "eco clock: $name upsized ($pin)"
+  }
+}
+puts "eco clock: $clock_moved tree buffers moved, $clock_upsized upsized"
 
-# Timing on OpenRCX parasitics, for the record
-# Extraction drops the router's patches, so it comes after the database is written.
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-report_scenes "extracted"
-set report $out/5_eco_timing.txt
-report_checks -path_delay min -scenes {func_FF shift_FF} -group_path_count 10 -format end -digits 1 > $report
-report_checks -path_delay min -scenes {func_FF shift_FF} -fields {slew cap} -digits 1 >> $report
-report_checks -path_delay max -scenes func_SS -group_path_count 5 -format end -digits 1 >> $report
+# Only new and changed cells move: the others are locked around legalization
+lassign [eco_snapshot $block] instances_after nets_after
+set changed {}
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $instances_before $name] && [dict get $instances_before $name] eq [dict get $instances_after $name]} {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  } else {
+    lappend changed $inst
+  }
+}
+puts "eco: [llength $changed] new or changed cells, [llength $locked] locked"
+detailed_placement -max_displacement {1500 200}
+foreach inst $locked { $inst setPlacementStatus PLACED }
+check_placement -verbose
+global_connect
+
+# Nets whose pins changed, and every net of a new, resized or moved cell, lose their wires
+set touched [dict create]
+foreach inst $changed {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} { dict set touched [$net getName] $net }
+  }
+}
+foreach net [$block getNets] {
+  if {[$net isSpecial]} continue
+  set name [$net getName]
+  if {![dict exists $nets_before $name] || [dict get $nets_before $name] ne [dict get $nets_after $name]} {
+    dict set touched $name $net
+  }
+}
+set destroyed 0
+dict for {name net} $touched {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} { odb::dbWire_destroy $wire; incr destroyed }
+}
+puts "eco: [dict size $touched] nets changed, $destroyed wires removed"
+global_route -end_incremental -verbose
+close $scenes
+puts [exec cat $report]
+write_db $out/5_eco_${round}_repaired.odb
