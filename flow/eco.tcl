@@ -63,9 +63,13 @@ proc eco_snapshot {block} {
 lassign [eco_snapshot $block] instances_before nets_before
 
 # Repairs on the extracted wires
-# Nets that a repair changes lose their extracted parasitics and are judged without
-# wire (EST-0027), so the repairs keep margins: the new wires' delay shows only in the
-# next round's extraction.
+# The nets that a repair changes lose their extracted parasitics. With no estimate named,
+# the resizer judged them without wire (EST-0027), and the trial's round on run24 read
+# setup +10.1 ps at SS after its repairs and -24.0 ps on the extraction after routing (a
+# clone 35 um from its driver). With placement named as the source, the extracted nets
+# keep their parasitics and the changed ones get placement estimates. The margins cover
+# the rest until the next round's extraction.
+est::set_parasitics_src placement
 global_route -start_incremental
 proc repair_design_free {} {
   unset_case_analysis [get_ports {scan_en test_mode}]
@@ -116,15 +120,16 @@ set clock_moved 0
 set clock_upsized 0
 dict for {name pin} $drivers {
   set inst [eco_find_inst $block $name]
-  if {$inst eq "NULL" || ![string match clkbuf* [$inst getName]]} {
-    puts "eco clock: $pin over the limit, driven by $name, which is not a tree buffer; left"
+  if {$inst eq "NULL" || ![string match clkbuf* [$inst getName]] || [string match clkbuf_sram* [$inst getName]]} {
+    puts "eco clock: $pin over the limit, driven by $name, which is not a register tree buffer; left"
     continue
   }
   set xs {}
   set ys {}
   foreach load [[[$inst findITerm Y] getNet] getITerms] {
     if {![$load isInputSignal]} continue
-    lassign [[$load getInst] getLocation] x y
+    lassign [$load getAvgXY] found x y
+    if {!$found} { lassign [[$load getInst] getLocation] x y }
     lappend xs $x
     lappend ys $y
   }
