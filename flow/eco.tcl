@@ -78,7 +78,12 @@ proc repair_design_free {} {
 }
 repair_design_free
 report_scenes "repair_design" $scenes
-repair_timing -setup -setup_margin $eco_setup_margin -repair_tns $repair_tns -max_passes $repair_passes
+# Buffer removal and rebuffering build their trees from the routed wires here, and the
+# first stopped the session with GRT-0703 (no route segment at a pin) in the first
+# attempt of run25; without a placement source they had failed on every net (RSZ-0075).
+# Sizing, threshold swaps, pin swaps and cloning remain.
+repair_timing -setup -setup_margin $eco_setup_margin -repair_tns $repair_tns -max_passes $repair_passes \
+  -skip_buffer_removal -skip_buffering
 report_scenes "setup" $scenes
 repair_timing -hold -hold_margin $eco_hold_margin
 report_scenes "hold" $scenes
