@@ -68,28 +68,9 @@ lassign [eco_snapshot $block] instances_before nets_before
 # setup +10.1 ps at SS after its repairs and -24.0 ps on the extraction after routing (a
 # clone 35 um from its driver). With placement named as the source, the extracted nets
 # keep their parasitics and the changed ones get placement estimates. The margins cover
-# the rest until the next round's extraction.
+# the rest.
 est::set_parasitics_src placement
 global_route -start_incremental
-proc repair_design_free {} {
-  unset_case_analysis [get_ports {scan_en test_mode}]
-  repair_design -slew_margin 10 -cap_margin 10
-  set_case_analysis 0 [get_ports {scan_en test_mode}]
-}
-repair_design_free
-report_scenes "repair_design" $scenes
-# Buffer removal and rebuffering build their trees from the routed wires here, and the
-# first stopped the session with GRT-0703 (no route segment at a pin) in the first
-# attempt of run25; without a placement source they had failed on every net (RSZ-0075).
-# Sizing, threshold swaps, pin swaps and cloning remain.
-repair_timing -setup -setup_margin $eco_setup_margin -repair_tns $repair_tns -max_passes $repair_passes \
-  -skip_buffer_removal -skip_buffering
-report_scenes "setup" $scenes
-repair_timing -hold -hold_margin $eco_hold_margin
-report_scenes "hold" $scenes
-buffer_bare_ports 1
-repair_design_free
-report_scenes "final repairs" $scenes
 
 # Clock tree buffers whose inputs are over the clock-path slew limit
 # The tree builder left some lane subtree buffers at a corner of the buffers that they
@@ -97,9 +78,8 @@ report_scenes "final repairs" $scenes
 # centre, and their inputs read 90.7 ps of slew at SS (run24, limit 60 ps). Each tree
 # buffer that drives a pin over the limit less the margin moves to its loads' centre if it
 # stands more than 10 um from it, and is upsized one step otherwise; the buffer that
-# feeds a moved one is upsized one step, since its wire gets longer. This comes after the
-# timing repairs, which judge the clock on the extracted tree; the next round's
-# extraction sees the new tree and repairs what it moved.
+# feeds a moved one is upsized one step, since its wire gets longer. This comes before the
+# timing repairs, which judge the changed clock nets on placement estimates.
 set clock_sizes {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R BUFx16f_ASAP7_75t_R}
 proc eco_find_inst {block name} {
   set inst [$block findInst $name]
@@ -156,6 +136,28 @@ dict for {name pin} $drivers {
   }
 }
 puts "eco clock: $clock_moved tree buffers moved, $clock_upsized upsized"
+report_scenes "clock moves" $scenes
+
+proc repair_design_free {} {
+  unset_case_analysis [get_ports {scan_en test_mode}]
+  repair_design -slew_margin 10 -cap_margin 10
+  set_case_analysis 0 [get_ports {scan_en test_mode}]
+}
+repair_design_free
+report_scenes "repair_design" $scenes
+# Buffer removal and rebuffering build their trees from the routed wires here, and the
+# first stopped the session with GRT-0703 (no route segment at a pin) in the first
+# attempt of run25; without a placement source they had failed on every net (RSZ-0075).
+# Sizing, threshold swaps, pin swaps and cloning remain.
+repair_timing -setup -setup_margin $eco_setup_margin -repair_tns $repair_tns -max_passes $repair_passes \
+  -skip_buffer_removal -skip_buffering
+report_scenes "setup" $scenes
+repair_timing -hold -hold_margin $eco_hold_margin
+report_scenes "hold" $scenes
+buffer_bare_ports 1
+repair_design_free
+report_scenes "final repairs" $scenes
+
 
 # Only new and changed cells move: the others are locked around legalization
 lassign [eco_snapshot $block] instances_after nets_after
@@ -173,7 +175,13 @@ foreach inst [$block getInsts] {
   }
 }
 puts "eco: [llength $changed] new or changed cells, [llength $locked] locked"
+# A site of room on each side of every new or changed cell
+# In the first round of run25's second attempt, detailed routing stopped with DRT-1231 (no
+# access point) on the scan enable pin of an unchanged flop that a new hold buffer abutted.
+set padded [get_cells -quiet [lmap inst $changed { $inst getName }]]
+set_placement_padding -instances $padded -left 1 -right 1
 detailed_placement -max_displacement {1500 200}
+set_placement_padding -instances $padded -left 0 -right 0
 foreach inst $locked { $inst setPlacementStatus PLACED }
 check_placement -verbose
 global_connect
