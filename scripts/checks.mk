@@ -37,7 +37,7 @@ layout-check:
 
 # Clock slew at every clock network pin, one session for each mode and corner
 clock-slew: $(CLOCK_RUNS)
-	@cat $(foreach run,$(CLOCK_RUNS),$(CHECKS_BUILD)/clock_slew/$(subst clock-slew-,,$(run)).txt) | grep '^clock slew'
+	@cat $(foreach run,$(CLOCK_RUNS),$(CHECKS_BUILD)/clock_slew/$(subst -,_,$(subst clock-slew-,,$(run))).txt) | grep '^clock slew'
 
 # Arguments: database, mode, corner, parasitics, report
 clock_slew = CLOCK_DB=$(1) CLOCK_MODE=$(2) CLOCK_CORNER=$(3) CLOCK_SDC=$(CLOCK_SDC_DIR)/$(2).sdc CLOCK_PARASITICS=$(4) \
