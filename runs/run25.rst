@@ -195,3 +195,16 @@ directory``; in run24 the runs themselves had failed first. The step now reads t
 names, and ``make clock-slew`` on run25's database then printed the six lines above and exited
 0. ``make clock-slew-bad`` (the placed database, placement estimates) still fails as it should.
 The worst pin is the input of a subtree buffer that the ECO moved, whose parent's wire grew.
+
+After the run
+-------------
+
+A second round with the committed scripts (ECO_ROUND=2 on run25's ``5_eco_1.odb``, in a scratch
+folder) moved two more lane clock buffers and upsized two, resized 68 cells, cloned 2 and added
+115 hold buffers, and then stopped in its last repair_design::
+
+    [ERROR RSZ-0074] Failed to build tree from global routes for pin 'rebuffer11903/Y' and net
+    'net11903' at grid (182685, 95475): found route to 1 pins, expected 2
+
+The net had just been changed by the hold repair, and the incremental global route had not yet
+routed it. The first round's last repair_design had found nothing to repair, so it built no tree.
