@@ -208,3 +208,12 @@ folder) moved two more lane clock buffers and upsized two, resized 68 cells, clo
 
 The net had just been changed by the hold repair, and the incremental global route had not yet
 routed it. The first round's last repair_design had found nothing to repair, so it built no tree.
+
+The same round with that repair_design caught (a scratch copy of ``flow/eco.tcl``, not
+committed) legalized 187 cells but reported ``eco: 432 nets changed, 0 wires removed``, where the
+first round had removed 405 wires of 534 changed nets; why no changed net had a wire left there
+is not understood. Its detailed routing stopped after its second pass with
+``[ERROR DRT-1231] Pin u_pdr5.rdata\[94\]$_DFFE_PP_/SE does not have access point``, a scan
+enable pin again, despite the room beside changed cells; the stage's retry read the pin from its
+log, removed the wires of 21 nets around that flop and started the router again, which was
+still running when this record was written.
