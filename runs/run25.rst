@@ -215,5 +215,14 @@ first round had removed 405 wires of 534 changed nets; why no changed net had a 
 is not understood. Its detailed routing stopped after its second pass with
 ``[ERROR DRT-1231] Pin u_pdr5.rdata\[94\]$_DFFE_PP_/SE does not have access point``, a scan
 enable pin again, despite the room beside changed cells; the stage's retry read the pin from its
-log, removed the wires of 21 nets around that flop and started the router again, which was
-still running when this record was written.
+log, removed the wires of 21 nets around that flop and started the router again. That second
+detailed route stopped at its last iteration with 127 markers, unchanged over its last 50 or so
+iterations (``eco round 2: 127 routing markers``). Its extraction read::
+
+    func_SS  after ECO round 2  setup worst    -14.0 tns     -87.6  hold worst     12.2
+    func_FF  after ECO round 2  setup worst    168.7 tns       0.0  hold worst     -7.9
+    shift_FF after ECO round 2  setup worst   3177.1 tns       0.0  hold worst     -7.9
+    clock pins over 60 ps at SS: 0
+
+so a second round roughly halves the misses again, but this one is not a clean layout; the
+markers were not read, and changed nets that kept their old wires are one possible cause.
