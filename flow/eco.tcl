@@ -16,18 +16,26 @@ set input [expr {$round == 1 ? "$out/5_route.odb" : "$out/5_eco_[expr {$round - 
 set spef $out/5_eco_${round}_in.spef
 set threads [expr {min($::env(NUM_CORES), 8)}]
 # Margins over the extracted slack (ps)
-set eco_setup_margin 10
-set eco_hold_margin 8
-# Clock-path slew at which a tree buffer is moved or upsized: the SDC's limit of 60 ps
-# at every corner, less 5 ps
-set eco_clock_slew 55
+# run25's round read setup +10.1 ps at SS and hold +8.0 ps at FF after its repairs, and
+# -27.2 and -11.2 ps on the extraction after routing.
+set eco_setup_margin 20
+set eco_hold_margin 10
+# Clock-path slew at which a tree buffer is moved or upsized: in the first round the SDC's
+# limit of 60 ps at every corner less 5 ps, later only the limit itself. In run25's trial
+# of a second round, the 55 ps threshold moved two lane subtree buffers whose parents the
+# first round had upsized (56 to 60 ps); its hold repair read +8.0 ps at FF, and the
+# extraction after routing -7.9 ps.
+set eco_clock_slew [expr {$round == 1 ? 55 : 60}]
+# The scenes: both modes at SS, TT and FF. Sign-off times TT too, and run25 missed shift
+# hold there (-3.1 ps on desc_data[90]), where the flow's SS and FF scenes passed.
+set eco_corners {SS TT FF}
 
 # Extraction in its own session (flow/extract.tcl)
 exec env EXTRACT_ODB=$input EXTRACT_SPEF=$spef \
   openroad -exit -no_init -threads $threads flow/extract.tcl >@ stdout 2>@ stderr
 
 read_db $input
-read_both_modes
+read_both_modes $eco_corners
 set_thread_count $threads
 source $platform/setRC.tcl
 set_routing_layers -signal $signal_layers -clock $clock_layers
@@ -35,7 +43,7 @@ set_dont_use $dont_use_cells
 set block [ord::get_db_block]
 
 # Every scene reads the one extraction, as sign-off reads it at each corner
-foreach scene {func_SS func_FF shift_SS shift_FF} {
+foreach scene $::modes_scenes {
   read_spef -corner $scene $spef
 }
 set report $out/5_eco_${round}_scenes.txt
@@ -155,17 +163,42 @@ report_scenes "setup" $scenes
 repair_timing -hold -hold_margin $eco_hold_margin
 report_scenes "hold" $scenes
 buffer_bare_ports 1
-repair_design_free
+# In run25's trial of a second round this repair stopped with RSZ-0074 (no tree from the
+# global routes for a net of the flow's own repair that a hold buffer had joined). The
+# slew and capacitance that it leaves are in the round's report and the next round's
+# first repair.
+if {[catch repair_design_free error]} {
+  set_case_analysis 0 [get_ports {scan_en test_mode}]
+  puts "eco: WARNING: the final repair_design stopped: $error"
+}
 report_scenes "final repairs" $scenes
+report_check_types -max_slew -max_capacitance -violators
 
 
 # Only new and changed cells move: the others are locked around legalization
+# A threshold swap (the same cell in another of the kit's L, R and SL libraries) keeps its
+# place: the three libraries' cells differ only in their implant layer, so the pins are the
+# same. In run25's round, such a swap was legalized 1.2 um away. Its nets are routed again
+# all the same: the global router's incremental end removes the wires of every net that a
+# change marked (a trial on run25's databases), and the swaps are made inside that window.
+proc eco_footprint {master} { regsub {_ASAP7_75t_(R|L|SL)$} $master {} }
 lassign [eco_snapshot $block] instances_after nets_after
 set changed {}
 set locked {}
+set swapped 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[dict exists $instances_before $name] && [dict get $instances_before $name] eq [dict get $instances_after $name]} {
+  set keep 0
+  if {[dict exists $instances_before $name]} {
+    lassign [dict get $instances_before $name] master location orient
+    lassign [dict get $instances_after $name] new_master new_location new_orient
+    if {$location eq $new_location && $orient eq $new_orient
+        && [eco_footprint $master] eq [eco_footprint $new_master]} {
+      set keep 1
+      if {$master ne $new_master} { incr swapped }
+    }
+  }
+  if {$keep} {
     if {[$inst getPlacementStatus] eq "PLACED"} {
       $inst setPlacementStatus LOCKED
       lappend locked $inst
@@ -174,7 +207,7 @@ foreach inst [$block getInsts] {
     lappend changed $inst
   }
 }
-puts "eco: [llength $changed] new or changed cells, [llength $locked] locked"
+puts "eco: [llength $changed] new or changed cells, $swapped threshold swaps kept in place, [llength $locked] locked"
 # A site of room on each side of every new or changed cell
 # In the first round of run25's second attempt, detailed routing stopped with DRT-1231 (no
 # access point) on the scan enable pin of an unchanged flop that a new hold buffer abutted.
@@ -206,7 +239,7 @@ dict for {name net} $touched {
   set wire [$net getWire]
   if {$wire ne "NULL"} { odb::dbWire_destroy $wire; incr destroyed }
 }
-puts "eco: [dict size $touched] nets changed, $destroyed wires removed"
+puts "eco: [dict size $touched] nets changed, $destroyed wires removed, [expr {[dict size $touched] - $destroyed}] without a wire"
 global_route -end_incremental -verbose
 close $scenes
 puts [exec cat $report]

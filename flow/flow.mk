@@ -82,15 +82,19 @@ $(FLOW_BUILD)/5_route.odb: flow/grt_repair.tcl flow/route.tcl $(FLOW_TCL) sdc/fu
 	$(call run_stage,5_0_grt_repair,openroad -exit -no_init -threads $(NUM_CORES) flow/grt_repair.tcl)
 	$(call run_stage,5_route,openroad -exit -no_init -threads $(NUM_CORES) flow/route.tcl)
 
-# Timing ECO on the routed database, on a fresh extraction: repairs, incremental global
-# route of the changed nets, detailed route; then the final timing. One round: the flow
-# takes ECO_ROUND=2 for a second, which reads 5_eco_1.odb.
+# Timing ECO on the routed database, on a fresh extraction: two rounds of repairs,
+# incremental global route of the changed nets and detailed route, each round judging the
+# last one's routed result; then threshold swaps judged on the extraction itself, which
+# change no wire; then the final timing.
 eco: $(FLOW_BUILD)/5_eco.odb
-$(FLOW_BUILD)/5_eco.odb: flow/eco.tcl flow/eco_route.tcl flow/eco_report.tcl flow/extract.tcl $(FLOW_TCL) \
-  sdc/func.sdc sdc/shift.sdc $(FLOW_BUILD)/5_route.odb
+$(FLOW_BUILD)/5_eco.odb: flow/eco.tcl flow/eco_route.tcl flow/eco_vt.tcl flow/eco_report.tcl flow/extract.tcl \
+  $(FLOW_TCL) sdc/func.sdc sdc/shift.sdc $(FLOW_BUILD)/5_route.odb
 	$(call run_stage,5_eco_1,ECO_ROUND=1 openroad -exit -no_init -threads $(NUM_CORES) flow/eco.tcl)
 	$(call run_stage,5_eco_1_route,ECO_ROUND=1 openroad -exit -no_init -threads $(NUM_CORES) flow/eco_route.tcl)
-	$(call run_stage,5_eco_report,ECO_ROUND=1 openroad -exit -no_init -threads $(NUM_CORES) flow/eco_report.tcl)
+	$(call run_stage,5_eco_2,ECO_ROUND=2 openroad -exit -no_init -threads $(NUM_CORES) flow/eco.tcl)
+	$(call run_stage,5_eco_2_route,ECO_ROUND=2 openroad -exit -no_init -threads $(NUM_CORES) flow/eco_route.tcl)
+	$(call run_stage,5_eco_vt,ECO_ROUND=2 openroad -exit -no_init -threads $(NUM_CORES) flow/eco_vt.tcl)
+	$(call run_stage,5_eco_report,ECO_ROUND=2 openroad -exit -no_init -threads $(NUM_CORES) flow/eco_report.tcl)
 
 # GDS from the final DEF with the kit's cell GDS and layer map. The .lyt names its LEFs
 # relative to the DEF's folder, so a copy is written there; the SRAMs and the sensor

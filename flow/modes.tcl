@@ -1,5 +1,6 @@
 # Both modes in one session: the func and shift SDCs, each at SS and FF, as four scenes
 # (func_SS, func_FF, shift_SS, shift_FF), so that one repair weighs both modes at once.
+# A session may name other corners (the timing ECO adds TT); ::modes_scenes lists them.
 # The repairs in separate sessions undid each other: shift hold buffers on the N4 ports
 # cost func setup 67 ps at SS (run23).
 #
@@ -32,9 +33,13 @@ proc modes_corner_files {corner} {
   return $files
 }
 
-proc read_both_modes {} {
+proc read_both_modes {{corners {SS FF}}} {
   set read {}
-  foreach corner {SS FF} {
+  set ::modes_scenes {}
+  foreach mode {func shift} {
+    foreach corner $corners { lappend ::modes_scenes ${mode}_$corner }
+  }
+  foreach corner $corners {
     foreach file [modes_corner_files $corner] {
       if {$file ni $read} { read_liberty $file; lappend read $file }
     }
@@ -42,7 +47,7 @@ proc read_both_modes {} {
   set ::clock_tree_built 1
   foreach mode {shift func} {
     set_mode $mode
-    foreach corner {SS FF} {
+    foreach corner $corners {
       define_scene ${mode}_$corner -mode $mode -liberty [modes_corner_files $corner]
     }
     # The script refuses a second input delay with a reference pin on a port; that
@@ -66,7 +71,7 @@ proc read_both_modes {} {
 
 # Worst and total slack of each scene, one line each
 proc report_scenes {label {channel stdout}} {
-  foreach name {func_SS func_FF shift_SS shift_FF} {
+  foreach name $::modes_scenes {
     set scene [sta::find_scene $name]
     set line [format "%-8s %-16s" $name $label]
     foreach side {max min} {
