@@ -52,16 +52,22 @@ run24     synthesis to GDS and      95,926;            -51.1 ps     -1.14 ns    
 run25     timing ECO on run24's     95,926;            -27.2 ps     -0.22 ns    -11.2 ps    --         0 router  40,319
           routed database, GDS and  108,821 placed     (sign-off)               (sign-off)             0 deck
           the whole sign-off run
+run26     two ECO rounds and        95,926;            +5.6 ps      0           +6.6 ps     --         0 router  40,336
+          threshold swaps on        109,001 placed     (sign-off)               (sign-off)             0 deck
+          run24's routed database,
+          GDS and the whole
+          sign-off run
 ========  ========================  =================  ===========  ==========  ==========  =========  ========  =================
 
 Cells are the synthesized count unless marked placed. Hold is at SS with ideal clocks, except
 from run14 on, where it is func hold at FF (after the clock tree, or at sign-off where marked) and
-WNS and TNS are func setup at SS. The DRC column of run15, run20, run23, run24 and run25 gives the detailed router's
+WNS and TNS are func setup at SS. The DRC column of run15, run20, run23 to run26 gives the detailed router's
 markers and the kit deck's markers in the sampled windows. run20's area is the sign-off's cells
 (14,298.2 um2) and macros (25,680.6 um2). run21 and run22 kept 10 and 12 undriven nets from
 removing the scan_out ports' buffers (runs/run23.rst), so their slack is only a guide. run23's
-area is the sign-off's cells (14,889.1 um2) and macros, and run24's and run25's likewise
-(14,625.0 and 14,638.7 um2). run25 reran no global route, so it has no overflow figure.
+area is the sign-off's cells (14,889.1 um2) and macros, and run24's to run26's likewise
+(14,625.0, 14,638.7 and 14,655.1 um2). run25 and run26 reran no full global route, so they
+have no overflow figure.
 run14's DRC count is the detailed router's after its first pass. Overflow is
 the total of a global route with two rip-up rounds (flow/congestion.tcl), without the clock
 (also without a 1,043-pin net in run5 and the unbuffered scan_en in run9). Area is report_design_area after placement (cells and macros), except for run3. run11's
@@ -97,4 +103,6 @@ run24.rst     func and shift repaired together in four scenes, port buffers, clo
 run25.rst     a timing ECO on the routed database's extraction (repairs, clock
               tree buffers moved, incremental routing); two attempts stopped in
               it; the whole sign-off run
+run26.rst     two routed ECO rounds at SS, TT and FF, then threshold swaps judged
+              on the extraction; timing met at sign-off; the whole sign-off run
 ============  ========================================================================
