@@ -2,9 +2,10 @@ run26: two routed ECO rounds and threshold swaps on the extraction; timing met
 =============================================================================
 
 run26 is the ECO stage of ``make signoff`` at commit 3ed6c60, run stage by stage with the
-commands that ``flow/flow.mk`` gives, in ``build/flow-dev/run26`` (``build/flow`` pointed at it),
-and then ``make signoff NUM_CORES=8``, which ran finish, GDS, the whole ``signoff run`` and the
-project's own checks. The stages up to routing are run24's (commit 82a32ba), copied into the
+commands that ``flow/flow.mk`` gives (8 threads), in ``build/flow-dev/run26`` (``build/flow``
+pointed at it), and then ``make signoff NUM_CORES=8``, which ran finish, GDS, the whole
+``signoff run`` and the project's own checks. Round 1's detailed routing ran the earlier
+``flow/eco_route.tcl`` (0687b18), whose routing call 3ed6c60 keeps; it needed no retry. The stages up to routing are run24's (commit 82a32ba), copied into the
 folder with their dates, as for run25. ``flow/modes.tcl`` changed at 79fc78b: ``read_both_modes``
 takes a list of corners whose default, SS and FF, is what the earlier stages read, and
 ``report_scenes`` reports the scenes that a session defined. The file was dated back so that
@@ -103,7 +104,15 @@ pending row ...: remove the row``), and ``record`` compared setup slack with run
     fail setup_slack_ns: 0.005649, recorded as -0.027246 (within 0.02)
 
 The rows were removed (``signoff/pending`` is empty) and ``runs/signoff.csv`` was written again
-with ``signoff run --record --only size,placement,routing,slack,power``. Figures:
+with ``signoff run --record --only size,placement,routing,slack,power``. The whole sign-off run
+was then repeated on the same layout at commit ac84893 (``signoff run signoff/algenib_cls.toml
+-j 8 --out build/signoff``, 34 minutes)::
+
+    PASS  slack        48 of 48 items passed, 990 s
+    PASS  record       20 of 20 items passed, 0 s
+    SIGNOFF PASS algenib_cls: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Figures (both runs read the same):
 
 ==========  =========  =========  =========  =========  =========  =========
 mode        setup SS   setup TT   setup FF   hold SS    hold TT    hold FF
