@@ -13,7 +13,7 @@ export RTL_FILES
 
 SENSOR_VIEWS := views/thermal_droop_sensor.lef views/thermal_droop_sensor_ss.lib \
   views/thermal_droop_sensor_tt.lib views/thermal_droop_sensor_ff.lib
-FLOW_TCL := flow/libraries.tcl flow/settings.tcl flow/ports.tcl flow/modes.tcl
+FLOW_TCL := flow/libraries.tcl flow/settings.tcl flow/ports.tcl flow/modes.tcl $(SENSOR_VIEWS)
 
 # Each stage appends its wall time to stage_times.txt
 define run_stage
@@ -22,31 +22,60 @@ define run_stage
 	  echo "$(1) $$(( $$(date +%s) - start )) s" >> $(FLOW_BUILD)/stage_times.txt; tail -1 $(FLOW_BUILD)/stage_times.txt
 endef
 
+# Stages keyed on content
+# Each stage's stamp holds the hashes of its scripts, constraints, sources and upstream
+# database, with the thread count and tool versions. The stamp is rewritten only when that
+# content changes, so a stage runs again when its inputs change and not when a new
+# checkout gives the same files new dates.
+STAMPS := $(FLOW_BUILD)/stamps
+TOOL_VERSIONS = $(shell yosys -V 2>&1 | head -1); $(shell openroad -version 2>&1 | tail -1)
+define stamp
+	@mkdir -p $(STAMPS)
+	@{ echo "threads $(NUM_CORES)"; echo "tools $(TOOL_VERSIONS)"; sha256sum $(sort $(1)); } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(notdir $@): inputs changed"; fi
+endef
+.PHONY: FORCE
+FORCE:
+
+# A stage that fails leaves no database behind
+.DELETE_ON_ERROR:
+
 .PHONY: views synth floorplan scan pdn place early floorplan-check picture
 
 views: $(SENSOR_VIEWS)
-$(SENSOR_VIEWS) &: views/sensor_views.tcl
+$(STAMPS)/views: views/sensor_views.tcl FORCE
+	$(call stamp,$(filter-out FORCE,$^))
+$(SENSOR_VIEWS) &: $(STAMPS)/views
 	tclsh views/sensor_views.tcl
 
 synth: $(FLOW_BUILD)/1_synth.v
-$(FLOW_BUILD)/1_synth.v: flow/synth.tcl flow/cells/clock_gate.v flow/cells/clock_mux.v $(RTL_FILES) $(SENSOR_VIEWS)
+$(STAMPS)/1_synth: design.json flow/synth.tcl flow/cells/clock_gate.v flow/cells/clock_mux.v $(RTL_FILES) $(SENSOR_VIEWS) FORCE
+	$(call stamp,$(filter-out FORCE,$^))
+$(FLOW_BUILD)/1_synth.v: $(STAMPS)/1_synth
 	$(call run_stage,1_synth,yosys -c flow/synth.tcl)
 
 floorplan: $(FLOW_BUILD)/2_1_floorplan.odb
-$(FLOW_BUILD)/2_1_floorplan.odb: flow/floorplan.tcl $(FLOW_TCL) $(FLOW_BUILD)/1_synth.v
+$(STAMPS)/2_1_floorplan: flow/floorplan.tcl $(FLOW_TCL) $(FLOW_BUILD)/1_synth.v FORCE
+	$(call stamp,$(filter-out FORCE,$^))
+$(FLOW_BUILD)/2_1_floorplan.odb: $(STAMPS)/2_1_floorplan
 	$(call run_stage,2_1_floorplan,openroad -exit -no_init -threads $(NUM_CORES) flow/floorplan.tcl)
 
 scan: $(FLOW_BUILD)/2_2_scan.odb
-$(FLOW_BUILD)/2_2_scan.odb: flow/scan.tcl $(FLOW_TCL) $(FLOW_BUILD)/2_1_floorplan.odb
+$(STAMPS)/2_2_scan: flow/scan.tcl $(FLOW_TCL) $(FLOW_BUILD)/2_1_floorplan.odb FORCE
+	$(call stamp,$(filter-out FORCE,$^))
+$(FLOW_BUILD)/2_2_scan.odb: $(STAMPS)/2_2_scan
 	$(call run_stage,2_2_scan,openroad -exit -no_init -threads $(NUM_CORES) flow/scan.tcl)
 
 pdn: $(FLOW_BUILD)/2_3_pdn.odb
-$(FLOW_BUILD)/2_3_pdn.odb: flow/pdn.tcl $(FLOW_TCL) $(FLOW_BUILD)/2_2_scan.odb
+$(STAMPS)/2_3_pdn: flow/pdn.tcl $(FLOW_TCL) $(FLOW_BUILD)/2_2_scan.odb FORCE
+	$(call stamp,$(filter-out FORCE,$^))
+$(FLOW_BUILD)/2_3_pdn.odb: $(STAMPS)/2_3_pdn
 	$(call run_stage,2_3_pdn,openroad -exit -no_init -threads $(NUM_CORES) flow/pdn.tcl)
 
 place: $(FLOW_BUILD)/3_place.odb
-$(FLOW_BUILD)/3_place.odb: flow/place.tcl flow/scan_stitch.tcl flow/shift_report.tcl flow/congestion.tcl $(FLOW_TCL) sdc/func.sdc sdc/shift.sdc \
-  $(FLOW_BUILD)/2_3_pdn.odb
+$(STAMPS)/3_place: flow/place.tcl flow/scan_stitch.tcl flow/shift_report.tcl flow/congestion.tcl $(FLOW_TCL) sdc/func.sdc sdc/shift.sdc  $(FLOW_BUILD)/2_3_pdn.odb FORCE
+	$(call stamp,$(filter-out FORCE,$^))
+$(FLOW_BUILD)/3_place.odb: $(STAMPS)/3_place
 	$(call run_stage,3_place,openroad -exit -no_init -threads $(NUM_CORES) flow/place.tcl)
 	$(call run_stage,3_place_shift,openroad -exit -no_init -threads $(NUM_CORES) flow/shift_report.tcl)
 	$(call run_stage,3_place_congestion,openroad -exit -no_init -threads $(NUM_CORES) flow/congestion.tcl)
@@ -70,15 +99,17 @@ picture: $(FLOW_BUILD)/3_place.odb
 # Clock trees and repair at SS and FF, routing, fill and GDS
 .PHONY: cts route eco finish
 cts: $(FLOW_BUILD)/4_cts.odb
-$(FLOW_BUILD)/4_cts.odb: flow/cts.tcl flow/cts_shift.tcl flow/cts_check.tcl flow/corners.tcl $(FLOW_TCL) sdc/func.sdc sdc/shift.sdc \
-  $(FLOW_BUILD)/3_place.odb
+$(STAMPS)/4_cts: flow/cts.tcl flow/cts_shift.tcl flow/cts_check.tcl flow/corners.tcl $(FLOW_TCL) sdc/func.sdc sdc/shift.sdc  $(FLOW_BUILD)/3_place.odb FORCE
+	$(call stamp,$(filter-out FORCE,$^))
+$(FLOW_BUILD)/4_cts.odb: $(STAMPS)/4_cts
 	$(call run_stage,4_1_cts,openroad -exit -no_init -threads $(NUM_CORES) flow/cts.tcl)
 	$(call run_stage,4_2_cts_shift,openroad -exit -no_init -threads $(NUM_CORES) flow/cts_shift.tcl)
 	$(call run_stage,4_3_cts_check,openroad -exit -no_init -threads $(NUM_CORES) flow/cts_check.tcl)
 
 route: $(FLOW_BUILD)/5_route.odb
-$(FLOW_BUILD)/5_route.odb: flow/grt_repair.tcl flow/route.tcl $(FLOW_TCL) sdc/func.sdc sdc/shift.sdc \
-  $(FLOW_BUILD)/4_cts.odb
+$(STAMPS)/5_route: flow/grt_repair.tcl flow/route.tcl $(FLOW_TCL) sdc/func.sdc sdc/shift.sdc  $(FLOW_BUILD)/4_cts.odb FORCE
+	$(call stamp,$(filter-out FORCE,$^))
+$(FLOW_BUILD)/5_route.odb: $(STAMPS)/5_route
 	$(call run_stage,5_0_grt_repair,openroad -exit -no_init -threads $(NUM_CORES) flow/grt_repair.tcl)
 	$(call run_stage,5_route,openroad -exit -no_init -threads $(NUM_CORES) flow/route.tcl)
 
@@ -87,8 +118,9 @@ $(FLOW_BUILD)/5_route.odb: flow/grt_repair.tcl flow/route.tcl $(FLOW_TCL) sdc/fu
 # last one's routed result; then threshold swaps judged on the extraction itself, which
 # change no wire; then the final timing.
 eco: $(FLOW_BUILD)/5_eco.odb
-$(FLOW_BUILD)/5_eco.odb: flow/eco.tcl flow/eco_route.tcl flow/eco_vt.tcl flow/eco_report.tcl flow/extract.tcl \
-  $(FLOW_TCL) sdc/func.sdc sdc/shift.sdc $(FLOW_BUILD)/5_route.odb
+$(STAMPS)/5_eco: flow/eco.tcl flow/eco_route.tcl flow/eco_vt.tcl flow/eco_report.tcl flow/extract.tcl  $(FLOW_TCL) sdc/func.sdc sdc/shift.sdc $(FLOW_BUILD)/5_route.odb FORCE
+	$(call stamp,$(filter-out FORCE,$^))
+$(FLOW_BUILD)/5_eco.odb: $(STAMPS)/5_eco
 	$(call run_stage,5_eco_1,ECO_ROUND=1 openroad -exit -no_init -threads $(NUM_CORES) flow/eco.tcl)
 	$(call run_stage,5_eco_1_route,ECO_ROUND=1 openroad -exit -no_init -threads $(NUM_CORES) flow/eco_route.tcl)
 	$(call run_stage,5_eco_2,ECO_ROUND=2 openroad -exit -no_init -threads $(NUM_CORES) flow/eco.tcl)
@@ -101,7 +133,9 @@ $(FLOW_BUILD)/5_eco.odb: flow/eco.tcl flow/eco_route.tcl flow/eco_vt.tcl flow/ec
 # have no GDS of their own and stay empty.
 KIT_GDS := $(foreach vt,L R SL,$(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 finish: $(FLOW_BUILD)/6_final.gds
-$(FLOW_BUILD)/6_final.odb: flow/finish.tcl $(FLOW_TCL) $(FLOW_BUILD)/5_eco.odb
+$(STAMPS)/6_final: flow/finish.tcl $(FLOW_TCL) $(FLOW_BUILD)/5_eco.odb FORCE
+	$(call stamp,$(filter-out FORCE,$^))
+$(FLOW_BUILD)/6_final.odb: $(STAMPS)/6_final
 	$(call run_stage,6_final,openroad -exit -no_init -threads $(NUM_CORES) flow/finish.tcl)
 $(FLOW_BUILD)/6_final.gds: $(FLOW_BUILD)/6_final.odb
 	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt \
