@@ -159,53 +159,6 @@ foreach pin $sram_clock_pins {
   puts "$macro on $name, fed beside [$best getName] ([expr {$best_distance / 1000.0}] um)"
 }
 
-# Long leaf nets split
-# Under the lane clock gates the builder left leaf nets of about ten registers spread
-# over 50 to 80 um, up to 106 ps of slew at TT (run16). The half of the loads farther
-# from the driver gets a buffer of its own at its centre, fed beside the driver so that
-# both halves keep the leaf's latency.
-set split_nets 0
-foreach inst [$block getInsts] {
-  if {![string match clkbuf* [$inst getName]] || [string match clkbuf_sram* [$inst getName]]} continue
-  set net [[$inst findITerm Y] getNet]
-  if {$net eq "NULL"} continue
-  lassign [$inst getLocation] driver_x driver_y
-  set loads {}
-  foreach pin [$net getITerms] {
-    if {![$pin isInputSignal]} continue
-    lassign [[$pin getInst] getLocation] x y
-    lappend loads [list $pin $x $y]
-  }
-  if {[llength $loads] < 4} continue
-  set xs [lmap load $loads { lindex $load 1 }]
-  set ys [lmap load $loads { lindex $load 2 }]
-  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
-  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-  if {max($width, $height) <= 40000} continue
-  set axis [expr {$width >= $height ? 1 : 2}]
-  set driver_position [expr {$axis == 1 ? $driver_x : $driver_y}]
-  set ranked [lsort -real -index 0 [lmap load $loads {
-    list [expr {abs([lindex $load $axis] - $driver_position)}] {*}$load
-  }]]
-  set far [lrange $ranked [expr {[llength $ranked] / 2}] end]
-  set centre_x [expr {[tcl::mathop::+ {*}[lmap load $far { lindex $load 2 }]] / double([llength $far]) / 1000.0}]
-  set centre_y [expr {[tcl::mathop::+ {*}[lmap load $far { lindex $load 3 }]] / double([llength $far]) / 1000.0}]
-  set sibling [odb::dbInst_create $block [$inst getMaster] clkbuf_split_$split_nets]
-  $sibling setLocation [expr {int($centre_x * 1000)}] [expr {int($centre_y * 1000)}]
-  $sibling setPlacementStatus PLACED
-  set sibling_net [odb::dbNet_create $block clknet_split_$split_nets]
-  $sibling_net setSigType CLOCK
-  [$sibling findITerm A] connect [[$inst findITerm A] getNet]
-  [$sibling findITerm Y] connect $sibling_net
-  foreach load $far {
-    set pin [lindex $load 1]
-    $pin disconnect
-    $pin connect $sibling_net
-  }
-  incr split_nets
-}
-puts "long clock leaf nets split: $split_nets"
-
 # Leaf buffers beside their registers
 # Under the lane clock gates the builder left some leaf buffers 50 to 64 um from every
 # register that they drive (clkbuf_4_9_0 of lane 0: 16 registers 58 um west of it,
@@ -237,6 +190,98 @@ foreach inst [$block getInsts] {
   incr moved_leaves
 }
 puts "clock leaf buffers moved to their loads: $moved_leaves"
+
+# Long clock nets split
+# Under the lane clock gates the builder left leaf nets of about ten registers spread
+# over 50 to 80 um, up to 106 ps of slew at TT (run16), and moving the leaf buffers to
+# their registers spread their parents' loads in turn (clkbuf_2_2_0 of lane 1 drove six
+# buffers over 94 um, 65.6 ps at SS in run26). Any clock buffer whose loads span more
+# than 40 um keeps the lower half along the long side, at its centre, and a copy fed
+# from the same net drives the upper half from its centre, so both halves keep the
+# net's latency.
+proc load_centre {group} {
+  set x [expr {[tcl::mathop::+ {*}[lmap load $group { lindex $load 1 }]] / [llength $group]}]
+  set y [expr {[tcl::mathop::+ {*}[lmap load $group { lindex $load 2 }]] / [llength $group]}]
+  return [list $x $y]
+}
+set split_nets 0
+foreach inst [$block getInsts] {
+  if {![string match clkbuf* [$inst getName]] || [string match clkbuf_sram* [$inst getName]]} continue
+  set net [[$inst findITerm Y] getNet]
+  if {$net eq "NULL"} continue
+  set loads {}
+  foreach pin [$net getITerms] {
+    if {![$pin isInputSignal]} continue
+    lassign [[$pin getInst] getLocation] x y
+    lappend loads [list $pin $x $y]
+  }
+  if {[llength $loads] < 4} continue
+  set xs [lmap load $loads { lindex $load 1 }]
+  set ys [lmap load $loads { lindex $load 2 }]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {max($width, $height) <= 40000} continue
+  set axis [expr {$width >= $height ? 1 : 2}]
+  set ranked [lsort -integer -index $axis $loads]
+  set half [expr {[llength $ranked] / 2}]
+  set near [lrange $ranked 0 [expr {$half - 1}]]
+  set far [lrange $ranked $half end]
+  $inst setLocation {*}[load_centre $near]
+  set sibling [odb::dbInst_create $block [$inst getMaster] clkbuf_split_$split_nets]
+  $sibling setLocation {*}[load_centre $far]
+  $sibling setPlacementStatus PLACED
+  set sibling_net [odb::dbNet_create $block clknet_split_$split_nets]
+  $sibling_net setSigType CLOCK
+  [$sibling findITerm A] connect [[$inst findITerm A] getNet]
+  [$sibling findITerm Y] connect $sibling_net
+  foreach load $far {
+    set pin [lindex $load 0]
+    $pin disconnect
+    $pin connect $sibling_net
+  }
+  incr split_nets
+}
+puts "long clock nets split: $split_nets"
+
+# Tree buffers beside the buffers that they drive
+# With the leaves moved and split, some subtree buffers stood 50 um from every buffer
+# that they drive (clkbuf_2_0_0 of lane 2 in a trial on run24's placement, 81 ps at its
+# loads' inputs at SS). Each buffer that drives only buffers moves to their centre when
+# it stands more than 15 um from it, in two passes so that a parent follows its moved
+# children; the longer wire from its own parent is left to the upsizing below. The
+# buffers beside the clock muxes stay there, and so does the first buffer under a clock
+# gate or mux, which has no buffer to upsize behind it (the root of lane 1's gated tree
+# read 80.2 ps at its input in the trial when moved).
+set centred 0
+foreach pass {1 2} {
+  foreach inst [$block getInsts] {
+    if {![string match clkbuf* [$inst getName]] || [regexp {^clkbuf_(sram|mux)} [$inst getName]]} continue
+    set net [[$inst findITerm Y] getNet]
+    if {$net eq "NULL"} continue
+    set xs {}
+    set ys {}
+    set buffers_only 1
+    foreach pin [$net getITerms] {
+      if {![$pin isInputSignal]} continue
+      set load [$pin getInst]
+      if {![string match BUF* [[$load getMaster] getName]]} { set buffers_only 0; break }
+      lassign [$load getLocation] x y
+      lappend xs $x
+      lappend ys $y
+    }
+    if {!$buffers_only || [llength $xs] == 0} continue
+    set parent [[[$inst findITerm A] getNet] getFirstOutput]
+    if {$parent eq "NULL" || ![string match clkbuf* [[$parent getInst] getName]]
+        || [string match clkbuf_mux* [[$parent getInst] getName]]} continue
+    set centre_x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
+    set centre_y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+    lassign [$inst getLocation] x y
+    if {abs($x - $centre_x) + abs($y - $centre_y) <= 15000} continue
+    $inst setLocation $centre_x $centre_y
+    incr centred
+  }
+}
+puts "tree buffers moved to the buffers that they drive: $centred"
 
 # Legal positions for the clock buffers
 estimate_parasitics -placement
@@ -333,6 +378,7 @@ report_clock_skew -digits 1 > $report
 # Slew and capacitance, setup at SS, then hold at FF
 # repair_design last ran before the tree, and an AO21 on the res_ready path into the
 # counters reached 838 ps of slew without it.
+set_max_fanout $max_fanout [current_design]
 repair_design
 repair_timing -setup -repair_tns $repair_tns -max_passes $repair_passes
 repair_timing -hold -hold_margin $hold_margin
