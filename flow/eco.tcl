@@ -14,7 +14,7 @@ source flow/ports.tcl
 set round $::env(ECO_ROUND)
 set input [expr {$round == 1 ? "$out/5_route.odb" : "$out/5_eco_[expr {$round - 1}].odb"}]
 set spef $out/5_eco_${round}_in.spef
-set threads [expr {min($::env(NUM_CORES), 8)}]
+set threads $::env(NUM_CORES)
 # Margins over the extracted slack (ps)
 # run25's round read setup +10.1 ps at SS and hold +8.0 ps at FF after its repairs, and
 # -27.2 and -11.2 ps on the extraction after routing.
@@ -51,6 +51,34 @@ set scenes [open $report w]
 report_scenes "routed, extracted" $scenes
 puts [exec cat $report]
 report_check_types -max_slew -max_capacitance -violators
+
+# A later round only where the last one left more than the threshold swaps can take
+# The swaps after the routed rounds change no wire and gained 12 to 34 ps of setup at SS
+# on run25's and run26's extractions, but they add no hold delay to a path of R cells.
+set eco_skip_setup -15.0
+set eco_skip_hold 0.0
+file delete $out/5_eco_${round}_skipped
+if {$round > 1} {
+  set needed {}
+  foreach name $::modes_scenes {
+    set scene [sta::find_scene $name]
+    set setup [sta::time_sta_ui [sta::worst_slack_scene $scene max]]
+    set hold [sta::time_sta_ui [sta::worst_slack_scene $scene min]]
+    if {$setup < $eco_skip_setup} { lappend needed "$name setup $setup" }
+    if {$hold < $eco_skip_hold} { lappend needed "$name hold $hold" }
+  }
+  set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+  if {$electrical > 0} { lappend needed "$electrical slew and capacitance violations" }
+  if {[llength $needed] == 0} {
+    puts "eco round $round: not needed, every scene within the threshold swaps' reach"
+    set skipped [open $out/5_eco_${round}_skipped w]
+    puts $skipped "round $round skipped on [file tail $input]: setup over $eco_skip_setup ps and hold over $eco_skip_hold ps in every scene"
+    close $skipped
+    close $scenes
+    exit 0
+  }
+  puts "eco round $round: needed for [join $needed {, }]"
+}
 
 # What each instance and net was before the repairs
 proc eco_snapshot {block} {
@@ -156,9 +184,11 @@ report_scenes "repair_design" $scenes
 # Buffer removal and rebuffering build their trees from the routed wires here, and the
 # first stopped the session with GRT-0703 (no route segment at a pin) in the first
 # attempt of run25; without a placement source they had failed on every net (RSZ-0075).
-# Sizing, threshold swaps, pin swaps and cloning remain.
+# Sizing, threshold swaps and pin swaps remain. No cloning either: a clone is placed away
+# from its driver and judged on a placement estimate, and run26's worst routed path after
+# round 1 ran through one (clone20978, 152.9 ps in one stage).
 repair_timing -setup -setup_margin $eco_setup_margin -repair_tns $repair_tns -max_passes $repair_passes \
-  -skip_buffer_removal -skip_buffering
+  -skip_buffer_removal -skip_buffering -skip_gate_cloning
 report_scenes "setup" $scenes
 repair_timing -hold -hold_margin $eco_hold_margin
 report_scenes "hold" $scenes

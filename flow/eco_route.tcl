@@ -14,7 +14,7 @@ source flow/libraries.tcl
 source flow/settings.tcl
 
 set round $::env(ECO_ROUND)
-set threads [expr {min($::env(NUM_CORES), 8)}]
+set threads $::env(NUM_CORES)
 set step [expr {[info exists ::env(ECO_ROUTE_STEP)] ? $::env(ECO_ROUTE_STEP) : ""}]
 
 if {$step eq "route"} {
@@ -52,6 +52,13 @@ if {$step eq "clear"} {
   }
   puts "eco route: wires removed around $pin: $cleared"
   write_db $::env(ECO_ROUTE_OUT)
+  exit 0
+}
+
+# A round that flow/eco.tcl found not needed keeps the last round's database
+if {[file exists $out/5_eco_${round}_skipped]} {
+  puts [exec cat $out/5_eco_${round}_skipped]
+  file copy -force $out/5_eco_[expr {$round - 1}].odb $out/5_eco_${round}.odb
   exit 0
 }
 

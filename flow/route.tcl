@@ -5,7 +5,7 @@ source flow/modes.tcl
 
 read_db $out/5_0_repair.odb
 read_both_modes
-set_thread_count [expr {min($::env(NUM_CORES), 8)}]
+set_thread_count $::env(NUM_CORES)
 source $platform/setRC.tcl
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
