@@ -84,6 +84,7 @@ repair_tie_fanout -separation 1.0 TIEHIx1_ASAP7_75t_L/H
 # scan_en is held at 0 in func, and repair_design leaves a constant net alone, so it is
 # freed for this step to get its net to every scan flop buffered for shift.
 estimate_parasitics -placement
+set_max_fanout $max_fanout [current_design]
 unset_case_analysis [get_ports scan_en]
 repair_design
 set_case_analysis 0 [get_ports scan_en]

@@ -10,6 +10,13 @@ set place_density 0.60
 set signal_layers M2-M7
 set clock_layers M4-M7
 
+# Fanout of the nets that the repairs before routing build
+# The placement estimate gave the slew buffers' nets of 30 to 72 sinks over 80 to 160 um
+# about 60% of the resistance that the sign-off extraction found (vias and M2/M3 pieces
+# to each sink), and those nets held 846 of the 974 ps by which it underestimated the
+# net delays of run24's 100 worst paths at SS. Nets of up to 16 sinks were within 5%.
+set max_fanout 16
+
 # Setup repair after global placement, on every failing endpoint, with its passes
 # capped so that the stage stays within CI's time
 set repair_tns 100
@@ -20,3 +27,12 @@ set repair_passes 10
 # design (-2.8 ps at FF with 10 ps), and shift lost as much.
 set hold_margin 15
 set shift_hold_margin 15
+
+# Margins of the repair on the global routes
+# On the same routes the global-route estimate was within 16 ps of the sign-off extraction
+# at the 90th percentile of run24's 100 worst endpoints at SS. The routing stage then
+# routes the repaired design globally afresh, which moved func setup from 0.0 to -36.8 ps
+# and hold at FF from +15.0 to -0.9 ps, and sign-off read -51.1 and -11.4 ps. The margins
+# take the estimate's spread and part of that drift; the routed ECO takes the rest.
+set grt_setup_margin 20
+set grt_hold_margin 25
