@@ -78,7 +78,8 @@
       "+test=reuse",
       "+test=resets +verilator+rand+reset+2",
       "+test=sensor",
-      "+test=registers"
+      "+test=registers",
+      "+test=pending"
     ],
     "timescale": "1ns/1ps"
   },

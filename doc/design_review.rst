@@ -8,8 +8,13 @@ faults they could show. R1 to R12 are their findings with the fix taken into the
 open, because the macro count is fixed for the slice. R13 to R18 come from a second reading of the
 architecture, in which cases were worked through on paper and nothing was run. The design answers
 R13 to R16 by construction. R17 and R18 were fixed later, each after a test had shown the failure
-on the design as it stood. Their fixes change the architecture (the chain of pending requests and
-the remembered last commit) and have not yet had a review of their own.
+on the design as it stood. Their fixes changed the architecture (the chain of pending requests and
+the remembered last commit). R19 to R23 come from a fresh reading of those two changes, made with
+only the requirements, the architecture and its first review, and the specification's sections on
+records and the update protocol, without the RTL or the testbench. Cases were worked through on
+paper, and each finding then got a case in ``+test=pending``. R19 and R20 failed on the RTL and
+were fixed there after the RTL freeze, each with the failing case as its reason; R21 and R23
+passed on the RTL as it stood, and only the specification's text changed; R22 is a limit.
 
 Tests are runs of the top-level testbench (``+test=NAME``) and runs of the flow.
 
@@ -177,13 +182,68 @@ Tests are runs of the top-level testbench (``+test=NAME``) and runs of the flow.
      - high
      - The transaction table is gone. Each request ends with a trailer record, the trailers of
        pending requests are chained, and a response searches the chain, so free records are the
-       only limit. CAPABILITY bits 11:8 read 0.
+       only limit (R19 later kept part of them from pending Establishments). CAPABILITY bits
+       11:8 read 0.
      - ``+test=protocol``: five requests pending, and five Deletions answered out of order
        followed by an Establishment that reuses the last SEID. ``+test=registers``: 22 pending
        requests, no drop, timed out oldest first, then the records used up so that an operation,
        a trailer and a request each find none. Both runs failed before the fix.
+   * - R19
+     - The block holds 448 sessions of four PDRs (the usable 1,792 records), 32 Establishments
+       are pending without responses and leave no free record, and the paging Modification that
+       turns a FAR from buffer to forward is dropped (NO_RECORDS), although the UPF applies it. A
+       Modification staged before the burst is refused at its commit.
+     - high
+     - Pending Establishments stop staging at 192 free records, so together they hold at most one
+       transaction's share of the reserve. A request stages at most 42 records within the
+       session limits and a commit adds at most 16, so four Modifications or Deletions pending at
+       once always fit (4 x 42 + 16 = 184). A fifth, or a burst of Establishments at a lower fill,
+       is stated as a limit.
+     - ``+test=pending``, case ``reserve``: the burst, the paging Modification and the earlier
+       one both apply, then a Modification that takes the last records and a Deletion and a
+       response that find none. ``+test=registers``: Establishments run out at 192 free records.
+       Both failed before the fix.
+   * - R20
+     - After a core reset the newest sequence number N reads 0, and an SMF whose numbering stands
+       at 9,000,000 never replaces it (only 1 to 2^23 - 1 ahead does), so every session's last
+       commit counts as forgotten and a retransmitted Modification is applied again.
+     - medium
+     - N has a valid flag, which a core reset clears, and the first Establishment, Modification
+       or Deletion Request loads N whatever its value.
+     - ``+test=pending``, case ``high``: Modifications 9,000,001 and 9,000,002 commit and the
+       repeated 9,000,001 is dropped with a RETRANSMISSION event. It failed before the fix.
+   * - R21
+     - The text does not say where the chain of trailers ends, how the last trailer moves when
+       the youngest one is answered, or how the chain empties. Built as written, request 13
+       reuses the record of answered trailer 12, and the append overwrites its operation.
+     - medium
+     - The RTL already keeps an empty-chain flag, stops the search at the last trailer, moves
+       the last trailer back when the youngest is answered and empties the chain with the only
+       one. The specification now states these rules and the link of a new trailer.
+     - ``+test=pending``, case ``chain``: 11 and 12 pending, 12 answered, 13 staged in 12's
+       records, 13 and 11 answered, a repeated 11 skipped. It passed; with the move of the last
+       trailer removed from a copy of the RTL it failed.
+   * - R22
+     - Two SMF peers that use the same sequence number collide: the second request is dropped as
+       a repeat, the first peer's transaction takes the second peer's response, and N follows
+       whichever peer leads.
+     - high, with two peers
+     - The requirements do not say how many SMF peers a UPF has. The specification states one
+       SMF peer as a limit of the block, with what goes wrong beyond it.
+     - No test.
+   * - R23
+     - A response slower than the longest transaction timeout is skipped, and the SMF, which has
+       its response, never retransmits. The finding took a 16-bit TXN_TIMEOUT of 65,535 units,
+       which the stamp could not reach.
+     - medium
+     - TXN_TIMEOUT has 12 bits, so the longest timeout is 4,095 units of 1,024 cycles (about
+       4.19 ms), which the 16-bit stamp covers, and each timeout is a TIMEOUT event. A response
+       later than that is lost, which is stated as a limit; 0 turns timeouts off.
+     - ``+test=pending``, case ``timeout``: a response one unit before the timeout commits and a
+       later one finds a TIMEOUT event. It passed; with the stamp forced to 0 in a copy of the
+       RTL it failed.
 
-Both Murphi models pass, and each fails when the choice behind R3, R14 or R15 is reversed. All ten
-testbench runs pass under the sign-off command. The placement run meets the placed timing target,
+Both Murphi models pass, and each fails when the choice behind R3, R14 or R15 is reversed. All
+eleven testbench runs pass under the sign-off command, with the fixes of R19 and R20. The placement run meets the placed timing target,
 and its global route estimate has an overflow of 11 (run12). The clock tree, detailed routing,
 hold at FF and signoff ir have not been run.

@@ -308,23 +308,28 @@ Messages
      - Skipped by its length and counted as skipped (Heartbeat and node messages, for example)
 
 A response matches the pending transaction with its sequence number and the request type one below
-its own, which assumes one SMF peer per N4 stream. A response that matches none is ignored. A cause
-other than 1 ("Request accepted") discards the transaction. The events named below are listed under
-Event FIFO.
+its own. The slice serves one SMF peer per N4 stream, because two peers' requests with one sequence
+number would meet (see Open points in Algenib-CLS specification). A response that matches none is
+ignored. A cause other than 1 ("Request accepted") discards the transaction. The events named below
+are listed under Event FIFO.
 
-* Any number of requests may be pending. A request that finds no free record to stage in is
-  dropped (NO_RECORDS), and its response later matches nothing.
+* Any number of requests may be pending, as far as free PDR records allow. An Establishment
+  Request takes a record only while more than 192 are free, and a Modification or Deletion
+  Request while any is free. A request that finds no record that it may take is dropped
+  (NO_RECORDS), and its response later matches nothing. A response that finds no free record for
+  a Created PDR is dropped the same way (NO_RECORDS), and its transaction stays pending.
 * A request with the type and sequence number of a pending one is a retransmission and is dropped
   (RETRANSMISSION).
 * A Modification or Deletion whose session has committed a request with the same or a later
   sequence number is a retransmission and is dropped when it arrives (RETRANSMISSION, with the
   session index). Each session remembers the sequence number c of its last commit, and the slice
-  the newest number N of any Establishment, Modification or Deletion Request seen (a request
-  replaces N when (q - N) mod 2^24 lies from 1 to 2^23 - 1). A request with number q is dropped
-  exactly when (N - c) mod 2^24 < 2^22 and (c - q) mod 2^24 < 2^23. Its repeated response then
-  matches nothing. For example, after commits of requests 7 and 8 of one session, a
-  retransmitted 7 is dropped. A request of the session lost before the tap and retransmitted
-  after a later commit is dropped the same way, although the UPF applies it.
+  the newest number N of any Establishment, Modification or Deletion Request seen (the first one
+  after a core reset loads N, and a later one replaces N when (q - N) mod 2^24 lies from 1 to
+  2^23 - 1). A request with number q is dropped exactly when (N - c) mod 2^24 < 2^22 and
+  (c - q) mod 2^24 < 2^23. Its repeated response then matches nothing. For example, after commits
+  of requests 7 and 8 of one session, a retransmitted 7 is dropped. A request of the session lost
+  before the tap and retransmitted after a later commit is dropped the same way, although the UPF
+  applies it.
 * A Modification or Deletion whose SEID is not mirrored is dropped (UNKNOWN_SESSION), when it
   arrives and again at commit.
 * A transaction that waits longer than TXN_TIMEOUT is discarded (TIMEOUT). A malformed or
@@ -749,7 +754,7 @@ initialization. Reading them during initialization ends with PSLVERR like every 
      - Always 0, kept for the numbering (no transaction table)
    * - 4
      - NO_RECORDS
-     - Requests dropped for lack of free records
+     - Requests and responses dropped for lack of free records
    * - 5
      - RETRANSMISSIONS
      - Requests repeated while pending or after their session's last commit, retransmitted
@@ -822,7 +827,7 @@ IRQ_STATUS[1], and neither source is ever held up by it. A read of EVENT pops on
      - Sequence number
    * - 4
      - NO_RECORDS
-     - A request found no free record to stage in
+     - A request found no record that it may take, or a response none for a Created PDR
      - Sequence number
    * - 5
      - RETRANSMISSION
@@ -844,7 +849,8 @@ IRQ_STATUS[1], and neither source is ever held up by it. A read of EVENT pops on
      - Key or SEID bits 15:0
    * - 9
      - REFUSED
-     - An Establishment or a growing Modification would pass the usable capacity
+     - An Establishment or a growing Modification would pass the usable capacity, or a commit
+       finds fewer free rows than it takes
      - Sequence number
    * - 10
      - UNKNOWN_SESSION
@@ -938,6 +944,10 @@ Where requests meet
    * - Two pending transactions of one session
      - Committed in the order of their responses, whatever the order of the requests. The
        session then remembers the one committed last.
+   * - Requests that stage in the last free PDR records
+     - An Establishment takes a record only while more than 192 are free, and a Modification,
+       a Deletion or a response while any is free. The one that finds none that it may take is
+       dropped (NO_RECORDS).
    * - A request of a session and that session's last commit
      - Dropped when the request is not newer than the commit (see Messages), staged otherwise.
        A request whose commit is still running is compared after it, because the stream is

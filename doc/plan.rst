@@ -322,7 +322,7 @@ request ends, which describes the pending transaction (see Transactions):
      - Time at the end of the request, in units of 1,024 cycles
    * - 59:49
      - link
-     - Trailer of the next younger pending request
+     - Trailer of the next younger pending request, written 0 in a new trailer
    * - 48:38
      - head
      - First record (the OP_REQUEST)
@@ -381,13 +381,38 @@ That gives RESERVE_PDR = 4 x 64 = 256 records and RESERVE_FAR = 4 x 16 = 64 slot
 the session in flip-flop tables, so a session holds at most 8 PDRs, 8 FARs and 8 distinct TEIDs,
 and a message that would pass one of these is refused. The largest session then stages at most 24
 operation records for its PDRs and FARs (two a PDR, one a FAR), plus its removals, and copies at
-most 8 records, well inside 64. Admission counts only the rows of committed sessions. An
-Establishment, or a Modification that adds PDRs or FARs on balance, is refused whole when it would
-take the committed sessions past the usable figures below, or when no session index is free. A
-Modification that doesn't grow the session (a FAR turned from buffer to forward after paging, a
-swap of PDRs) always applies, because the rows it takes return to the free chains after its grace
-wait. A larger transaction, or a fifth one pending at once, is still staged while free records
-last, but the reserve no longer guarantees it.
+most 8 records, well inside 64. Counted in full, a request within these limits stages at most 42
+records (the request, its trailer, 24 for PDR operations and 16 for FAR operations), and its
+commit adds at most 8 copies and 8 Created PDRs.
+
+Admission counts only the rows of committed sessions. An Establishment, or a Modification that
+adds PDRs or FARs on balance, is refused whole when it would take the committed sessions past the
+usable figures below, or when no session index is free. Before its first write a commit also
+checks that the free chains hold the records and FAR slots that it takes, and it is refused
+otherwise.
+
+Admission is decided only at commit, so staging has a limit of its own. An Establishment stages a
+record only while more than 192 PDR records are free (RESERVE_PDR less one share of 64).
+Modifications and Deletions stage while any record is free. Pending Establishments together
+therefore hold at most one share of the reserve, and the other three are kept for Modifications
+and Deletions. Three shares cover four Modifications or Deletions at once, because only one
+commit runs at a time: 4 x 42 + 16 = 184 records. A Modification that doesn't grow the session (a
+FAR turned from buffer to forward after paging, a swap of PDRs) therefore always applies while at
+most four Modifications and Deletions are pending, however many Establishments are pending,
+because the rows it takes return to the free chains after its grace wait.
+
+For example, the committed sessions hold 1,792 records, and 32 Establishments of 8 records each
+are sent and not answered. The first eight are staged in 64 records, and the other 24 are dropped
+(NO_RECORDS), which admission would have refused at commit anyway. A paging Modification sent
+next is staged in 3 of the 192 free records and commits when its response arrives.
+
+The reserve no longer guarantees these cases:
+
+* a fifth Modification or Deletion pending at once, or a transaction larger than its share,
+  which is staged while free records last;
+* Establishments staged while the committed sessions held fewer records, which can hold more than
+  one share. The growth that Modifications commit while they are pending comes out of the three
+  shares.
 
 .. list-table::
    :header-rows: 1
@@ -475,31 +500,50 @@ Transactions
 The parser stores each request's operations in free PDR records as soon as it reads them, so the
 stream is never held waiting for a response. There is no transaction table. Each request ends
 with a trailer record (see Operation records), and the trailers of pending requests form one
-chain, oldest first, whose first and last trailer are held in flip-flops. A request that ends
-well gets its trailer and is appended with one read and one write of the previous last trailer.
-A response searches the chain from the oldest trailer, one PDR read per trailer, for its sequence
-number and procedure, and the transaction it finds leaves the chain when the response ends, before
-its commit starts (one read and one write of the trailer before it, or a move of the chain's
-first trailer). Several requests may be pending for one session, and they are committed in the
-order of their responses.
+chain, oldest first. The indices of the first and last trailer and a flag that marks the chain
+empty are held in flip-flops, and a core reset empties the chain. The flag is needed because
+every index, 11'h7FF included, names a valid record.
 
-Pending requests are limited only by free records. A request that finds no free record for an
-operation or for its trailer is dropped and reported (NO_RECORDS). The stream is never
-back-pressured for that reason, because the responses that would free the records are behind the
-request in the same stream. The staging reserve covers four transactions at once, so a fifth one
-pending is staged from the records that the reserve leaves free. With five Deletion Requests
-sent before the first response, for example, all five are staged and all five commit, in the
-order of their responses.
+A request that ends well gets its trailer, written with ``link`` 0. On an empty chain the new
+trailer becomes the first and the last. Otherwise it is appended with one read and one write of
+the last trailer, whose ``link`` then names it. A response searches the chain from the first
+trailer, one PDR read per trailer, for its sequence number and procedure. The search ends at the
+last trailer, so the ``link`` of the youngest trailer is never read. The transaction that it
+finds leaves the chain when the response ends, before its commit starts:
 
-A rejected transaction, or one older than TXN_TIMEOUT, is discarded and its operation records
-freed at once, since no lane can reach them. Every 1,024 cycles, once the engine is between
-messages, it reads the oldest trailer and discards that transaction when the time less its stamp
-has reached TXN_TIMEOUT, then looks at the next one. Trailers join the chain in the order their
-requests end, so the oldest is always first. A transaction therefore goes between TXN_TIMEOUT - 1
-and TXN_TIMEOUT units of 1,024 cycles after its request ended. The stamp has 16 bits, so after
-TXN_TIMEOUT has been 0 for more than 65,536 units (about 67 ms) an old transaction can look young
-when timeouts are enabled again, and then goes within another 65,536 units at most. A malformed
-or truncated response leaves its transaction pending.
+* the first trailer leaves by a move of the first trailer to its ``link``, and the only trailer
+  by marking the chain empty;
+* any other trailer leaves with one read and one write of the trailer before it, which takes its
+  ``link``;
+* when the trailer that leaves is the last, the trailer before it becomes the last.
+
+For example, with T11 and T12 pending, a response to 12 writes T11 with T12's ``link`` and makes
+T11 the last trailer, so the next request is appended behind T11 even when it reuses T12's
+record. Several requests may be pending for one session, and they are committed in the order of
+their responses.
+
+Pending requests are limited by free records, and Establishments by the floor of 192 free records
+(see Capacity and the staging reserve). A request that finds no record that it may take, for
+itself, an operation or its trailer, is dropped, its records are given back, and it is reported
+(NO_RECORDS). A response that finds no free record for a Created PDR is dropped and reported the
+same way, and its transaction stays pending until a repeated response or the timeout. The stream
+is never back-pressured for that reason, because the responses that would free the records are
+behind the request in the same stream. With five Deletion Requests sent before the first
+response, for example, all five are staged and all five commit, in the order of their responses.
+
+A rejected transaction, or one older than TXN_TIMEOUT, is discarded and its operation records freed
+at once, since no lane can reach them. Every 1,024 cycles, once the engine is between messages, it
+reads the oldest trailer and discards that transaction when the time less its stamp has reached
+TXN_TIMEOUT, then looks at the next one. Trailers join the chain in the order their requests end,
+so the oldest is always first, and it leaves the chain as the first trailer does above. A
+transaction therefore goes between TXN_TIMEOUT - 1 and TXN_TIMEOUT units of 1,024 cycles after its
+request ended, and is counted (TIMEOUTS) and reported with its sequence number (TIMEOUT).
+TXN_TIMEOUT has 12 bits, so the longest timeout, which is also its reset value, is 4,095 units
+(4,193,280 cycles, about 4.19 ms at 1 GHz). A value of 0 disables timeouts. A response that arrives
+after its transaction has gone matches nothing and is skipped (see Open points). The stamp has 16
+bits, so after TXN_TIMEOUT has been 0 for more than 65,536 units (about 67 ms) an old transaction
+can look young when timeouts are enabled again, and then goes within another 65,536 units at most.
+A malformed or truncated response leaves its transaction pending.
 
 A request costs one PDR read per pending transaction for the repeat check below, and its trailer
 and the append about 30 cycles more. A response costs one read per pending transaction up to its
@@ -528,11 +572,16 @@ the spare record, about 16 cycles more.
 
 Sequence numbers are compared over 24 bits with wrap: q is not newer than c when
 (c - q) mod 2^24 < 2^23. The engine also keeps N, the newest sequence number of any Establishment,
-Modification or Deletion Request seen, which a request replaces when (q - N) mod 2^24 lies from 1
-to 2^23 - 1. With c the number that its session remembers, a request with sequence number q is
-dropped by the second rule exactly when (N - c) mod 2^24 < 2^22 and (c - q) mod 2^24 < 2^23. The
-first condition forgets c once it is 2^22 behind N, so a session left alone while the SMF runs
-through half of the number space still takes its next request.
+Modification or Deletion Request seen, dropped ones included, with a valid flag that a core reset
+clears. The first such request after initialization loads N whatever its number, and after that a
+request replaces N when (q - N) mod 2^24 lies from 1 to 2^23 - 1. N is updated as the request's
+header arrives, so the check below uses N with the request itself counted. With c the number that
+its session remembers, a request with sequence number q is dropped by the second rule exactly when
+(N - c) mod 2^24 < 2^22 and (c - q) mod 2^24 < 2^23. The first condition forgets c once it is 2^22
+behind N, so a session left alone while the SMF runs through half of the number space still takes
+its next request. Every session is established after the first request, so the check always
+meets a valid N. For example, an SMF that numbers from 9,000,000 after a core reset sets N to
+9,000,000 with its first request, although that is more than 2^23 - 1 ahead of any reset value.
 
 For example, request 7 sets FAR 1 to drop and commits, and its response is lost after the tap.
 Request 8 sets FAR 1 to forward and commits, so the session remembers 8. The SMF retransmits 7 and
@@ -1213,12 +1262,25 @@ Open points
   after a lost response and two retransmissions. The tap can't always tell, so the engine should
   report a response accepted while an older transaction of the same session is pending. No event
   kind is assigned to it yet.
-* Transactions are matched on sequence number and message type alone, which assumes one SMF
-  peer per N4 stream.
-* Pending requests are limited by free records only, and beyond four at once the staging
-  reserve no longer guarantees their records. A request that finds none is dropped and reported
-  (NO_RECORDS), although the UPF applies it. The TABLE_FULL counter and event are kept in the
-  register map but are never raised.
+* The block serves one SMF peer per N4 stream, and it does not detect a second one.
+  Transactions are matched on sequence number and procedure alone, and N follows one numbering.
+  With two peers, a request with the sequence number of the other peer's pending request is
+  dropped as a retransmission, a response can commit the other peer's transaction, and the
+  sessions of a peer whose numbers trail N by 2^22 or more are no longer protected from repeats.
+  Keeping the CP F-SEID address of the first Establishment and reporting any other would detect a
+  second peer, and a small table of peers, with one N each, would serve several.
+* Pending requests are limited by free records, and Establishments stop staging at 192 free
+  records. Beyond four Modifications and Deletions at once, and beside Establishments staged at a
+  lower fill, the staging reserve no longer guarantees their records (see Capacity and the staging
+  reserve). A request that finds none is dropped and reported (NO_RECORDS), although the UPF
+  applies it. Near the usable figures admission would refuse the Establishments dropped at the
+  floor, but a burst that leaves only 192 records free at a lower fill loses the rest. The
+  TABLE_FULL counter and event are kept in the register map but are never raised.
+* The longest transaction timeout is 4,095 units of 1,024 cycles, about 4.19 ms. A response that
+  the UPF sends later than that after its request is skipped, so the mirror misses a change that
+  the SMF, whose retransmission timer runs in seconds, takes as done. The host sees the TIMEOUT
+  event. TXN_TIMEOUT = 0 avoids the loss, at the price of records held by requests whose
+  responses never come.
 * STATUS bit 1 (engine busy) covers a message from its first operation to the end of its staging
   or commit and every pending transaction, not operations still inside the N4 parser, so a host
   must allow a few cycles after the last beat before it relies on the bit.

@@ -86,6 +86,10 @@ module update_engine
   localparam int KEY_ENTRIES = 8;
   localparam int ENTRY_BITS = 3;
 
+  // Pending Establishments stop staging at this many free records, so
+  // together they hold at most one transaction's share of the reserve
+  localparam int ESTABLISHMENT_FLOOR = RESERVE_PDR - RESERVE_PDR / RESERVE_TRANSACTIONS;
+
   typedef enum logic [1:0] {
     PROCEDURE_ESTABLISHMENT,
     PROCEDURE_MODIFICATION,
@@ -545,6 +549,7 @@ module update_engine
   pdr_index_t relink_target;
 
   // Newest request sequence number seen, and the last commit of a session
+  logic newest_valid;
   logic [23:0] newest_sequence;
   session_t message_session;
   logic [7:0] remembered_high;
@@ -694,6 +699,12 @@ module update_engine
   assign remembered_lead = remembered - message_sequence;
   assign repeated = remembered_lag[23:22] == 2'b00 && !remembered_lead[23];
   assign newest_lead = message.sequence_number - newest_sequence;
+
+  // No record left for the request being staged
+  logic staging_full;
+
+  assign staging_full = free_pdr == 12'd0 ||
+                        (message_procedure == PROCEDURE_ESTABLISHMENT && free_pdr <= 12'(ESTABLISHMENT_FLOOR));
 
   // Push of a chain of records onto the free list
   pdr_index_t push_head;
@@ -1315,6 +1326,7 @@ module update_engine
       age_prescaler <= '0;
       tick <= '0;
       expire_due <= 1'b0;
+      newest_valid <= 1'b0;
       newest_sequence <= '0;
       memory_select <= 1'b0;
       mode <= MODE_NONE;
@@ -1409,9 +1421,10 @@ module update_engine
                     message.message_type == MSG_MODIFICATION_REQUEST ||
                     message.message_type == MSG_DELETION_REQUEST) begin
                   message_procedure <= procedure_of(message.message_type);
-                  if (newest_lead != 24'd0 && !newest_lead[23]) begin
+                  if (!newest_valid || (newest_lead != 24'd0 && !newest_lead[23])) begin
                     newest_sequence <= message.sequence_number;
                   end
+                  newest_valid <= 1'b1;
                   search_procedure <= procedure_of(message.message_type);
                   search_sequence <= message.sequence_number;
                   search_resume <= STATE_REQUEST_SEARCHED;
@@ -1435,7 +1448,7 @@ module update_engine
             OP_CREATED_PDR: begin
               if ((mode == MODE_REQUEST && operation.kind != OP_CREATED_PDR) ||
                   (mode == MODE_RESPONSE && operation.kind == OP_CREATED_PDR)) begin
-                if (free_pdr == 12'd0) begin
+                if (mode == MODE_REQUEST ? staging_full : free_pdr == 12'd0) begin
                   free_pdr_head <= message_first;
                   free_pdr <= free_pdr + message_records;
                   message_records <= '0;
@@ -1595,7 +1608,7 @@ module update_engine
 
         // A finished request gets a trailer and joins the end of the chain
         STATE_TRAILER: begin
-          if (free_pdr == 12'd0) begin
+          if (staging_full) begin
             free_pdr_head <= message_first;
             free_pdr <= free_pdr + message_records;
             count[COUNT_NO_RECORDS] <= 1'b1;
@@ -1701,7 +1714,7 @@ module update_engine
         // The request itself is the first record of its chain
         STATE_REQUEST_STORE: begin
           state <= STATE_IDLE;
-          if (free_pdr == 12'd0) begin
+          if (staging_full) begin
             count[COUNT_NO_RECORDS] <= 1'b1;
             emit_kind <= EVENT_NO_RECORDS;
             emit_detail <= message_sequence[15:0];
@@ -2630,9 +2643,9 @@ module update_engine
     end
   end
 
-  // Sequence number kept from the request header
+  // Sequence number kept from the message header
   always_ff @(posedge clk) begin
-    if (state == STATE_DISPATCH && operation.kind == OP_REQUEST) begin
+    if (state == STATE_DISPATCH && (operation.kind == OP_REQUEST || operation.kind == OP_RESPONSE)) begin
       message_sequence <= message.sequence_number;
     end
   end

@@ -633,6 +633,7 @@ module algenib_cls_tb;
   `include "algenib_cls_tb_traffic.svh"
   `include "algenib_cls_tb_cases.svh"
   `include "algenib_cls_tb_tests.svh"
+  `include "algenib_cls_tb_pending.svh"
 
   // Clocks, reset and the chosen run
   initial begin
@@ -714,7 +715,7 @@ module algenib_cls_tb;
              apb_period_ns, apb_phase_ns);
     bench_started = 1'b1;
     if (!(test_name inside {"workload", "uncontended", "resets", "sensor", "registers", "basic", "race", "capacity",
-                            "protocol", "reuse"})) begin
+                            "protocol", "reuse", "pending"})) begin
       fatal($sformatf("unknown test %s", test_name));
     end
   end
@@ -758,6 +759,14 @@ module algenib_cls_tb;
     wait (bench_started);
     if (test_name == "registers") begin
       run_registers();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (bench_started);
+    if (test_name == "pending") begin
+      run_pending();
       finish_run();
     end
   end

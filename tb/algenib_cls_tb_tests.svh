@@ -566,7 +566,7 @@ task automatic run_registers();
   read_expect(REG_IRQ_ENABLE, 32'h0, '1, "IRQ_ENABLE after unmapped writes");
 
   // Twenty-two requests wait at once and none is dropped, because pending requests are
-  // limited only by free records
+  // limited by free records
   first_sequence = int'(next_sequence);
   for (int i = 0; i < 22; i++) begin
     message.delete();
@@ -620,17 +620,18 @@ task automatic run_registers();
   check_free_counts(SESSIONS, PDR_RECORDS, FAR_SLOTS);
   write_ok(REG_TXN_TIMEOUT, 32'hFFF, "TXN_TIMEOUT");
 
-  // Free records are the only limit. Eleven pending Establishments of Create FARs leave three
-  // records, then requests of 3, 2, 1 and 1 FARs run out in an operation, in the trailer, not at
-  // all (the last three records) and in the request itself. Each request takes a record for
-  // itself, one a FAR and a trailer.
+  // Establishments stage only while more than 192 records are free, because the rest of the
+  // reserve is kept for Modifications and Deletions. Eleven pending Establishments of Create FARs
+  // leave three records above that, then requests of 3, 2, 1 and 1 FARs run out in an operation,
+  // in the trailer, not at all (the last three records) and in the request itself. Each request
+  // takes a record for itself, one a FAR and a trailer.
   first_sequence = int'(next_sequence);
   for (int i = 0; i < 15; i++) begin
     message.delete();
     body.delete();
     put_node_id(body, CP_NODE_IPV4);
     put_f_seid(body, cp_seid(SESSION_C), CP_NODE_IPV4);
-    for (int far_id = 1; far_id <= (i < 10 ? 198 : i == 10 ? 43 : i == 11 ? 3 : i == 12 ? 2 : 1); far_id++) begin
+    for (int far_id = 1; far_id <= (i < 10 ? 170 : i == 10 ? 131 : i == 11 ? 3 : i == 12 ? 2 : 1); far_id++) begin
       put_create_far(body, far_of(SESSION_C, far_id));
     end
     put_message(message, MSG_ESTABLISHMENT_REQUEST, 64'd0, next_sequence, body);
@@ -644,7 +645,7 @@ task automatic run_registers();
                  "request without records");
   end
   read_expect(REG_COUNT_BASE + 12'(4 * COUNT_NO_RECORDS), 32'd3, '1, "no-records counter");
-  read_expect(REG_FREE_PDR, 32'd0, '1, "FREE_PDR with the records used up");
+  read_expect(REG_FREE_PDR, 32'd192, '1, "FREE_PDR with the records used up");
   write_ok(REG_TXN_TIMEOUT, 32'h1, "TXN_TIMEOUT");
   poll_register(REG_COUNT_BASE + 12'(4 * COUNT_TIMEOUTS), 32'd34, 200, "timeout counter after the records ran out");
   wait_engine_idle();

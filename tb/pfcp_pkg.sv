@@ -9,6 +9,8 @@ package pfcp_pkg;
   localparam int IE_CREATE_FAR = 3;
   localparam int IE_FORWARDING_PARAMETERS = 4;
   localparam int IE_CREATED_PDR = 8;
+  localparam int IE_UPDATE_PDR = 9;
+  localparam int IE_UPDATE_FAR = 10;
   localparam int IE_REMOVE_PDR = 15;
   localparam int IE_CAUSE = 19;
   localparam int IE_SOURCE_INTERFACE = 20;
@@ -119,9 +121,8 @@ package pfcp_pkg;
     put_ie(q, IE_F_TEID, v);
   endfunction
 
-  // Create PDR with its PDI
-  function automatic void put_create_pdr(ref octets_t q, input pdr_spec_t pdr);
-    octets_t body;
+  // PDI of a Create or Update PDR
+  function automatic void put_pdi(ref octets_t q, input pdr_spec_t pdr);
     octets_t pdi;
     octets_t ue;
 
@@ -137,12 +138,28 @@ package pfcp_pkg;
     if (pdr.has_qfi) begin
       put_ie8(pdi, IE_QFI, {2'd0, pdr.qfi});
     end
+    put_ie(q, IE_PDI, pdi);
+  endfunction
+
+  // Create PDR with its PDI
+  function automatic void put_create_pdr(ref octets_t q, input pdr_spec_t pdr);
+    octets_t body;
 
     put_ie16(body, IE_PDR_ID, pdr.pdr_id);
     put_ie32(body, IE_PRECEDENCE, pdr.precedence);
-    put_ie(body, IE_PDI, pdi);
+    put_pdi(body, pdr);
     put_ie32(body, IE_FAR_ID, pdr.far_id);
     put_ie(q, IE_CREATE_PDR, body);
+  endfunction
+
+  // Update PDR with a new precedence and a whole new PDI, keeping its FAR
+  function automatic void put_update_pdr(ref octets_t q, input pdr_spec_t pdr);
+    octets_t body;
+
+    put_ie16(body, IE_PDR_ID, pdr.pdr_id);
+    put_ie32(body, IE_PRECEDENCE, pdr.precedence);
+    put_pdi(body, pdr);
+    put_ie(q, IE_UPDATE_PDR, body);
   endfunction
 
   function automatic void put_create_far(ref octets_t q, input far_spec_t far);
@@ -156,6 +173,17 @@ package pfcp_pkg;
     put_ie8(forwarding, IE_DESTINATION_INTERFACE, {4'd0, far.dest_if});
     put_ie(body, IE_FORWARDING_PARAMETERS, forwarding);
     put_ie(q, IE_CREATE_FAR, body);
+  endfunction
+
+  // Update FAR of the Apply Action alone, so the destination stays
+  function automatic void put_update_far(ref octets_t q, input logic [31:0] far_id, input logic [15:0] apply_action);
+    octets_t body;
+    octets_t action;
+
+    put_ie32(body, IE_FAR_ID, far_id);
+    put16(action, {apply_action[7:0], apply_action[15:8]});
+    put_ie(body, IE_APPLY_ACTION, action);
+    put_ie(q, IE_UPDATE_FAR, body);
   endfunction
 
   function automatic void put_remove_pdr(ref octets_t q, input logic [15:0] pdr_id);
