@@ -493,6 +493,13 @@ The integration should know these limits of the specification:
 * The FAR table binds at about 480 sessions of two FARs, short of the 768 session records.
 * Each session remembers only its last commit. A request lost before the tap and retransmitted
   after a later commit of its session is dropped, although the UPF applies it.
+* The block follows one SMF peer. Two peers whose requests carry the same sequence number
+  collide, and the mirror goes wrong for both sessions.
+* Pending Establishments stop staging at 192 free PDR records, which keeps room for four
+  Modifications or Deletions pending at once. A fifth, or a burst of Establishments, can be
+  dropped with NO_RECORDS although the UPF applies it.
+* The longest transaction timeout is 4,095 units of 1,024 core cycles, about 4.19 ms. A response
+  slower than that is skipped with a TIMEOUT event; TXN_TIMEOUT at 0 turns timeouts off.
 
 What was not run
 ================
