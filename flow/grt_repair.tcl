@@ -46,7 +46,7 @@ repair_design_free
 report_scenes "repair_design" $scenes
 repair_timing -setup -setup_margin $grt_setup_margin -repair_tns $repair_tns -max_passes $repair_passes
 report_scenes "setup" $scenes
-repair_timing -hold -hold_margin $grt_hold_margin
+repair_timing -hold -hold_margin $hold_margin
 report_scenes "hold" $scenes
 
 # Ports, slew and hold once more
@@ -54,7 +54,7 @@ report_scenes "hold" $scenes
 # over the slew limit at SS (run23); its buffer removal may also take a port's buffer.
 buffer_bare_ports 1
 repair_design_free
-repair_timing -hold -hold_margin $grt_hold_margin
+repair_timing -hold -hold_margin $hold_margin
 report_scenes "final repairs" $scenes
 
 # Buffers on nets that pass over the FAR macros land where no row lies within the

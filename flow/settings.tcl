@@ -28,11 +28,12 @@ set repair_passes 10
 set hold_margin 15
 set shift_hold_margin 15
 
-# Margins of the repair on the global routes
+# Setup margin of the repair on the global routes
 # On the same routes the global-route estimate was within 16 ps of the sign-off extraction
 # at the 90th percentile of run24's 100 worst endpoints at SS. The routing stage then
-# routes the repaired design globally afresh, which moved func setup from 0.0 to -36.8 ps
-# and hold at FF from +15.0 to -0.9 ps, and sign-off read -51.1 and -11.4 ps. The margins
-# take the estimate's spread and part of that drift; the routed ECO takes the rest.
+# routes the repaired design globally afresh, which moved func setup from 0.0 to -36.8 ps,
+# and sign-off read -51.1 ps. The margin takes the estimate's spread and part of that
+# drift; the routed ECO takes the rest. Hold keeps the tree stage's margin: at 25 ps the
+# repair found 10,729 endpoints short at FF where 15 ps had found 470 (run27's first
+# attempt), most of them scan paths that the tree stage had left between 15 and 25 ps.
 set grt_setup_margin 20
-set grt_hold_margin 25
