@@ -57,6 +57,10 @@ run26     two ECO rounds and        95,926;            +5.6 ps      0           
           run24's routed database,
           GDS and the whole
           sign-off run
+run27     make signoff from a       95,910;            +10.9 ps     0           +10.1 ps    --         0 router  39,777
+          clean clone: synthesis    109,464 placed     (sign-off)               (sign-off)             0 deck
+          to GDS, two ECO rounds,
+          the whole sign-off run
 ========  ========================  =================  ===========  ==========  ==========  =========  ========  =================
 
 Cells are the synthesized count unless marked placed. Hold is at SS with ideal clocks, except
