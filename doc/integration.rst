@@ -2,13 +2,13 @@
 Algenib-CLS integration
 =======================
 
-Chip integration takes ``algenib_cls`` as a hard block: a rectangle of 375.408 x 189.0 um in
+Chip integration takes ``algenib_cls`` as a hard block: a rectangle of 375.3 x 188.73 um in
 ASAP7 with its pins on the north and west edges, its own power grid up to M9, 20 SRAM macros and
 the thermal and droop sensor inside, and three supply nets, VDD, VSS and VDDA. It runs a core
 clock of 1.0 GHz from the ``core_clk`` pin and APB at 100 MHz on ``pclk``, with ``scan_clk`` for
 scan shift. What the block does at its ports and registers is specified in Algenib-CLS
-interface. This note gives what the chip needs around it. Figures come from run26, the layout
-that was signed off (runs/run26.rst), unless a line says otherwise.
+interface. This note gives what the chip needs around it. Figures come from run28, the layout
+of release 1.0 (runs/run28.rst), unless a line says otherwise.
 
 Hand-off views
 ==============
@@ -16,8 +16,8 @@ Hand-off views
 ``make handoff`` builds the views from the final database of ``make signoff`` (``FLOW_BUILD``,
 by default ``build/flow``) into ``build/handoff`` (``HANDOFF_DIR``), writes a ``MANIFEST`` there
 with each file, the command that made it, its checksum and the commit, and then reads every view
-back. run26's hand-off was built with ``make handoff FLOW_BUILD=build/flow-dev/run26
-HANDOFF_DIR=build/handoff-dev``.
+back. run28's hand-off was built with ``make -j3 handoff`` in the run's own clone, after its
+``make signoff``, in 15 minutes; the read-back passed.
 
 .. list-table::
    :header-rows: 1
@@ -57,7 +57,7 @@ HANDOFF_DIR=build/handoff-dev``.
 Outline and pins
 ================
 
-The die is 375.408 x 189.0 um with its origin at the lower left corner. The 392 signal pins sit
+The die is 375.3 x 188.73 um with its origin at the lower left corner. The 392 signal pins sit
 on two edges, spread evenly along each group's stretch in name order and alternating between two
 layers. A north-edge pin is 24 nm (M5) or 32 nm (M7) wide and 384 nm deep, a west-edge pin
 384 nm deep and 24 nm (M4) or 32 nm (M6) high. The table gives each group from the west end of
@@ -78,7 +78,7 @@ order along the edge and position in um.
    * - north
      - ``n4_tdata[63:0]``
      - 1 to 64
-     - 7.980 to 81.104
+     - 7.980 to 81.040
      - M5, M7
      - in
    * - north
@@ -90,68 +90,68 @@ order along the edge and position in um.
    * - north
      - ``n4_tready``
      - 75
-     - 93.852
+     - 93.804
      - M5
      - out
    * - north
      - ``desc_data[127:0]``, ``desc_valid``
      - 76 to 204
-     - 97.836 to 224.316
+     - 97.836 to 224.268
      - M5, M7
      - in
    * - north
      - ``desc_ready``
      - 205
-     - 225.296
+     - 225.232
      - M7
      - out
    * - north
      - ``core_clk``
      - 206
-     - 228.304
+     - 228.240
      - M7
      - in
    * - north
      - ``res_data[63:0]``, ``res_valid``
      - 207 to 271
-     - 322.284 to 370.668
+     - 322.188 to 370.524
      - M5, M7
      - out
    * - north
      - ``res_ready``
      - 272
-     - 371.408
+     - 371.280
      - M7
      - in
    * - west
      - ``scan_out[15:0]``
      - 1 to 16
-     - 89.104 to 106.620
+     - 89.104 to 106.572
      - M4, M6
      - out
    * - west
      - ``scan_in[15:0]``, ``scan_en``, ``test_mode``, ``scan_clk``
      - 17 to 35
-     - 107.792 to 128.848
+     - 107.728 to 128.784
      - M4, M6
      - in
    * - west
      - ``core_rst_n``
      - 36
-     - 130.044
+     - 129.900
      - M4
      - in
    * - west
      - ``irq``, ``pslverr``, ``pready``, ``prdata[31:0]``
      - 37 to 71
-     - 134.032 to 154.896
+     - 133.904 to 154.704
      - M4, M6
      - out
    * - west
      - ``pwdata[31:0]``, ``paddr[11:0]``, ``pwrite``, ``penable``, ``psel``, ``presetn``,
        ``pclk``
      - 72 to 120
-     - 155.532 to 185.004
+     - 155.340 to 184.716
      - M4, M6
      - in
 
@@ -167,16 +167,16 @@ Supplies
 VDD and VSS come from bumps on a 25 um checkerboard over the block, so each net's bumps are 50 um
 apart in both directions (60 VDD and 59 VSS bumps, counting every site whose centre lies on the
 die). In the abstract each net is 15 M9 straps, 1.6 um wide, 25 um apart and running from 1.071
-to 187.929 um, with VSS at x = 7.08 + 25k um and VDD at x = 9.48 + 25k um (k = 0 to 14). The
+to 187.659 um, with VSS centred at x = 7.08 + 25k um and VDD at x = 9.48 + 25k um (k = 0 to 14). The
 sign-off feeds each net at up to three points on the M9 strap under each bump, as listed in the
 configuration's power table. VDDA has a bump of its own over the sensor. Its block pin is an M9
-strap of 1.6 x 20 um at x = 277.808 to 279.408 um, y = 105.408 to 125.408 um, which M8 pads join
+strap of 1.6 x 20 um at x = 277.616 to 279.216 um, y = 105.408 to 125.408 um, which M8 pads join
 to the sensor's VDDA stripe. The sensor draws 0.4 mA from VDDA at 0.7 V.
 
 The requirements allow a static drop of 3% on VDD and VSS and 2% on VDDA. The drops of the chip's
 grid and of the block add, so the chip has what the block leaves. The sign-off holds every net to
-one figure, so the block was designed for 2% on every net. run26's drop on the sustained workload
-(117.1 mW at TT), from the bump feed points (for VDDA from its block pin) to the cells, and what
+one figure, so the block was designed for 2% on every net. run28's drop on the sustained workload
+(117.2 mW at TT), from the bump feed points (for VDDA from its block pin) to the cells, and what
 remains for the chip:
 
 .. list-table::
@@ -185,19 +185,19 @@ remains for the chip:
 
    * - Net
      - Requirement
-     - Block, run26
+     - Block, run28
      - Share taken
      - Left for the chip
    * - VDD
      - 3% (21 mV)
-     - 1.85% (13.0 mV)
+     - 1.87% (13.1 mV)
      - 62%
-     - 1.15% (8.1 mV)
+     - 1.13% (7.9 mV)
    * - VSS
      - 3% (21 mV)
-     - 1.83% (12.8 mV)
-     - 61%
-     - 1.17% (8.2 mV)
+     - 1.59% (11.1 mV)
+     - 53%
+     - 1.41% (9.9 mV)
    * - VDDA
      - 2% (14 mV)
      - 0.07% (0.5 mV)
@@ -214,7 +214,7 @@ Clocks
 ``core_clk`` enters at its north-edge pin and ``pclk`` and ``scan_clk`` at the west edge. A clock
 mux at the root of each tree selects ``scan_clk`` while ``test_mode`` is 1. The APB tree is
 delayed at its root to the core tree's latency. The mean insertion delay from each clock pin to
-its registers, measured by ``scripts/handoff_model.tcl`` on run26's final database with the
+its registers, measured by ``scripts/handoff_model.tcl`` on run28's final database with the
 sign-off's SPEF and the mode's SDC (least and most in brackets):
 
 .. list-table::
@@ -228,19 +228,19 @@ sign-off's SPEF and the mode's SDC (least and most in brackets):
      - FF (ps)
    * - ``core_clk``
      - func
-     - 447.7 (419.3 to 495.6)
-     - 324.9 (300.3 to 355.2)
-     - 253.2 (231.2 to 281.3)
+     - 447.9 (425.1 to 512.0)
+     - 325.5 (308.5 to 367.3)
+     - 254.2 (239.9 to 284.2)
    * - ``pclk``
      - func
-     - 494.1 (487.9 to 590.2)
-     - 345.1 (340.5 to 385.9)
-     - 260.1 (256.2 to 276.9)
+     - 519.2 (515.8 to 622.4)
+     - 361.1 (358.9 to 404.8)
+     - 270.6 (268.9 to 288.5)
    * - ``scan_clk``
      - shift
-     - 774.2 (718.7 to 856.1)
-     - 551.0 (498.7 to 583.6)
-     - 422.3 (373.1 to 450.6)
+     - 824.8 (749.7 to 890.1)
+     - 584.2 (518.3 to 626.5)
+     - 446.2 (386.3 to 476.6)
 
 The Liberty models contain these latencies. A chip that times the block at its pins with the
 port budgets below instead should launch and capture at the block's pins as if the clock arrived
@@ -262,7 +262,7 @@ Port budgets
 
 Every port is registered at the pin. The external delay of an interface is the budget outside
 the block in both directions, counted from the mean clock arrival at the block's registers, and
-the hold budget is 0. The worst slack of each group in the functional mode, on run26's final
+the hold budget is 0. The worst slack of each group in the functional mode, on run28's final
 database with the sign-off's SPEF, is below (``timing/flat_func_*.tsv``):
 
 .. list-table::
@@ -279,73 +279,73 @@ database with the sign-off's SPEF, is below (``timing/flat_func_*.tsv``):
    * - N4 inputs
      - core_clk
      - 500 ps
-     - +36.4 ps
-     - +63.3 ps
-     - +184.3 ps
-     - +33.5 ps
+     - +43.1 ps
+     - +100.3 ps
+     - +243.5 ps
+     - +35.7 ps
    * - ``n4_tready``
      - core_clk
      - 500 ps
-     - +315.8 ps
-     - +117.4 ps
-     - +396.5 ps
-     - +53.9 ps
+     - +328.4 ps
+     - +107.0 ps
+     - +404.5 ps
+     - +48.4 ps
    * - Descriptor inputs
      - core_clk
      - 400 ps
-     - +47.4 ps
-     - +68.1 ps
-     - +297.3 ps
-     - +31.2 ps
+     - +88.6 ps
+     - +87.4 ps
+     - +304.6 ps
+     - +32.6 ps
    * - ``desc_ready``
      - core_clk
      - 400 ps
-     - +230.0 ps
-     - +192.0 ps
-     - +383.8 ps
-     - +92.1 ps
+     - +263.3 ps
+     - +155.7 ps
+     - +412.8 ps
+     - +75.6 ps
    * - ``res_data``, ``res_valid``
      - core_clk
      - 450 ps
-     - +272.5 ps
-     - +132.2 ps
-     - +399.1 ps
-     - +63.8 ps
+     - +276.2 ps
+     - +107.7 ps
+     - +405.7 ps
+     - +53.5 ps
    * - ``res_ready``
      - core_clk
      - 450 ps
-     - +37.6 ps
-     - +90.5 ps
-     - +260.6 ps
-     - +35.2 ps
+     - +34.7 ps
+     - +93.8 ps
+     - +205.8 ps
+     - +39.3 ps
    * - APB inputs
      - pclk
      - 4 ns
-     - +5,388.3 ps
-     - +56.2 ps
-     - +5,663.3 ps
-     - +16.3 ps
+     - +5,399.2 ps
+     - +55.2 ps
+     - +5,673.4 ps
+     - +16.6 ps
    * - APB outputs, ``irq``
      - pclk
      - 4 ns
-     - +5,665.9 ps
-     - +220.9 ps
-     - +5,825.1 ps
-     - +105.3 ps
+     - +5,719.0 ps
+     - +172.7 ps
+     - +5,851.3 ps
+     - +81.7 ps
    * - ``scan_in``, ``scan_en``
      - core_clk
      - 400 ps
-     - +251.8 ps
-     - +101.2 ps
-     - +412.7 ps
-     - +36.9 ps
+     - +246.0 ps
+     - +100.0 ps
+     - +411.7 ps
+     - +35.6 ps
    * - ``scan_out``
      - core_clk
      - 400 ps
-     - +321.5 ps
-     - +113.0 ps
-     - +450.5 ps
-     - +51.9 ps
+     - +323.5 ps
+     - +117.9 ps
+     - +445.9 ps
+     - +56.5 ps
 
 The functional SDC holds ``scan_en`` at 0 by case analysis, so only ``scan_in`` is timed in that
 row. In the shift mode every port has 4 ns against ``scan_clk``.
@@ -370,7 +370,7 @@ carry the block's own derates, and the chip must not derate the instance again
 
 The model has one clock-to-out per output, the late one, and the chip's hold check at an output
 uses it too. That is optimistic by the difference between the late and the early path, which on
-run26 reaches 188.9 ps at SS and 119.0 ps at FF (``desc_ready``), so hold at the block's outputs
+run28 reaches 184.1 ps at SS and 108.0 ps at FF (``desc_ready``), so hold at the block's outputs
 must be taken from the port figures above or from the netlist with the SPEF. The resets carry
 the arcs that ``write_timing_model`` found, which no figure of the sign-off stands behind.
 
@@ -378,8 +378,8 @@ The read-back (``scripts/handoff_readback.tcl``, ``scripts/handoff_compare.py``)
 abstract with the kit's technology LEF, every Liberty view, and the netlist with each corner's
 SPEF and ``sdc/func.sdc`` in OpenSTA. It then times each model in a top with one instance and the
 same SDC, and compares each input's setup and hold constraint and each output's clock-to-out
-with the netlist's own figures, in 586 checks at each corner. On run26 the largest difference was
-3.6 ps at SS, 2.4 ps at TT and 1.7 ps at FF, against a limit of 5 ps.
+with the netlist's own figures, in 586 checks at each corner. On run28 the largest difference was
+3.5 ps at SS, 2.3 ps at TT and 1.6 ps at FF, against a limit of 5 ps.
 
 Test mode and scan
 ==================
@@ -388,7 +388,7 @@ In the functional mode ``test_mode`` and ``scan_en`` must be 0. With ``test_mode
 trees run on ``scan_clk``, the reset pins act directly, the sensor's outputs are held at 0 and
 ``scan_en`` selects shift (1) or capture (0). Every flip-flop outside the synchronizers is a scan
 flop, and every clock gate is enabled by ``scan_en``. There are 16 chains, ``scan_in[i]`` to
-``scan_out[i]``, with 13,447 flops in all:
+``scan_out[i]``, with 13,448 flops in all:
 
 .. list-table::
    :header-rows: 1
@@ -398,7 +398,7 @@ flop, and every clock gate is enabled by ``scan_en``. There are 16 chains, ``sca
      - Flops each
      - Lockup latches
      - ``scan_out`` against ``scan_in``
-   * - 0 to 3, 5, 6
+   * - 0 to 3, 5 to 7
      - 841
      - none
      - inverted
@@ -406,7 +406,7 @@ flop, and every clock gate is enabled by ``scan_en``. There are 16 chains, ``sca
      - 841
      - 2 (``scan_lockup_4_0`` on core_clk, ``scan_lockup_4_1`` on pclk)
      - inverted
-   * - 7 to 15
+   * - 8 to 15
      - 840
      - none
      - not inverted
@@ -414,14 +414,14 @@ flop, and every clock gate is enabled by ``scan_en``. There are 16 chains, ``sca
 Chain 4 holds the flops of the APB tree between its two lockup latches. ASAP7's scan flop has
 only an inverted output, so a chain of odd length inverts. The chains are listed flop by flop in
 the flow's ``scan_chains.txt``. ``make scan-sim`` shifts a pattern through every chain of the
-final netlist, and passed on run26. No timing model of the shift mode is handed over. The shift
+final netlist, and passed on run28. No timing model of the shift mode is handed over. The shift
 mode is timed with the netlist, the SPEF and ``sdc/shift.sdc``, in which every port has 4 ns
 against ``scan_clk``.
 
 Sensor
 ======
 
-``u_sensor`` is the chip team's ``thermal_droop_sensor``, 20 x 20 um, placed at (268.608,
+``u_sensor`` is the chip team's ``thermal_droop_sensor``, 20 x 20 um, placed at (268.416,
 105.408) um in orientation N among the lanes, with a 4 um placement halo in which the rows are
 cut. Its abstract blocks M1 to M5 over it, its signal pins (``clk``, ``enable``, ``droop_warn``,
 ``temp_code[9:0]``, ``temp_valid``) lie on M6 at its west edge, and VDD, VSS and VDDA are M7
@@ -436,7 +436,7 @@ corner and stops every lane from issuing a new rule or FAR request on the next e
 temperature code goes to the pclk domain by a request and acknowledge handshake with the code
 held until the acknowledge. A code that arrives during a transfer is dropped, and TEMPERATURE
 (bits 16 and 9:0) keeps the last one. In test mode both outputs are held at 0. The interface's
-worst slacks on run26 (``timing/sensor_func_*.tsv``):
+worst slacks on run28 (``timing/sensor_func_*.tsv``):
 
 .. list-table::
    :header-rows: 1
@@ -448,30 +448,30 @@ worst slacks on run26 (``timing/sensor_func_*.tsv``):
      - TT
      - FF
    * - ``droop_warn``, setup
-     - ``u_pdr7`` address
-     - +173.7 ps
-     - +363.0 ps
-     - +470.6 ps
+     - ``u_pdr6`` address
+     - +154.7 ps
+     - +365.7 ps
+     - +483.8 ps
    * - ``droop_warn``, hold
      -
-     - +136.2 ps
-     - +114.5 ps
-     - +102.4 ps
+     - +111.2 ps
+     - +97.0 ps
+     - +90.3 ps
    * - ``temp_code``, ``temp_valid``, setup
      - ``u_sensor_ctrl.code_held``
-     - +488.7 ps
-     - +601.3 ps
-     - +661.9 ps
+     - +514.0 ps
+     - +626.1 ps
+     - +685.7 ps
    * - ``temp_code``, ``temp_valid``, hold
      -
-     - +188.5 ps
-     - +134.2 ps
-     - +104.9 ps
+     - +178.3 ps
+     - +122.2 ps
+     - +93.5 ps
    * - ``enable``, setup and hold
      - ``u_sensor/enable``
-     - +600.3 / +161.0 ps
-     - +709.3 / +116.1 ps
-     - +769.6 / +89.7 ps
+     - +593.0 / +168.9 ps
+     - +702.3 / +123.2 ps
+     - +762.4 / +95.3 ps
 
 SRAM macros
 ===========
@@ -511,5 +511,3 @@ What was not run
 * The SRAMs and the sensor have no layout, so the block's DRC and LVS do not cover their
   contents.
 * No model of the shift mode was written, and the models' output hold is the late figure.
-* The project's own clock slew check fails at SS: two clock tree pins of lane 1 read 65.6 and
-  63.8 ps, over the SDC's 60 ps (56.4 ps at TT, none over at TT or FF).

@@ -61,6 +61,11 @@ run27     make signoff from a       95,910;            +10.9 ps     0           
           clean clone: synthesis    109,464 placed     (sign-off)               (sign-off)             0 deck
           to GDS, two ECO rounds,
           the whole sign-off run
+run28     make signoff from a       95,910;            +10.7 ps     0           +10.2 ps    --         0 router  39,776
+          clean clone of 451ab03,   109,460 placed     (sign-off)               (sign-off)             0 deck
+          one ECO round, the whole
+          sign-off run, --release
+          and make handoff
 ========  ========================  =================  ===========  ==========  ==========  =========  ========  =================
 
 Cells are the synthesized count unless marked placed. Hold is at SS with ideal clocks, except
@@ -109,4 +114,10 @@ run25.rst     a timing ECO on the routed database's extraction (repairs, clock
               it; the whole sign-off run
 run26.rst     two routed ECO rounds at SS, TT and FF, then threshold swaps judged
               on the extraction; timing met at sign-off; the whole sign-off run
+run27.rst     the clock tree split and centred, nets of at most 16 sinks before
+              routing, one make signoff from a clean clone; failed only on two
+              records made stale by the RTL fixes
+run28.rst     the same flow at 451ab03 from a clean clone: SIGNOFF PASS, own checks,
+              --release and make handoff; release 1.0; detailed routing does not
+              repeat at 10 threads
 ============  ========================================================================
