@@ -164,4 +164,51 @@ clock slew, per mode/corner  passes in both modes: worst 56.9 ps at SS, 50.9 ps 
 Release and hand-off
 --------------------
 
-@@RELEASE@@
+On the same build, while the own checks ran, ``signoff run signoff/algenib_cls.toml --release
+-j 8 --out build/signoff-release`` ran every check again with the release bars and ended, after
+34 minutes 47 seconds::
+
+    SIGNOFF PASS algenib_cls: 29 passed; not applicable: lock, frozen, antenna, levels, faults
+
+Its figures equal the sign-off run's. ``make -j3 handoff`` then built the hand-off views into
+``build/handoff`` in 15 minutes (``MANIFEST``: commit 451ab03, no uncommitted change) and read
+them back::
+
+    readback lef: algenib_cls 375.300 x 188.730 um, 392 signal pins placed as the pin order,
+      supplies VDD VDDA VSS, M1-M9 obstructed
+    readback flat SS/TT/FF: every loaded driver annotated; netlist, SPEF and SDC read
+    readback gds: algenib_cls 375.300 x 188.730 um, 222 cells, empty: fakeram_256x128
+      fakeram_256x64 thermal_droop_sensor
+    readback SS: 586 port checks, largest difference +3.47 ps (n4_tvalid setup)
+    readback TT: 586 port checks, largest difference +2.34 ps (desc_data[93] setup)
+    readback FF: 586 port checks, largest difference +1.60 ps (desc_data[51] setup)
+    readback: PASS
+
+Not judged by the read-back: the models' output hold, which carries the late clock-to-out
+(largest difference 184.1 ps at SS on ``desc_ready``), and the reset pins. ``make handoff-bad``
+planted an arc 20 ps late in the SS model and the read-back failed on it as it must
+(``FAIL readback: SS: desc_valid setup netlist 88.3 ps, model 70.1 ps (-18.2)``).
+
+The sensor's figures that the requirements name, from this hand-off
+(``timing/sensor_func_*.tsv``), the layout check and the sign-off's IR drop:
+
+==============================  ==============  ==============  ==============
+Item                            SS              TT              FF
+==============================  ==============  ==============  ==============
+droop path setup (to the rule   +154.7 ps       +365.7 ps       +483.8 ps
+banks' address through every
+lane's request gate)
+droop path hold                 +111.2 ps       +97.0 ps        +90.3 ps
+``enable`` setup / hold         +593.0 /        +702.3 /        +762.4 /
+                                +168.9 ps       +123.2 ps       +95.3 ps
+``temp_code``, ``temp_valid``   +514.0 /        +626.1 /        +685.7 /
+setup / hold                    +178.3 ps       +122.2 ps       +93.5 ps
+==============================  ==============  ==============  ==============
+
+Keep-out: 0 cells within 4 um of the sensor, and 0 supply and 0 signal shapes on M1 to M5 over
+it. VDDA drop: 0.07% (0.47 mV at the sensor), limit 2%.
+
+``runs/signoff.csv`` was then written from run28's layout with ``signoff run
+signoff/algenib_cls.toml --record --only size,placement,routing,slack,power --out
+build/signoff-record``: cell area 14,095.5 um2, wire 1.129 m, setup +10.7 ps, hold +9.5 ps,
+117.2 mW.
