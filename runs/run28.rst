@@ -5,7 +5,7 @@ run28 is ``make signoff NUM_CORES=10`` in a fresh clone of commit 451ab03 with a
 folder: synthesis to GDS, the ECO included, then the whole ``signoff run`` and the project's own
 checks, with no database or file carried over from an earlier run. Its commit differs from
 run27's (e1fe554) only in records and documents: the pin order and ``runs/signoff.csv``
-written from run27's layout, the README and the run records. On the same build
+written from run27's layout, ``signoff/pending`` emptied, the README and the run records. On the same build
 ``signoff run signoff/algenib_cls.toml --release`` and ``make handoff`` followed. It is the run
 of release 1.0.
 
