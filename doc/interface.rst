@@ -245,7 +245,9 @@ ports.
 
 ``core_clk``, ``pclk`` and ``scan_clk`` are asynchronous to each other. In functional use
 ``test_mode`` and ``scan_en`` are 0. With ``test_mode`` at 1 both clock trees run on
-``scan_clk``, the reset pins act directly, and the sensor outputs are held at 0.
+``scan_clk``, the reset pins act directly, and the sensor outputs are held at 0. The wait states
+and cycle counts in this document are those of the functional mode, and in test mode they are
+free.
 
 N4 stream
 =========
@@ -329,7 +331,9 @@ are listed under Event FIFO.
   (c - q) mod 2^24 < 2^23. Its repeated response then matches nothing. For example, after commits
   of requests 7 and 8 of one session, a retransmitted 7 is dropped. A request of the session lost
   before the tap and retransmitted after a later commit is dropped the same way, although the UPF
-  applies it.
+  applies it. A request of type 50, 52 or 54 is judged when its header is complete (N, the repeat
+  checks and UNKNOWN_SESSION), even when it is malformed, and its MALFORMED event follows at its
+  end.
 * A Modification or Deletion whose SEID is not mirrored is dropped (UNKNOWN_SESSION), when it
   arrives and again at commit.
 * A transaction that waits longer than TXN_TIMEOUT is discarded (TIMEOUT). A malformed or
@@ -376,7 +380,9 @@ enterprise bit set included.
    * - Created PDR
      - 8
      - response
-     - PDR ID, F-TEID and UE IP Address chosen by the UPF
+     - PDR ID, F-TEID and UE IP Address chosen by the UPF. Sets the F-TEID or UE address of the
+       session's PDR with its ID after the request's operations, whether or not that PDR asked for
+       CHOOSE
    * - Cause
      - 19
      - response
@@ -442,22 +448,27 @@ The PDRs of a session are ordered by precedence, lowest value first. Among equal
 PDRs already in the list keep their order and come first, and PDRs created by the message follow
 in operation order. An Update PDR with a PDI replaces the whole PDI, and
 one with a Precedence moves the PDR. A FAR without Forwarding Parameters has destination interface
-0, and an Update FAR without Update Forwarding Parameters keeps its destination. An Update PDR or
-Update FAR of an ID the session doesn't hold is ignored.
+0, and an Update FAR without Update Forwarding Parameters keeps its destination. An Update or
+Remove of a PDR or FAR ID that the session doesn't hold is ignored.
 
 A PDR field that the mirror can't hold is not compared, and the PDR's host-check flag is set:
 
 * an SDF filter with a Flow Description, SPI, Flow Label or SDF Filter ID, or a second SDF filter
   with a ToS Traffic Class (only the first one is held);
 * a 17th distinct ToS class, a class being the pair (value & mask, mask);
-* a UE address other than the one the session already holds, a second UE IP Address in one PDI,
-  or a UE IP Address without IPv4 (IPv6 only);
+* a UE address other than the one that the session holds after the message, which is the address
+  of its PDRs that the message does not write or, where none has one, the first that the message
+  gives in operation order;
+* a second UE IP Address in one PDI (the first one is held), or a UE IP Address without IPv4
+  (IPv6 only);
 * a CHOOSE F-TEID or CHV4 address for which the response carries no Created PDR value;
 * a FAR ID that names no FAR of the session. Such a PDR still matches, and its HIT carries
   apply action 0 and destination interface 0.
 
 A PDR with a Flow Description is reported once as EVENT_SDF_FILTER, and one that finds the ToS
-table full as EVENT_TOS_FULL. Fields that are not kept at all (F-TEID addresses, IPv6 addresses,
+table full as EVENT_TOS_FULL. When a message brings more new classes than the table has free, its
+PDRs take them from the end of the new list towards its head, so those first in precedence order
+get TOS_FULL. Fields that are not kept at all (F-TEID addresses, IPv6 addresses,
 Network Instance, Outer Header Creation and the like) don't set host-check.
 
 Malformed and truncated messages
@@ -477,9 +488,11 @@ A message of types 50 to 55 is malformed when:
   Remove FAR, Source Interface in a PDI, Destination Interface in Forwarding Parameters, Cause in
   a response.
 
-A message is truncated when the packet ends before 4 + Message Length octets. A message of any type
-that ends inside its own header (cut by the packet's end or by its own length) is counted as
-malformed, with message type 0 in the event when the type octet was not received. A malformed or
+A message is truncated when the packet ends before 4 + Message Length octets. A message of another
+type that the packet cuts after its header is counted as skipped, without an event. A message of
+any type that ends inside its own header (cut by the packet's end or by its own length) is counted
+as malformed, with code 1 when its Message Length ends inside the header and code 2 when the
+packet ends first, and with message type 0 when the type octet was not received. A malformed or
 truncated message is dropped whole. Whatever it staged is freed, no transaction is created or
 committed, EVENT_MALFORMED is reported and the MALFORMED counter incremented. Parsing goes on with
 the next message of the packet, or with the next packet.
@@ -584,8 +597,8 @@ The first match wins. The status is:
 
 * HIT when a PDR matches, with its FAR's apply action and destination interface;
 * NO_SESSION when the key is in no session, when the session has no PDR, or when no PDR compared
-  up to and including the match carries the descriptor's key (a TEID key needs a PDR with that
-  TEID, a UE key a PDR with the UE address);
+  carries the descriptor's key, up to and including the match, or up to the end of a walk without
+  one (a TEID key needs a PDR with that TEID, a UE key a PDR with the UE address);
 * NO_RULE when the list ends without a match, even when its last rule is the WALK_LIMIT-th;
 * WALK_LIMIT when WALK_LIMIT rules were compared without a match and the list goes on.
 
@@ -605,8 +618,9 @@ Establishment takes it. Refused, rejected, retransmitted and dropped Establishme
 index.
 
 Without contention the result of a descriptor whose match is rule n leaves 13 + 3(n - 1) cycles
-after its handshake (``res_valid`` high in that cycle, with cycle 0 the handshake). A NO_SESSION
-found by the front end leaves in cycle 9. For matches within a session's first four rules the
+after its handshake (``res_valid`` high in that cycle, with cycle 0 the handshake). A walk that ends
+on its nth rule without a HIT (NO_RULE, WALK_LIMIT, or NO_SESSION by the carried-key rule) leaves
+in cycle 12 + 3(n - 1). A NO_SESSION found by the front end leaves in cycle 9. For matches within a session's first four rules the
 slice takes one descriptor every 16/LANES cycles, one every four cycles at four lanes.
 
 Registers
@@ -742,7 +756,7 @@ initialization. Reading them during initialization ends with PSLVERR like every 
      - Counts
    * - 0
      - MESSAGES
-     - PFCP messages parsed
+     - Messages whose header the parser started, malformed, truncated and skipped ones included
    * - 1
      - COMMITTED
      - Transactions committed
@@ -797,7 +811,8 @@ IRQ_STATUS[1], and neither source is ever held up by it. A read of EVENT pops on
      - Below
    * - 27:18
      - session
-     - Session index, 1023 when there is none
+     - Session index for TOS_FULL, INSERT_FAILED, the REFUSED of a Modification and the
+       RETRANSMISSION cases named below, 1023 for every other event
    * - 17:2
      - detail
      - Below
@@ -815,7 +830,8 @@ IRQ_STATUS[1], and neither source is ever held up by it. A read of EVENT pops on
      - Detail
    * - 1
      - SDF_FILTER
-     - A PDR's SDF filter has a Flow Description, so host-check is set
+     - A PDR's SDF filter has a Flow Description, so host-check is set. Reported by the parser as
+       it reads the PDR, with session 1023, whatever then becomes of the message
      - PDR ID
    * - 2
      - TOS_FULL
@@ -905,7 +921,9 @@ least 40 ns (four pclk periods). Either may be asserted alone, or both together.
 ``init_done`` rises 257 core cycles after the core reset's synchronizer releases, which is two core
 edges after ``core_rst_n`` rises, so initialization takes about 260 cycles in all. STATUS[0] then
 reads 1, the free counts read their reset values, and the first descriptor and the first beat can
-be taken in the cycle after ``init_done``. A core reset also ends every pending transaction. The
+be taken in the cycle after ``init_done``. Core-register accesses go on ending with PSLVERR until
+``init_done`` has passed the bridge's synchronizer, at most three pclk edges after it rises. A core
+reset also ends every pending transaction. The
 parser takes the first byte after initialization as the start of a packet, so the rest of a packet
 cut by the reset is parsed as a new message, most likely malformed, up to its ``n4_tlast``. An APB
 access that starts in the first pclk cycles after ``presetn`` rises is held with wait states until
@@ -940,7 +958,10 @@ Where requests meet
      - The result is computed wholly from the version before or wholly from the version after
        the message. Which one is free.
    * - Two sessions that claim one TEID or UE address
-     - The session committed last holds the key, without an event.
+     - The session committed last holds the key, without an event. A key is inserted only by a
+       commit that adds it to its session, so a later commit of the first owner that keeps its PDR
+       on the key leaves the key where it is, and the Deletion of the session that holds it
+       removes it.
    * - Two pending transactions of one session
      - Committed in the order of their responses, whatever the order of the requests. The
        session then remembers the one committed last.
