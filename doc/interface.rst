@@ -332,8 +332,8 @@ are listed under Event FIFO.
   of requests 7 and 8 of one session, a retransmitted 7 is dropped. A request of the session lost
   before the tap and retransmitted after a later commit is dropped the same way, although the UPF
   applies it. A request of type 50, 52 or 54 is judged when its header is complete (N, the repeat
-  checks and UNKNOWN_SESSION), even when it is malformed, and its MALFORMED event follows at its
-  end.
+  checks and UNKNOWN_SESSION), even when it is malformed. Its MALFORMED event is raised by the
+  parser at its end, so it can reach the FIFO before or after the event of that judgement.
 * A Modification or Deletion whose SEID is not mirrored is dropped (UNKNOWN_SESSION), when it
   arrives and again at commit.
 * A transaction that waits longer than TXN_TIMEOUT is discarded (TIMEOUT). A malformed or
@@ -492,8 +492,9 @@ A message is truncated when the packet ends before 4 + Message Length octets. A 
 type that the packet cuts after its header is counted as skipped, without an event. A message of
 any type that ends inside its own header (cut by the packet's end or by its own length) is counted
 as malformed, with code 1 when its Message Length ends inside the header and code 2 when the
-packet ends first, and with message type 0 when the type octet was not received. A malformed or
-truncated message is dropped whole. Whatever it staged is freed, no transaction is created or
+packet ends first, and with message type 0 when the type octet was not received. A message of
+types 50 to 55 with a wrong version or S flag gets code 1 either way. A malformed or truncated
+message is dropped whole. Whatever it staged is freed, no transaction is created or
 committed, EVENT_MALFORMED is reported and the MALFORMED counter incremented. Parsing goes on with
 the next message of the packet, or with the next packet.
 
@@ -850,7 +851,8 @@ IRQ_STATUS[1], and neither source is ever held up by it. A read of EVENT pops on
      - A request repeated while pending or not newer than its session's last commit, an
        Establishment whose UP F-SEID exists, or a Create whose ID exists
      - Sequence number, or the PDR ID, or FAR ID bits 15:0. The session field is the session's
-       index for a request not newer than its last commit, a repeated Establishment or a Create
+       index for a request not newer than its last commit, a repeated Establishment or a Create in a
+       Modification
    * - 6
      - MALFORMED
      - A malformed or truncated message
@@ -959,9 +961,9 @@ Where requests meet
        the message. Which one is free.
    * - Two sessions that claim one TEID or UE address
      - The session committed last holds the key, without an event. A key is inserted only by a
-       commit that adds it to its session, so a later commit of the first owner that keeps its PDR
-       on the key leaves the key where it is, and the Deletion of the session that holds it
-       removes it.
+       commit that adds it to its session or changes the number of its PDRs that carry it, so a
+       later commit of the first owner that keeps its PDR on the key leaves the key where it is,
+       and the Deletion of the session that holds it removes it.
    * - Two pending transactions of one session
      - Committed in the order of their responses, whatever the order of the requests. The
        session then remembers the one committed last.
