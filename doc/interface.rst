@@ -621,8 +621,9 @@ index.
 Without contention the result of a descriptor whose match is rule n leaves 13 + 3(n - 1) cycles
 after its handshake (``res_valid`` high in that cycle, with cycle 0 the handshake). A walk that ends
 on its nth rule without a HIT (NO_RULE, WALK_LIMIT, or NO_SESSION by the carried-key rule) leaves
-in cycle 12 + 3(n - 1). A NO_SESSION found by the front end leaves in cycle 9. For matches within a session's first four rules the
-slice takes one descriptor every 16/LANES cycles, one every four cycles at four lanes.
+in cycle 12 + 3(n - 1). A NO_SESSION found by the front end leaves in cycle 9. For matches within
+a session's first four rules the slice takes one descriptor every 16/LANES cycles, one every four
+cycles at four lanes.
 
 Registers
 =========
