@@ -634,6 +634,7 @@ module algenib_cls_tb;
   `include "algenib_cls_tb_cases.svh"
   `include "algenib_cls_tb_tests.svh"
   `include "algenib_cls_tb_pending.svh"
+  `include "algenib_cls_tb_binding.svh"
 
   // Clocks, reset and the chosen run
   initial begin

@@ -572,4 +572,10 @@ task automatic run_pending();
   if (only == "all" || only == "reserve") begin
     reserve_case();
   end
+  if (only == "all" || only == "address") begin
+    address_case();
+  end
+  if (only == "all" || only == "host_check") begin
+    host_check_case();
+  end
 endtask
