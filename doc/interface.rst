@@ -342,7 +342,9 @@ are listed under Event FIFO.
   session index is free. Staged operations and old rows waiting to be freed don't count. A
   Modification that doesn't grow the session applies, within the next limit.
 * A session holds at most 8 PDRs, 8 FARs and 8 distinct TEIDs. A message that would pass one of
-  these is refused whole (REFUSED).
+  these is refused whole (REFUSED). A FAR ID that PDRs of the session name but the session does
+  not hold counts as one of its FARs, here and in the 960 above, and takes a FAR slot (FREE_FAR)
+  until the FAR is created or no PDR names it any longer.
 * A TEID or UE address that another session still holds is taken over by the committing session,
   without an event.
 

@@ -177,8 +177,10 @@ PDR record
 The record holds the binary PDI fields of one PDR. ToS value and mask pairs live in a 16-entry
 table in flip-flops with reference counts, and the record holds the 4-bit class. Whatever a PDR
 needs that these fields can't hold (an SDF filter with a Flow Description, a second UE address,
-a 17th ToS class) sets ``host_check``. That field is then not compared, and the host is told
-through the event FIFO.
+a 17th ToS class, a CHOOSE or CHV4 value that the response did not give) sets ``host_check``.
+That field is then not compared, and the host is told through the event FIFO. The record also
+keeps this PDI share of the flag in ``pdi_check``, because a rule that is copied without a new PDI
+must lose ``host_check`` when its FAR turns up and keep it otherwise.
 
 .. list-table::
    :header-rows: 1
@@ -187,9 +189,12 @@ through the event FIFO.
    * - Bits
      - Field
      - Use
-   * - 127:122
+   * - 127:123
      - reserved
      - 0
+   * - 122
+     - pdi_check
+     - A PDI field was not held
    * - 121
      - last
      - Last record of the list (or of the free chain)
@@ -234,14 +239,19 @@ through the event FIFO.
      - An SDF filter is present (not compared)
    * - 0
      - host_check
-     - A field was not held, see above
+     - ``pdi_check``, or the PDR's FAR is absent or not named
 
 FAR row
 -------
 
 A session's FARs are found by a scan of the FAR table, one read of every slot for each
-Modification or Deletion, so no FAR list is kept. ``retired`` is written 0. Commits run one at a
-time and a replaced row is freed within its own commit, so no scan ever meets one.
+Modification or Deletion, so no FAR list is kept. The PDR record has no room for a FAR ID, so a
+FAR ID that rules of the session name but the session does not hold gets an absent row of its
+own. The row has ``absent`` set, the FAR ID, and apply action and destination interface 0, and
+those rules point at it with ``host_check`` set. A later message that creates the FAR finds the
+row in its scan, writes the FAR to a fresh row and copies the rules that point at it. A removed FAR
+that rules still name becomes an absent row the same way, and an absent row that no rule names
+any longer is freed. An absent row takes a FAR slot and counts as one of the session's 8 FARs.
 
 .. list-table::
    :header-rows: 1
@@ -254,8 +264,8 @@ time and a replaced row is freed within its own commit, so no scan ever meets on
      - valid
      -
    * - 62
-     - retired
-     - 0, not used
+     - absent
+     - Rules name this FAR ID, which the session does not hold
    * - 61:52
      - session
      - Owning session index
@@ -354,9 +364,9 @@ requests:
   ``head_empty`` 1) whose ``head`` holds the next free index, i + 1 for index i = 4*row + way
   below 767, and 11'h7FF for index 767 and for every index from 768 up;
 * PDR record i all zero except ``next`` = i + 1, and ``last`` = 1 for i = 2047;
-* FAR slot s with ``valid`` and ``retired`` 0, ``far_id`` = s + 1 (11'h7FF for s = 1022), the
-  rest 0. Slot 1023 is all zero and never on the free chain. A rule whose FAR the session does not
-  hold points at it, so its match reports apply action 0 and destination interface 0.
+* FAR slot s with ``valid`` and ``absent`` 0, ``far_id`` = s + 1 (11'h7FF for s = 1022), the
+  rest 0. Slot 1023 is all zero and never on the free chain. A rule that names no FAR ID points
+  at it, so its match reports apply action 0 and destination interface 0.
 
 ``init_done`` rises in the cycle after the last row, 257 cycles after the reset synchronizer
 releases, so the phase takes about 260 cycles (260 ns) from the end of ``core_rst_n``. The chains
@@ -606,8 +616,11 @@ Commit order
 
 A commit first gathers the session in working tables: its FARs by a scan of all 1,024 FAR slots,
 its list by a walk from the head, then the operations of the request and the Created PDRs of the
-response. It decides admission before any visible write and only then writes. Commits run one at
-a time, each to the end of its last grace wait, and the parser is held meanwhile.
+response. Only then does it decide the session's UE address for the new version (the rule is in
+Algenib-CLS interface, Information elements), because a later operation can still remove the last
+unchanged rule on the old address. It decides admission before any visible write and only then
+writes. Commits run one at a time, each to the end of its last grace wait, and the parser is held
+meanwhile.
 
 The new list is built by copy-on-write. A rule must go to a fresh record when it is new, when an
 operation changed it, when its FAR moves to a fresh row, or when its successor in the new list is

@@ -88,7 +88,8 @@ package algenib_pkg;
 
   // PDR record, one a row of u_pdr*, record i in bank i mod 8
   typedef struct packed {
-    logic [5:0] reserved;
+    logic [4:0] reserved;
+    logic pdi_check;
     logic last;
     logic [10:0] next;
     logic [15:0] pdr_id;
@@ -109,7 +110,7 @@ package algenib_pkg;
   // FAR row, FAR slot s in macro s mod 4, row s / 4
   typedef struct packed {
     logic valid;
-    logic retired;
+    logic absent;
     logic [9:0] session;
     logic [31:0] far_id;
     logic [15:0] apply_action;

@@ -115,7 +115,9 @@ module update_engine
   // Rule of the session during a commit. Loaded rules sit at their old list
   // position and keep old_index there even when a create reuses the entry.
   // Arrival orders equal precedences (loaded by position, then created). The
-  // rank is its place in the new list.
+  // rank is its place in the new list. A written PDI records whether its UE
+  // address is the old one or the message's first, and has_ue is decided
+  // from these once every operation is in.
   typedef struct packed {
     logic removed;
     logic [ENTRY_BITS-1:0] rank;
@@ -131,6 +133,11 @@ module update_engine
     logic [31:0] teid;
     logic has_ue;
     logic second_ue;
+    logic teid_owed;
+    logic ue_owed;
+    logic ue_given;
+    logic ue_old;
+    logic ue_first;
     logic far_known;
     logic [ENTRY_BITS-1:0] far_index;
     logic old_has_tos;
@@ -140,6 +147,8 @@ module update_engine
 
   // FAR of the session during a commit. A create may reuse a removed FAR's
   // entry, which then still owes its old slot to the free list (release_old).
+  // An absent FAR is one that rules name but the session does not hold. Its
+  // row keeps the FAR ID with action 0, so a later create finds the rules.
   typedef struct packed {
     logic [31:0] far_id;
     logic has_old;
@@ -149,6 +158,8 @@ module update_engine
     pdr_index_t op_index;
     logic removed;
     logic release_old;
+    logic absent;
+    logic rebind;
   } far_entry_t;
 
   // Last record of a pending request. Trailers are chained oldest first
@@ -223,6 +234,7 @@ module update_engine
     STATE_ANALYZE,
     STATE_ANALYZE_FAR,
     STATE_ANALYZE_FAR_SET,
+    STATE_ANALYZE_BIND,
     STATE_ANALYZE_KEY,
     STATE_ANALYZE_KEY_COMPARE,
     STATE_ANALYZE_KEY_SET,
@@ -608,7 +620,8 @@ module update_engine
   logic [4:0] key_count;
   logic [31:0] old_ue;
   logic [3:0] old_ue_count;
-  logic new_ue_valid;
+  logic first_ue_valid;
+  logic [31:0] first_ue;
   logic [31:0] new_ue;
   logic [3:0] new_ue_count;
 
@@ -847,6 +860,24 @@ module update_engine
     end
   end
 
+  // The old UE address stays while a rule that the message leaves unwritten
+  // carries it. Otherwise the message's first address is taken.
+  logic keep_ue;
+  logic [FAR_ENTRIES-1:0] referenced;
+
+  always_comb begin
+    keep_ue = 1'b0;
+    referenced = '0;
+    for (int i = 0; i < LIST_ENTRIES; i++) begin
+      if (live[i] && list[i].has_old && !list[i].has_match && list[i].has_ue) begin
+        keep_ue = 1'b1;
+      end
+      if (live[i] && list[i].far_known) begin
+        referenced[list[i].far_index] = 1'b1;
+      end
+    end
+  end
+
   // Counts over the working tables
   logic [4:0] live_count;
   logic [4:0] ahead_count;
@@ -987,25 +1018,28 @@ module update_engine
   assign build_entry = list[build_position];
 
   // Last fields of a new record: next, FAR slot, keys and host check. A rule
-  // without a FAR of its session points at the last slot, a zero row that is
-  // never on the free chain, so a lane reads action 0 and interface 0.
+  // that names no FAR at all points at the last slot, a zero row that is never
+  // on the free chain, so a lane reads action 0 and interface 0. pdi_check
+  // keeps the PDI's share of host_check, so a rule copied without its PDI
+  // loses the flag when its FAR turns up.
   pdr_record_t build_final;
   logic far_usable;
+  logic pdi_check;
 
-  assign far_usable = build_entry.far_known;
+  assign far_usable = build_entry.far_known && !fars[build_entry.far_index].absent;
+  assign pdi_check = build.pdi_check || build_entry.second_ue || build_entry.teid_owed || build_entry.ue_owed;
 
   always_comb begin
     build_final = build;
     build_final.reserved = '0;
     build_final.last = !successor_valid;
     build_final.next = successor_valid ? successor : 11'd0;
-    build_final.far_slot = far_usable ? fars[build_entry.far_index].slot : far_slot_t'(FAR_ROWS - 1);
+    build_final.far_slot = build_entry.far_known ? fars[build_entry.far_index].slot : far_slot_t'(FAR_ROWS - 1);
     build_final.has_teid = build_entry.has_teid;
     build_final.teid = build_entry.has_teid ? build_entry.teid : 32'd0;
     build_final.has_ue = build_entry.has_ue;
-    if (build_entry.second_ue || !far_usable) begin
-      build_final.host_check = 1'b1;
-    end
+    build_final.pdi_check = pdi_check;
+    build_final.host_check = pdi_check || !far_usable;
   end
 
   // Record of a commit's session after the switch. Its state byte keeps bits
@@ -1035,7 +1069,7 @@ module update_engine
 
   always_comb begin
     far_build.valid = 1'b1;
-    far_build.retired = 1'b0;
+    far_build.absent = fars[cursor[ENTRY_BITS-1:0]].absent;
     far_build.session = commit_session;
     far_build.far_id = fars[cursor[ENTRY_BITS-1:0]].far_id;
     far_build.apply_action = '0;
@@ -1049,6 +1083,10 @@ module update_engine
     end
     if (read_far.has_dest) begin
       far_build.dest_if = read_far.dest_if;
+    end
+    if (fars[cursor[ENTRY_BITS-1:0]].absent) begin
+      far_build.apply_action = '0;
+      far_build.dest_if = '0;
     end
   end
 
@@ -1129,15 +1167,13 @@ module update_engine
             update_fresh = 1'b1;
             list_update.has_teid = read_match.has_teid && !read_match.choose_teid;
             list_update.teid = read_match.teid;
+            list_update.teid_owed = read_match.has_teid && read_match.choose_teid;
             list_update.has_ue = 1'b0;
             list_update.second_ue = 1'b0;
-            if (read_match.has_ue && !read_match.choose_ue) begin
-              if (!new_ue_valid || new_ue == read_match.ue_ipv4) begin
-                list_update.has_ue = 1'b1;
-              end else begin
-                list_update.second_ue = 1'b1;
-              end
-            end
+            list_update.ue_owed = read_match.has_ue && read_match.choose_ue;
+            list_update.ue_given = read_match.has_ue && !read_match.choose_ue;
+            list_update.ue_old = read_match.ue_ipv4 == old_ue;
+            list_update.ue_first = !first_ue_valid || read_match.ue_ipv4 == first_ue;
           end
           OP_REMOVE_PDR: begin
             list_write = id_hit;
@@ -1154,22 +1190,29 @@ module update_engine
         if (read_created.has_teid) begin
           list_update.has_teid = 1'b1;
           list_update.teid = read_created.teid;
+          list_update.teid_owed = 1'b0;
         end
-        if (read_created.has_ue) begin
-          list_update.has_ue = 1'b1;
-          list_update.second_ue = 1'b0;
+        if (read_created.has_ue && list[list_target].ue_owed) begin
+          list_update.ue_owed = 1'b0;
+          list_update.ue_given = 1'b1;
+          list_update.ue_old = read_created.ue_ipv4 == old_ue;
+          list_update.ue_first = !first_ue_valid || read_created.ue_ipv4 == first_ue;
         end
       end
 
       STATE_ANALYZE_FAR_SET: begin
         list_write = 1'b1;
-        list_update.far_known = far_hit;
-        list_update.far_index = far_hit_index;
+        list_update.far_known = far_hit || far_room;
+        list_update.far_index = far_hit ? far_hit_index : far_free;
       end
 
       STATE_ANALYZE_KEY: begin
         list_write = 1'b1;
         list_update.rank = ahead_count[ENTRY_BITS-1:0];
+        if (list[list_target].has_match) begin
+          list_update.has_ue = list[list_target].ue_given && (keep_ue ? list[list_target].ue_old : list[list_target].ue_first);
+          list_update.second_ue = list[list_target].ue_given && !list_update.has_ue;
+        end
       end
 
       default: begin
@@ -1186,7 +1229,9 @@ module update_engine
     far_target = far_hit_index;
     if (state == STATE_SCAN_CHECK) begin
       far_target = far_count[ENTRY_BITS-1:0];
-    end else if (state == STATE_OP_APPLY && operation_read.kind == OP_FAR && !read_far.update) begin
+    end else if (state == STATE_OP_APPLY && operation_read.kind == OP_FAR && !read_far.update && !far_hit) begin
+      far_target = far_free;
+    end else if (state == STATE_ANALYZE_FAR_SET && !far_hit) begin
       far_target = far_free;
     end else if (state == STATE_FAR_TAKEN) begin
       far_target = cursor[ENTRY_BITS-1:0];
@@ -1201,11 +1246,18 @@ module update_engine
         far_update.old_slot = scan_slot;
         far_update.slot = scan_slot;
         far_update.removed = commit_procedure == PROCEDURE_DELETION;
+        far_update.absent = far_read_record.absent;
       end
 
       STATE_OP_APPLY: begin
-        if (operation_read.kind == OP_FAR && !read_far.update) begin
-          far_entry_write = !far_hit && far_room;
+        if (operation_read.kind == OP_FAR && !read_far.update && far_hit) begin
+          far_entry_write = fars[far_target].absent;
+          far_update.absent = 1'b0;
+          far_update.rebind = 1'b1;
+          far_update.has_op = 1'b1;
+          far_update.op_index = walk_current;
+        end else if (operation_read.kind == OP_FAR && !read_far.update) begin
+          far_entry_write = far_room;
           far_update = '0;
           far_update.old_slot = fars[far_target].old_slot;
           far_update.release_old = 5'(far_target) < far_count &&
@@ -1214,13 +1266,33 @@ module update_engine
           far_update.has_op = 1'b1;
           far_update.op_index = walk_current;
         end else if (operation_read.kind == OP_FAR) begin
-          far_entry_write = far_hit;
+          far_entry_write = far_hit && !fars[far_target].absent;
           far_update.has_op = 1'b1;
           far_update.op_index = walk_current;
         end else if (operation_read.kind == OP_REMOVE_FAR) begin
-          far_entry_write = far_hit;
-          far_update.removed = 1'b1;
+          // A FAR that rules still name stays as an absent row
+          far_entry_write = far_hit && !fars[far_target].absent;
+          if (referenced[far_target]) begin
+            far_update.absent = 1'b1;
+            far_update.rebind = 1'b1;
+            far_update.has_op = 1'b1;
+            far_update.op_index = walk_current;
+          end else begin
+            far_update.removed = 1'b1;
+          end
         end
+      end
+
+      STATE_ANALYZE_FAR_SET: begin
+        far_entry_write = !far_hit && far_room;
+        far_update = '0;
+        far_update.old_slot = fars[far_target].old_slot;
+        far_update.release_old = 5'(far_target) < far_count &&
+                                 ((fars[far_target].has_old && fars[far_target].removed) || fars[far_target].release_old);
+        far_update.far_id = read_main.far_id;
+        far_update.has_op = 1'b1;
+        far_update.op_index = list[cursor[ENTRY_BITS-1:0]].main_op;
+        far_update.absent = 1'b1;
       end
 
       STATE_FAR_TAKEN: begin
@@ -1242,13 +1314,13 @@ module update_engine
     end
   end
 
-  // Removals that touch other entries: the rules of a removed FAR lose it and
-  // are copied, and created rules arriving after a removed created rule move
-  // up so that arrivals stay dense.
+  // Removals that touch other entries: the rules of a removed FAR are copied,
+  // and created rules arriving after a removed created rule move up so that
+  // arrivals stay dense.
   logic far_drop;
   logic arrival_drop;
 
-  assign far_drop = state == STATE_OP_APPLY && operation_read.kind == OP_REMOVE_FAR && far_hit;
+  assign far_drop = state == STATE_OP_APPLY && operation_read.kind == OP_REMOVE_FAR && far_hit && !fars[far_hit_index].absent;
   assign arrival_drop = state == STATE_OP_APPLY && operation_read.kind == OP_REMOVE_PDR && id_hit && !list[id_index].has_old;
 
   always_ff @(posedge clk) begin
@@ -1258,7 +1330,6 @@ module update_engine
     end
     for (int i = 0; i < LIST_ENTRIES; i++) begin
       if (far_drop && list[i].far_known && list[i].far_index == far_hit_index) begin
-        list[i].far_known <= 1'b0;
         list_fresh[i] <= 1'b1;
       end
       if (arrival_drop && live[i] && !list[i].has_old && list[i].arrival > list[id_index].arrival) begin
@@ -1270,6 +1341,13 @@ module update_engine
     end
     if (far_entry_write) begin
       fars[far_target] <= far_update;
+    end
+    if (state == STATE_ANALYZE_BIND) begin
+      for (int j = 0; j < FAR_ENTRIES; j++) begin
+        if (far_live[j] && fars[j].absent && !referenced[j]) begin
+          fars[j].removed <= 1'b1;
+        end
+      end
     end
   end
 
@@ -1856,7 +1934,7 @@ module update_engine
           far_count <= '0;
           key_count <= '0;
           old_ue_count <= '0;
-          new_ue_valid <= 1'b0;
+          first_ue_valid <= 1'b0;
           overflow <= 1'b0;
           pdr_changed <= 1'b0;
           keys_removed <= 1'b0;
@@ -1920,8 +1998,6 @@ module update_engine
         STATE_RECORD_LOADED: begin
           load_more <= !record_loaded.head_empty;
           old_ue <= record_loaded.ue_ipv4;
-          new_ue_valid <= record_loaded.ue_valid;
-          new_ue <= record_loaded.ue_ipv4;
           walk_current <= record_loaded.head;
           scan_slot <= '0;
           state <= STATE_SCAN;
@@ -2042,9 +2118,9 @@ module update_engine
             OP_PDR_MATCH: begin
               if (current_valid) begin
                 pdr_changed <= 1'b1;
-                if (read_match.has_ue && !read_match.choose_ue && !new_ue_valid) begin
-                  new_ue_valid <= 1'b1;
-                  new_ue <= read_match.ue_ipv4;
+                if (read_match.has_ue && !read_match.choose_ue && !first_ue_valid) begin
+                  first_ue_valid <= 1'b1;
+                  first_ue <= read_match.ue_ipv4;
                 end
                 if (list[current_index].has_old && list[current_index].old_has_tos && !list[current_index].has_match) begin
                   tos_release <= 1'b1;
@@ -2070,15 +2146,15 @@ module update_engine
             OP_FAR: begin
               current_valid <= 1'b0;
               if (!read_far.update) begin
-                if (far_hit) begin
+                if (far_hit && !fars[far_hit_index].absent) begin
                   count[COUNT_RETRANSMISSIONS] <= 1'b1;
                   emit_kind <= EVENT_RETRANSMISSION;
                   emit_detail <= read_far.far_id[15:0];
                   emit_resume <= STATE_OPS;
                   state <= STATE_EMIT;
-                end else if (!far_room) begin
+                end else if (!far_hit && !far_room) begin
                   overflow <= 1'b1;
-                end else if (5'(far_free) == far_count) begin
+                end else if (!far_hit && 5'(far_free) == far_count) begin
                   far_count <= far_count + 5'd1;
                 end
               end
@@ -2115,11 +2191,9 @@ module update_engine
         end
 
         STATE_CREATED_APPLY: begin
-          if (id_hit) begin
-            if (read_created.has_ue) begin
-              new_ue_valid <= 1'b1;
-              new_ue <= read_created.ue_ipv4;
-            end
+          if (id_hit && read_created.has_ue && list[id_index].ue_owed && !first_ue_valid) begin
+            first_ue_valid <= 1'b1;
+            first_ue <= read_created.ue_ipv4;
           end
           state <= STATE_CREATED;
         end
@@ -2127,7 +2201,7 @@ module update_engine
         // FAR of each new or updated rule, and the new key counts
         STATE_ANALYZE: begin
           if (cursor == list_count) begin
-            state <= STATE_ANALYZE_MODE;
+            state <= STATE_ANALYZE_BIND;
           end else if (list[cursor[ENTRY_BITS-1:0]].removed) begin
             cursor <= cursor + 5'd1;
           end else if (list[cursor[ENTRY_BITS-1:0]].has_main) begin
@@ -2148,8 +2222,14 @@ module update_engine
           end
         end
 
+        // A FAR ID that the session does not hold gets an absent entry
         STATE_ANALYZE_FAR_SET: begin
           state <= STATE_ANALYZE_KEY;
+          if (!far_hit && !far_room) begin
+            overflow <= 1'b1;
+          end else if (!far_hit && 5'(far_free) == far_count) begin
+            far_count <= far_count + 5'd1;
+          end
         end
 
         STATE_ANALYZE_KEY: begin
@@ -2181,6 +2261,17 @@ module update_engine
           state <= STATE_ANALYZE;
         end
 
+        // Absent FARs that no rule names are dropped. Rules whose FAR turns up
+        // or goes away are rewritten, so those FARs move to fresh rows.
+        STATE_ANALYZE_BIND: begin
+          for (int j = 0; j < FAR_ENTRIES; j++) begin
+            if (far_live[j] && fars[j].rebind && referenced[j]) begin
+              pdr_changed <= 1'b1;
+            end
+          end
+          state <= STATE_ANALYZE_MODE;
+        end
+
         // A message changing FARs and rules together moves the FARs to fresh rows
         STATE_ANALYZE_MODE: begin
           for (int j = 0; j < FAR_ENTRIES; j++) begin
@@ -2202,6 +2293,7 @@ module update_engine
         STATE_ANALYZE_COUNT: begin
           fresh_count <= any_fresh ? 5'(last_fresh) + 5'd1 : 5'd0;
           new_ue_count <= ue_users;
+          new_ue <= keep_ue ? old_ue : first_ue;
           far_created <= created_count;
           far_removed <= removed_count;
           far_replaced_count <= replaced_count;
@@ -2373,7 +2465,7 @@ module update_engine
           build.has_qfi <= read_match.has_qfi;
           build.qfi <= read_match.qfi;
           build.has_sdf <= read_match.has_sdf;
-          build.host_check <= read_match.host_check;
+          build.pdi_check <= read_match.host_check;
           build.has_tos <= read_match.has_tos;
           build.tos_class <= '0;
           if (read_match.has_tos) begin
@@ -2389,7 +2481,7 @@ module update_engine
           build.tos_class <= tos_class;
           if (tos_full) begin
             build.has_tos <= 1'b0;
-            build.host_check <= 1'b1;
+            build.pdi_check <= 1'b1;
             tos_was_full <= 1'b1;
           end
           state <= STATE_LIST_WRITE;
