@@ -121,10 +121,10 @@ function automatic logic [63:0] hit_result(input logic [9:0] session, input int 
   return make_result(STATUS_HIT, session, 16'(pdr_id), action, dest_if) | (host_check ? HOST_CHECK : 64'd0);
 endfunction
 
-// Item: a session moves from UE address K to J within one Modification, by an Update PDR whose PDI
-// has J (no Precedence) or by a Remove PDR of K's only rule with a Create PDR on J. A CHV4 answered
-// with another address while an unchanged rule keeps the old one leaves the session on the old one,
-// and the CHV4 rule is not compared on it (host check).
+// A session moves from UE address K to J within one Modification, by an Update PDR whose PDI has J
+// (no Precedence) or by a Remove PDR of K's only rule with a Create PDR on J. A CHV4 answered with
+// another address while an unchanged rule keeps the old one leaves the session on the old one, and
+// the CHV4 rule is not compared on it (host check).
 localparam logic [31:0] UE_MOVE_K = 32'h0A10_0011;
 localparam logic [31:0] UE_MOVE_J = 32'h0A10_0012;
 localparam logic [31:0] UE_SWAP_K = 32'h0A10_0111;
@@ -219,10 +219,10 @@ task automatic address_case();
   drain_events(4'd0, 10'd0, 16'd0, "address");
 endtask
 
-// Item: host check and the FAR of a rule. A CHOOSE F-TEID or CHV4 left without a value in the
-// response, a rule moved from a missing FAR to a held one, and a missing FAR created later (alone,
-// with rule operations, and again after its removal). Every session is deleted at the end, and all
-// rows must be back on the free chains.
+// Host check and the FAR of a rule. A CHOOSE F-TEID or CHV4 left without a value in the response,
+// a rule moved from a missing FAR to a held one, and a missing FAR created later (alone, with rule
+// operations, and again after its removal). Every session is deleted at the end, and all rows must
+// be back on the free chains.
 localparam logic [31:0] UE_OWED = 32'h0A0B_0001;
 localparam logic [31:0] UE_MOVED = 32'h0A0B_0101;
 localparam logic [31:0] UE_LATE_FAR = 32'h0A0B_0201;
