@@ -1,4 +1,4 @@
-// Pending requests: the staging reserve, the newest sequence number after reset, the trailer chain and the timeout
+// Pending requests (staging reserve, newest sequence number after reset, trailer chain, timeout) and full lists
 
 localparam logic [15:0] ACTION_DROP = 16'h0001;
 localparam logic [15:0] ACTION_FORW = 16'h0002;
@@ -549,6 +549,178 @@ task automatic timeout_case();
   check_free_counts(SESSIONS - 2, PDR_RECORDS - 2, FAR_SLOTS - 2);
 endtask
 
+// Full lists: access rules with a TEID each, on a FAR that forwards to the core side
+localparam int FULL_RULES = 8;
+localparam logic [63:0] CP_FULL = 64'h0000_0000_0000_0F01;
+localparam logic [63:0] UP_FULL = 64'h5EED_0000_0005_1000;
+
+function automatic logic [31:0] full_teid(input int round, input int pdr_id);
+  return 32'h4400_0000 + 32'(round * 256 + pdr_id);
+endfunction
+
+function automatic pdr_spec_t uplink_rule(input int pdr_id, input int precedence, input logic [31:0] teid,
+                                         input int far_id);
+  pdr_spec_t pdr;
+  pdr = '0;
+  pdr.pdr_id = 16'(pdr_id);
+  pdr.precedence = 32'(precedence);
+  pdr.src_if = IF_ACCESS;
+  pdr.has_teid = 1'b1;
+  pdr.teid = teid;
+  pdr.far_id = 32'(far_id);
+  return pdr;
+endfunction
+
+function automatic far_spec_t uplink_far(input int far_id, input logic [15:0] action);
+  far_spec_t far;
+  far.far_id = 32'(far_id);
+  far.apply_action = action;
+  far.dest_if = IF_CORE;
+  return far;
+endfunction
+
+task automatic expect_uplink(input logic [31:0] teid, input logic [63:0] result);
+  descriptor_t d;
+  d = '0;
+  d.src_if = IF_ACCESS;
+  d.teid_valid = 1'b1;
+  d.teid = teid;
+  d.tos = 8'h28;
+  d.src_ipv4 = UE_A;
+  d.dst_ipv4 = SERVER;
+  push_expected(d, result);
+endtask
+
+// Eight rules at precedences 100 to 800 on one FAR. A Modification moves the last one, then the
+// last two, to the front with an Update PDR of the Precedence alone, so every record is copied.
+// Each round ends with a Deletion, after which every record must be free again.
+task automatic front_case();
+  octets_t message;
+  octets_t body;
+  logic [23:0] sequence_number;
+  logic [63:0] cp;
+  logic [63:0] up;
+
+  restart_core();
+  sequence_number = 24'd300;
+  for (int moved = 1; moved <= 2; moved++) begin
+    cp = CP_FULL + 64'(moved);
+    up = UP_FULL + 64'(moved);
+    body.delete();
+    message.delete();
+    put_node_id(body, CP_NODE_IPV4);
+    put_f_seid(body, cp, CP_NODE_IPV4);
+    for (int k = 1; k <= FULL_RULES; k++) begin
+      put_create_pdr(body, uplink_rule(k, 100 * k, full_teid(moved, k), 1));
+    end
+    put_create_far(body, uplink_far(1, ACTION_FORW));
+    put_message(message, MSG_ESTABLISHMENT_REQUEST, 64'd0, sequence_number, body);
+    send_request_and_response(MSG_ESTABLISHMENT_RESPONSE, cp, up, sequence_number, message);
+    sequence_number++;
+    wait_engine_idle();
+    check_free_counts(SESSIONS - 1, PDR_RECORDS - FULL_RULES, FAR_SLOTS - 1);
+
+    body.delete();
+    message.delete();
+    for (int k = FULL_RULES - moved + 1; k <= FULL_RULES; k++) begin
+      octets_t update;
+      put_ie16(update, IE_PDR_ID, 16'(k));
+      put_ie32(update, IE_PRECEDENCE, 32'(k - FULL_RULES + moved));
+      put_ie(body, IE_UPDATE_PDR, update);
+    end
+    put_message(message, MSG_MODIFICATION_REQUEST, up, sequence_number, body);
+    send_request_and_response(MSG_MODIFICATION_RESPONSE, cp, 64'd0, sequence_number, message);
+    sequence_number++;
+    wait_engine_idle();
+    $display("front: last %0d moved to the front", moved);
+    check_free_counts(SESSIONS - 1, PDR_RECORDS - FULL_RULES, FAR_SLOTS - 1);
+    for (int k = 1; k <= FULL_RULES; k++) begin
+      expect_uplink(full_teid(moved, k), make_result(STATUS_HIT, 10'd0, 16'(k), ACTION_FORW, IF_CORE));
+    end
+    wait_results(4000);
+
+    body.delete();
+    message.delete();
+    put_message(message, MSG_DELETION_REQUEST, up, sequence_number, body);
+    send_request_and_response(MSG_DELETION_RESPONSE, cp, 64'd0, sequence_number, message);
+    sequence_number++;
+    wait_engine_idle();
+    $display("front: session of round %0d deleted", moved);
+    check_free_counts(SESSIONS, PDR_RECORDS, FAR_SLOTS);
+  end
+  read_expect(REG_COUNT_BASE + 12'(4 * COUNT_COMMITTED), 32'd6, '1, "commit counter after the moves to the front");
+  drain_events(4'd0, 10'd0, 16'd0, "front");
+endtask
+
+// Swaps at the limit: eight rules, rule k on FAR k, and eight FARs. Create PDR 9 comes before
+// Remove PDR 8, then Create FAR 9 before Remove FAR 8. Both messages end at eight and must apply.
+// Rule 9 takes FAR 8, the only one that buffers, so it must lose that FAR in the second swap.
+task automatic swap_case();
+  octets_t message;
+  octets_t body;
+  logic [23:0] sequence_number;
+  logic [63:0] cp;
+  logic [63:0] up;
+
+  restart_core();
+  sequence_number = 24'd400;
+  cp = CP_FULL + 64'd16;
+  up = UP_FULL + 64'd16;
+  body.delete();
+  message.delete();
+  put_node_id(body, CP_NODE_IPV4);
+  put_f_seid(body, cp, CP_NODE_IPV4);
+  for (int k = 1; k <= FULL_RULES; k++) begin
+    put_create_pdr(body, uplink_rule(k, 100 * k, full_teid(3, k), k));
+    put_create_far(body, uplink_far(k, k == FULL_RULES ? ACTION_BUFF : ACTION_FORW));
+  end
+  put_message(message, MSG_ESTABLISHMENT_REQUEST, 64'd0, sequence_number, body);
+  send_request_and_response(MSG_ESTABLISHMENT_RESPONSE, cp, up, sequence_number, message);
+  sequence_number++;
+  wait_engine_idle();
+  check_free_counts(SESSIONS - 1, PDR_RECORDS - FULL_RULES, FAR_SLOTS - FULL_RULES);
+
+  body.delete();
+  message.delete();
+  put_create_pdr(body, uplink_rule(9, 900, full_teid(3, 9), 8));
+  put_remove_pdr(body, 16'd8);
+  put_message(message, MSG_MODIFICATION_REQUEST, up, sequence_number, body);
+  send_request_and_response(MSG_MODIFICATION_RESPONSE, cp, 64'd0, sequence_number, message);
+  sequence_number++;
+  wait_engine_idle();
+  read_expect(REG_COUNT_BASE + 12'(4 * COUNT_REFUSED), 32'd0, '1, "refusal counter after the PDR swap");
+  read_expect(REG_COUNT_BASE + 12'(4 * COUNT_COMMITTED), 32'd2, '1, "commit counter after the PDR swap");
+  drain_events(4'd0, 10'd0, 16'd0, "PDR swap");
+  check_free_counts(SESSIONS - 1, PDR_RECORDS - FULL_RULES, FAR_SLOTS - FULL_RULES);
+  expect_uplink(full_teid(3, 9), make_result(STATUS_HIT, 10'd0, 16'd9, ACTION_BUFF, IF_CORE));
+  expect_uplink(full_teid(3, 8), make_result(STATUS_NO_SESSION, 10'd0, 16'd0, 16'd0, 4'd0));
+  expect_uplink(full_teid(3, 7), make_result(STATUS_HIT, 10'd0, 16'd7, ACTION_FORW, IF_CORE));
+  wait_results(4000);
+
+  body.delete();
+  message.delete();
+  put_create_far(body, uplink_far(9, ACTION_FORW));
+  put_remove_far(body, 32'd8);
+  put_message(message, MSG_MODIFICATION_REQUEST, up, sequence_number, body);
+  send_request_and_response(MSG_MODIFICATION_RESPONSE, cp, 64'd0, sequence_number, message);
+  sequence_number++;
+  wait_engine_idle();
+  read_expect(REG_COUNT_BASE + 12'(4 * COUNT_REFUSED), 32'd0, '1, "refusal counter after the FAR swap");
+  read_expect(REG_COUNT_BASE + 12'(4 * COUNT_COMMITTED), 32'd3, '1, "commit counter after the FAR swap");
+  drain_events(4'd0, 10'd0, 16'd0, "FAR swap");
+  check_free_counts(SESSIONS - 1, PDR_RECORDS - FULL_RULES, FAR_SLOTS - FULL_RULES);
+  expect_uplink(full_teid(3, 9), make_result(STATUS_HIT, 10'd0, 16'd9, 16'd0, 4'd0) | HOST_CHECK);
+  expect_uplink(full_teid(3, 1), make_result(STATUS_HIT, 10'd0, 16'd1, ACTION_FORW, IF_CORE));
+  wait_results(4000);
+
+  body.delete();
+  message.delete();
+  put_message(message, MSG_DELETION_REQUEST, up, sequence_number, body);
+  send_request_and_response(MSG_DELETION_RESPONSE, cp, 64'd0, sequence_number, message);
+  wait_engine_idle();
+  check_free_counts(SESSIONS, PDR_RECORDS, FAR_SLOTS);
+endtask
+
 // Each case starts from a core reset, so one that fails leaves the next unaffected
 task automatic run_pending();
   string only;
@@ -571,5 +743,11 @@ task automatic run_pending();
   end
   if (only == "all" || only == "reserve") begin
     reserve_case();
+  end
+  if (only == "all" || only == "front") begin
+    front_case();
+  end
+  if (only == "all" || only == "swap") begin
+    swap_case();
   end
 endtask

@@ -12,6 +12,7 @@ package pfcp_pkg;
   localparam int IE_UPDATE_PDR = 9;
   localparam int IE_UPDATE_FAR = 10;
   localparam int IE_REMOVE_PDR = 15;
+  localparam int IE_REMOVE_FAR = 16;
   localparam int IE_CAUSE = 19;
   localparam int IE_SOURCE_INTERFACE = 20;
   localparam int IE_F_TEID = 21;
@@ -190,6 +191,12 @@ package pfcp_pkg;
     octets_t body;
     put_ie16(body, IE_PDR_ID, pdr_id);
     put_ie(q, IE_REMOVE_PDR, body);
+  endfunction
+
+  function automatic void put_remove_far(ref octets_t q, input logic [31:0] far_id);
+    octets_t body;
+    put_ie32(body, IE_FAR_ID, far_id);
+    put_ie(q, IE_REMOVE_FAR, body);
   endfunction
 
   // Header with S = 1, then the body
