@@ -887,14 +887,15 @@ module update_engine
   end
 
   // A kept rule whose successor in the new list is not its old successor
-  // must be copied too, so that its next pointer can change.
+  // must be copied too, so that its next pointer can change. The rank sum
+  // is 5 bits wide, because rank 7 plus 1 must not wrap to the head's rank.
   logic [LIST_ENTRIES-1:0] link_changed;
 
   always_comb begin
     for (int e = 0; e < LIST_ENTRIES; e++) begin
       link_changed[e] = 1'b1;
       if (e < LIST_ENTRIES - 1 && e + 1 < int'(old_count) && live[e + 1] && list[e + 1].has_old &&
-          list[e + 1].rank == list[e].rank + ENTRY_BITS'(1)) begin
+          5'(list[e + 1].rank) == 5'(list[e].rank) + 5'd1) begin
         link_changed[e] = 1'b0;
       end
       if (e == int'(old_count) - 1 && 5'(list[e].rank) == live_count - 5'd1) begin
