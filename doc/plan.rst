@@ -606,7 +606,9 @@ Commit order
 
 A commit first gathers the session in working tables: its FARs by a scan of all 1,024 FAR slots,
 its list by a walk from the head, then the operations of the request and the Created PDRs of the
-response. It decides admission before any visible write and only then writes. Commits run one at
+response. A Modification applies its removals in a pass of their own before its other
+operations, so a swap at 8 PDRs or 8 FARs fits the tables whatever its operation order. It decides
+admission before any visible write and only then writes. Commits run one at
 a time, each to the end of its last grace wait, and the parser is held meanwhile.
 
 The new list is built by copy-on-write. A rule must go to a fresh record when it is new, when an

@@ -589,6 +589,7 @@ module update_engine
   pdr_index_t walk_index;
   pdr_index_t walk_current;
   logic load_more;
+  logic removal_pass;
   logic overflow;
   logic pdr_changed;
   logic far_pdr_mode;
@@ -1859,6 +1860,7 @@ module update_engine
           old_ue_count <= '0;
           new_ue_valid <= 1'b0;
           overflow <= 1'b0;
+          removal_pass <= commit_procedure == PROCEDURE_MODIFICATION;
           pdr_changed <= 1'b0;
           keys_removed <= 1'b0;
           current_valid <= 1'b0;
@@ -1989,7 +1991,10 @@ module update_engine
           state <= STATE_LOAD;
         end
 
-        // Request operations, in arrival order
+        // Request operations. A Modification applies its removals in a
+        // first pass, because the working tables hold 8 entries and a Create
+        // ahead of its Remove would find them full on a swap at the limit.
+        // An Establishment starts from empty tables and takes one pass.
         STATE_OPS: begin
           if (walk_remaining != 12'd0) begin
             pdr_start <= 1'b1;
@@ -1998,6 +2003,10 @@ module update_engine
             walk_current <= walk_index;
             resume <= STATE_OP_COMPARE;
             state <= STATE_PDR_WAIT;
+          end else if (removal_pass) begin
+            removal_pass <= 1'b0;
+            walk_index <= request_head;
+            walk_remaining <= request_records;
           end else begin
             walk_index <= response_head;
             walk_remaining <= response_records;
@@ -2009,6 +2018,11 @@ module update_engine
           walk_index <= operation_read.next;
           walk_remaining <= walk_remaining - 12'd1;
           state <= STATE_OP_APPLY;
+          if (commit_procedure == PROCEDURE_MODIFICATION &&
+              (operation_read.kind == OP_REMOVE_PDR || operation_read.kind == OP_REMOVE_FAR) != removal_pass) begin
+            current_valid <= 1'b0;
+            state <= STATE_OPS;
+          end
         end
 
         STATE_OP_APPLY: begin
