@@ -653,7 +653,8 @@ task automatic front_case();
 endtask
 
 // Swaps at the limit: eight rules, rule k on FAR k, and eight FARs. Create PDR 9 comes before
-// Remove PDR 8, then Create FAR 9 before Remove FAR 8. Both messages end at eight and must apply.
+// Remove PDR 8, then Create FAR 9 before Remove FAR 8. Both messages end at eight and must apply,
+// and a third that ends at nine PDRs must be refused.
 // Rule 9 takes FAR 8, the only one that buffers, so it must lose that FAR in the second swap.
 task automatic swap_case();
   octets_t message;
@@ -710,6 +711,23 @@ task automatic swap_case();
   drain_events(4'd0, 10'd0, 16'd0, "FAR swap");
   check_free_counts(SESSIONS - 1, PDR_RECORDS - FULL_RULES, FAR_SLOTS - FULL_RULES);
   expect_uplink(full_teid(3, 9), make_result(STATUS_HIT, 10'd0, 16'd9, 16'd0, 4'd0) | HOST_CHECK);
+  expect_uplink(full_teid(3, 1), make_result(STATUS_HIT, 10'd0, 16'd1, ACTION_FORW, IF_CORE));
+  wait_results(4000);
+
+  // Two Creates and one Remove end at nine PDRs on eight TEIDs, so the message is refused whole
+  body.delete();
+  message.delete();
+  put_create_pdr(body, uplink_rule(10, 50, full_teid(3, 1), 1));
+  put_create_pdr(body, uplink_rule(11, 60, full_teid(3, 1), 1));
+  put_remove_pdr(body, 16'd1);
+  put_message(message, MSG_MODIFICATION_REQUEST, up, sequence_number, body);
+  send_request_and_response(MSG_MODIFICATION_RESPONSE, cp, 64'd0, sequence_number, message);
+  wait_engine_idle();
+  read_expect(REG_COUNT_BASE + 12'(4 * COUNT_REFUSED), 32'd1, '1, "refusal counter after nine PDRs");
+  read_expect(REG_COUNT_BASE + 12'(4 * COUNT_COMMITTED), 32'd3, '1, "commit counter after nine PDRs");
+  drain_events(EVENT_REFUSED, 10'd0, 16'(sequence_number), "nine PDRs");
+  sequence_number++;
+  check_free_counts(SESSIONS - 1, PDR_RECORDS - FULL_RULES, FAR_SLOTS - FULL_RULES);
   expect_uplink(full_teid(3, 1), make_result(STATUS_HIT, 10'd0, 16'd1, ACTION_FORW, IF_CORE));
   wait_results(4000);
 
