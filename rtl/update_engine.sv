@@ -601,6 +601,7 @@ module update_engine
   pdr_index_t walk_index;
   pdr_index_t walk_current;
   logic load_more;
+  logic removal_pass;
   logic overflow;
   logic pdr_changed;
   logic far_pdr_mode;
@@ -918,14 +919,15 @@ module update_engine
   end
 
   // A kept rule whose successor in the new list is not its old successor
-  // must be copied too, so that its next pointer can change.
+  // must be copied too, so that its next pointer can change. The rank sum
+  // is 5 bits wide, because rank 7 plus 1 must not wrap to the head's rank.
   logic [LIST_ENTRIES-1:0] link_changed;
 
   always_comb begin
     for (int e = 0; e < LIST_ENTRIES; e++) begin
       link_changed[e] = 1'b1;
       if (e < LIST_ENTRIES - 1 && e + 1 < int'(old_count) && live[e + 1] && list[e + 1].has_old &&
-          list[e + 1].rank == list[e].rank + ENTRY_BITS'(1)) begin
+          5'(list[e + 1].rank) == 5'(list[e].rank) + 5'd1) begin
         link_changed[e] = 1'b0;
       end
       if (e == int'(old_count) - 1 && 5'(list[e].rank) == live_count - 5'd1) begin
@@ -1936,6 +1938,7 @@ module update_engine
           old_ue_count <= '0;
           first_ue_valid <= 1'b0;
           overflow <= 1'b0;
+          removal_pass <= commit_procedure == PROCEDURE_MODIFICATION;
           pdr_changed <= 1'b0;
           keys_removed <= 1'b0;
           current_valid <= 1'b0;
@@ -2064,7 +2067,10 @@ module update_engine
           state <= STATE_LOAD;
         end
 
-        // Request operations, in arrival order
+        // Request operations. A Modification applies its removals in a
+        // first pass, because the working tables hold 8 entries and a Create
+        // ahead of its Remove would find them full on a swap at the limit.
+        // An Establishment starts from empty tables and takes one pass.
         STATE_OPS: begin
           if (walk_remaining != 12'd0) begin
             pdr_start <= 1'b1;
@@ -2073,6 +2079,10 @@ module update_engine
             walk_current <= walk_index;
             resume <= STATE_OP_COMPARE;
             state <= STATE_PDR_WAIT;
+          end else if (removal_pass) begin
+            removal_pass <= 1'b0;
+            walk_index <= request_head;
+            walk_remaining <= request_records;
           end else begin
             walk_index <= response_head;
             walk_remaining <= response_records;
@@ -2084,6 +2094,11 @@ module update_engine
           walk_index <= operation_read.next;
           walk_remaining <= walk_remaining - 12'd1;
           state <= STATE_OP_APPLY;
+          if (commit_procedure == PROCEDURE_MODIFICATION &&
+              (operation_read.kind == OP_REMOVE_PDR || operation_read.kind == OP_REMOVE_FAR) != removal_pass) begin
+            current_valid <= 1'b0;
+            state <= STATE_OPS;
+          end
         end
 
         STATE_OP_APPLY: begin
