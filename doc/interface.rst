@@ -13,7 +13,8 @@ Ports
 =====
 
 External delays are the budget outside the block, in both directions of an interface. Every
-port is registered at the pin.
+port is registered at the pin. ``n4_tready``, ``desc_ready`` and ``res_valid`` are also ANDed
+with the core reset, so that they fall as soon as it asserts.
 
 .. list-table::
    :header-rows: 1
@@ -265,11 +266,12 @@ back.
   4 + Message Length octets. The next message starts right after it while bytes remain in the
   packet, and the end of the packet ends the message in progress.
 * The parser takes one byte a cycle, so the stream moves at most one beat every eight cycles.
-  ``n4_tready`` comes from a flop. It is 0 during a core reset and until initialization ends,
-  when the two-beat input buffer is full, and while the update engine holds up the parser: about
-  20 cycles for each stored operation, and for the whole of every commit (about 500 cycles for a
-  small Establishment, about 10,500 for a Modification or Deletion). It is never held low because
-  records are short, because the responses that free them are behind in the same stream.
+  ``n4_tready`` comes from a flop gated by the core reset. It is 0 from the moment a core reset
+  asserts until initialization ends, when the two-beat input buffer is full, and while the update
+  engine holds up the parser: about 20 cycles for each stored operation, and for the whole of
+  every commit (about 500 cycles for a small Establishment, about 10,500 for a Modification or
+  Deletion). It is never held low because records are short, because the responses that free
+  them are behind in the same stream.
 
 For example, a Heartbeat Request (16 bytes) followed by a Session Deletion Request (16 bytes)
 makes a packet of four full beats, and a 20-byte message alone takes three beats, the last with
@@ -488,11 +490,11 @@ Descriptors
 ===========
 
 A descriptor is taken in a cycle where ``desc_valid`` and ``desc_ready`` are both 1.
-``desc_ready`` is 0 during a core reset and until initialization ends. After that it is 1 while
-one of the front end's four descriptor entries and one of the 16 reorder slots are free. An entry
-is held from the handshake until a lane takes the descriptor or the front end answers it, and it
-can be reused at the earliest in cycle 8, so the front end takes at most four descriptors in any
-eight cycles.
+``desc_ready`` is 0 from the moment a core reset asserts until initialization ends. After that
+it is 1 while one of the front end's four descriptor entries and one of the 16 reorder slots are
+free. An entry is held from the handshake until a lane takes the descriptor or the front end
+answers it, and it can be reused at the earliest in cycle 8, so the front end takes at most four
+descriptors in any eight cycles.
 
 .. list-table::
    :header-rows: 1
@@ -880,14 +882,14 @@ least 40 ns (four pclk periods). Either may be asserted alone, or both together.
      - During and after a core reset
      - During and after an APB reset
    * - n4_tready
-     - 0 until initialization ends
+     - 0 from the moment it asserts until initialization ends
      - Unaffected
    * - desc_ready
-     - 0 until initialization ends
+     - 0 from the moment it asserts until initialization ends
      - Unaffected
    * - res_valid
-     - 0 until a result of a new descriptor. Descriptors taken before the reset, and a result
-       held at the port, are lost
+     - 0 from the moment it asserts until a result of a new descriptor. Descriptors taken before
+       the reset, and a result held at the port, are lost
      - Unaffected
    * - APB core registers
      - PSLVERR until initialization ends, then reset values

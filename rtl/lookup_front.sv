@@ -192,8 +192,10 @@ module lookup_front
 
   // Intake handshake
   assign desc_in = desc_data;
-  assign desc_ready = intake_open & rob_alloc_ready;
-  assign intake = desc_valid & desc_ready;
+  // The core reset asserts between edges, so it gates the registered ready at the port
+  // at once. Inside, the flops clear at the next edge anyway.
+  assign desc_ready = intake_open & rob_alloc_ready & rst_n;
+  assign intake = desc_valid & intake_open & rob_alloc_ready;
   assign rob_alloc = intake;
 
   // One credit per free entry. Four entries and the eight cycles an entry needs at

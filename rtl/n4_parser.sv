@@ -77,6 +77,7 @@ module n4_parser
   logic [2:0] next_pointer;
   logic head_final;
   logic beat_push;
+  logic beat_ready;
   logic beat_pop;
   logic [1:0] beat_count_next;
 
@@ -229,11 +230,14 @@ module n4_parser
   logic send_sdf_event;
   logic send_malformed_event;
 
-  // Beat buffer, n4_tready comes straight from a flop
+  // Beat buffer
+  // The core reset asserts between edges, so it gates the registered ready at the port
+  // at once. Inside, the flops clear at the next edge anyway.
   // The buffer is a ring of two slots, so n4_tvalid only enables the slot that the
   // write pointer names. It arrives with half the period gone, and as the select of a
   // shifting buffer it missed setup at the slow corner by 62 ps (run20).
-  assign beat_push = n4_tvalid & n4_tready;
+  assign n4_tready = beat_ready & rst_n;
+  assign beat_push = n4_tvalid & beat_ready;
   assign head_data = beat_data[read_slot];
   assign head_keep = beat_keep[read_slot];
   assign head_last = beat_last[read_slot];
@@ -257,12 +261,12 @@ module n4_parser
       write_slot <= 1'b0;
       read_slot <= 1'b0;
       byte_pointer <= '0;
-      n4_tready <= 1'b0;
+      beat_ready <= 1'b0;
     end else begin
       beat_count <= beat_count_next;
       write_slot <= write_slot ^ beat_push;
       read_slot <= read_slot ^ beat_pop;
-      n4_tready <= init_done & (beat_count_next != 2'd2);
+      beat_ready <= init_done & (beat_count_next != 2'd2);
       if (beat_pop) begin
         byte_pointer <= '0;
       end else if (byte_load) begin

@@ -124,7 +124,7 @@ module algenib_cls_tb;
   always @(posedge core_clock) begin
     logic offer;
     offer = n4_tvalid;
-    // A core reset at the edge stops the transfer even with tready still 1 before it
+    // A core reset falling on the edge itself stops the transfer
     if (n4_tvalid && n4_tready && core_rst_n) begin
       void'(n4_queue.pop_front());
       n4_accepted++;
@@ -306,7 +306,7 @@ module algenib_cls_tb;
         init_edges <= core_release_edges;
       end
     end
-    if (checks_armed && ((!core_rst_n && core_reset_edges >= 1) || (core_rst_n && core_release_edges < 258))) begin
+    if (checks_armed && (!core_rst_n || core_release_edges < 258)) begin
       if (n4_tready) begin
         fail($sformatf("n4_tready is 1 while the core is in reset or initializing (%0d cycles after reset release)", core_release_edges));
       end

@@ -1094,7 +1094,16 @@ task automatic run_resets();
   end
   heartbeat_stream(40);
   wait_core_cycles(60 + $urandom_range(200));
-  #(0.3ns);
+  wait_cycles = 0;
+  while (!(n4_tvalid && n4_tready && desc_valid && desc_ready) && wait_cycles < 2000) begin
+    @(posedge core_clock);
+    wait_cycles++;
+  end
+  if (!(n4_tvalid && n4_tready && desc_valid && desc_ready)) begin
+    fail("no cycle with both streams offering and ready before the core reset");
+  end
+  // Falls 400 ps before the next edge, while both readys are still 1
+  #(0.6ns);
   core_rst_n = 1'b0;
   core_reset_effects();
   n4_flush = 1'b1;
