@@ -787,6 +787,12 @@ The parser and the update engine report to the host through a 16-entry FIFO. The
 events go first when both arrive together. An event that finds the FIFO full is dropped and sets
 IRQ_STATUS[1], and neither source is ever held up by it. A read of EVENT pops one entry.
 
+The core pops the entry when it performs the read, before the answer has crossed back to the
+bridge, and it only knows that the answer reached the host when the next access arrives. An APB
+reset between a read of EVENT that popped an entry and the next access therefore sets
+IRQ_STATUS[1], because that entry may be lost. This also happens when the read did complete, so
+after an APB reset the flag means that an event may have been lost.
+
 .. list-table::
    :header-rows: 1
    :widths: 15 20 65

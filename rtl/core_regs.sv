@@ -71,6 +71,9 @@ module core_regs
   logic push_accept;
   logic [FIFO_DEPTH-1:0] push_slot;
   logic pop;
+  logic apb_running;
+  logic read_unconfirmed;
+  logic read_cut;
   logic event_lost;
   logic [1:0] irq_enable;
 
@@ -287,11 +290,31 @@ module core_regs
     end
   end
 
+  // A popped entry is only known to have reached the host when the next access is
+  // performed, because the bridge launches that one after it took the answer. An APB
+  // reset in between may have cut the read, so the entry then counts as lost. The
+  // reset copy falls between edges and is registered before it sets the flag.
+  always_ff @(posedge clk) begin
+    apb_running <= apb_rst_n;
+  end
+
+  assign read_cut = read_unconfirmed & ~apb_running;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      read_unconfirmed <= 1'b0;
+    end else if (pop) begin
+      read_unconfirmed <= 1'b1;
+    end else if (perform || read_cut) begin
+      read_unconfirmed <= 1'b0;
+    end
+  end
+
   // Lost flag is write 1 to clear, a new loss in the same cycle wins
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       event_lost <= 1'b0;
-    end else if (push_valid && !push_accept) begin
+    end else if ((push_valid && !push_accept) || read_cut) begin
       event_lost <= 1'b1;
     end else if (write_strobe && (word[3:0] == 4'd6) && access_wdata[1]) begin
       event_lost <= 1'b0;

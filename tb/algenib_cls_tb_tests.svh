@@ -1010,6 +1010,58 @@ task automatic heartbeat_stream(input int count);
   end
 endtask
 
+// Two Heartbeat Requests cut inside their header, each a MALFORMED event
+task automatic push_two_events();
+  octets_t message;
+  octets_t body;
+  for (int i = 0; i < 2; i++) begin
+    message.delete();
+    body.delete();
+    put_node_message(message, MSG_HEARTBEAT_REQUEST, next_sequence, body);
+    next_sequence++;
+    repeat (2) void'(message.pop_back());
+    push_message(message);
+  end
+endtask
+
+task automatic clear_events();
+  event_t events[$];
+  pop_events("before an EVENT read cut by presetn", events);
+  write_ok(REG_IRQ_STATUS, 32'h2, "IRQ_STATUS");
+endtask
+
+// presetn falls a given number of pclk edges after the setup phase of an EVENT read. When the
+// read did not complete, its entry must still be in the FIFO or IRQ_STATUS[1] must be set.
+task automatic event_read_cut(input int edges, input real delay_ns);
+  logic [31:0] rdata;
+  logic [31:0] count;
+  logic [31:0] status;
+  logic error;
+  bit ok;
+  clear_events();
+  push_two_events();
+  poll_register(REG_EVENT_COUNT, 32'd2, 100, "EVENT_COUNT before the cut read");
+  fork
+    apb_access(1'b0, REG_EVENT, '0, rdata, error, ok);
+    begin
+      repeat (edges) @(posedge apb_clock);
+      #(delay_ns * 1ns);
+      pulse_reset(1'b0, 1'b1, 40.0);
+    end
+  join
+  read_value(REG_EVENT_COUNT, count);
+  read_value(REG_IRQ_STATUS, status);
+  $display("EVENT read cut %0d pclk edges and %0.1f ns after its setup: completed %0d, EVENT_COUNT %0d, IRQ_STATUS %0h",
+           edges - 1, delay_ns, ok, count, status);
+  if (!ok && count != 2 && !status[1]) begin
+    fail($sformatf("APB reset %0d pclk edges after the setup of an EVENT read: EVENT_COUNT %0d, IRQ_STATUS %0h, entry lost without a flag",
+                   edges - 1, count, status));
+  end
+  if (ok && count != 1) begin
+    fail($sformatf("EVENT read completed before the APB reset, but EVENT_COUNT reads %0d", count));
+  end
+endtask
+
 // Kinds: 0 core alone, 1 APB alone, 2 both
 function automatic string reset_name(input int kind);
   return kind == 0 ? "core reset" : kind == 1 ? "APB reset" : "both resets";
@@ -1286,4 +1338,8 @@ task automatic run_resets();
     wait_results(20000);
     deliver_temperature(10'($urandom_range(1023)), $sformatf("%s from a random state", reset_name(kind)));
   end
+
+  // An APB reset in the last cycles of an EVENT read, after the core popped the entry
+  event_read_cut(2, 3.0);
+  event_read_cut(3, 3.0);
 endtask
