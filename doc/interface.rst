@@ -13,8 +13,8 @@ Ports
 =====
 
 External delays are the budget outside the block, in both directions of an interface. Every
-port is registered at the pin. ``n4_tready``, ``desc_ready`` and ``res_valid`` are also ANDed
-with the core reset, so that they fall as soon as it asserts.
+port is registered at the pin. ``n4_tready`` and ``desc_ready`` are also ANDed with the core
+reset, so that they fall as soon as it asserts.
 
 .. list-table::
    :header-rows: 1
@@ -894,8 +894,8 @@ least 40 ns (four pclk periods). Either may be asserted alone, or both together.
      - 0 from the moment it asserts until initialization ends
      - Unaffected
    * - res_valid
-     - 0 from the moment it asserts until a result of a new descriptor. Descriptors taken before
-       the reset, and a result held at the port, are lost
+     - 0 until a result of a new descriptor. Descriptors taken before the reset, and a result
+       held at the port, are lost
      - Unaffected
    * - APB core registers
      - PSLVERR until initialization ends, then reset values

@@ -166,8 +166,7 @@ module result_order
     end
   end
 
-  // The core reset asserts between edges, so it gates the registered valid at the port at once
-  assign res_valid = res_valid_q & rst_n;
+  assign res_valid = res_valid_q;
   assign res_data = res_data_q;
 
   // Hits taken at the port, counted a cycle later

@@ -313,9 +313,10 @@ module algenib_cls_tb;
       if (desc_ready) begin
         fail($sformatf("desc_ready is 1 while the core is in reset or initializing (%0d cycles after reset release)", core_release_edges));
       end
-      if (res_valid) begin
-        fail($sformatf("res_valid is 1 while the core is in reset or initializing (%0d cycles after reset release)", core_release_edges));
-      end
+    end
+    // A result held at the port may still leave on the first edge of a core reset
+    if (checks_armed && res_valid && ((!core_rst_n && core_reset_edges >= 1) || (core_rst_n && core_release_edges < 258))) begin
+      fail($sformatf("res_valid is 1 while the core is in reset or initializing (%0d cycles after reset release)", core_release_edges));
     end
   end
 
