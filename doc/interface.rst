@@ -619,7 +619,9 @@ that ends its setup phase, and every output comes from a register.
 
 * TEMPERATURE is answered in the pclk domain with no wait state, also during a core reset.
 * An access to any other address while the core is in reset or not yet initialized ends with
-  PSLVERR and no wait state, without reaching the core.
+  PSLVERR and no wait state, without reaching the core. The bridge registers the core's state
+  once, so an access whose setup phase ends on the first pclk edge after a core reset asserts
+  takes one wait state instead.
 * Any other access crosses to the core clock and back, with three wait states, or four when a
   synchronizer takes an extra edge. An address not in the table, or not word-aligned, then ends
   with PSLVERR.
@@ -904,7 +906,8 @@ least 40 ns (four pclk periods). Either may be asserted alone, or both together.
      - Kept, and answered
      - 0
    * - pready, pslverr, prdata
-     - An access in flight ends with PSLVERR
+     - An access in flight ends with PSLVERR, or normally when the bridge takes its answer on
+       the first pclk edge after the reset asserts
      - 0 while asserted
    * - irq
      - 0

@@ -1,8 +1,10 @@
 // APB3 slave. TEMPERATURE is answered here, and every other access is carried
 // to the core registers by a request and acknowledge toggle handshake. The
 // response is decided at the edge ending the setup phase, so a local or refused
-// access completes in its first access cycle with registered outputs. An access
-// whose setup phase fell in the bridge's reset starts in its access phase.
+// access completes in its first access cycle with registered outputs. The bridge
+// sees a core reset one edge late, so an access starting on that edge is refused a
+// cycle later. An access whose setup phase fell in the bridge's reset starts in its
+// access phase.
 module apb_bridge
   import algenib_pkg::*;
 (
@@ -65,11 +67,16 @@ module apb_bridge
     .q    (ack_apb)
   );
 
+  // Core state for the response. The core reset copy and the cleared init_done fall
+  // between pclk edges, so they are registered once before they select response data.
+  always_ff @(posedge pclk) begin
+    core_ready <= core_rst_n & init_done;
+  end
+
   // Access decode
   assign handshake_rst_n = rst_n & core_rst_n;
   assign start = psel & ~waiting & ~pready;
   assign local_access = (paddr == REG_TEMPERATURE);
-  assign core_ready = core_rst_n & init_done;
   assign launch = start & ~local_access & core_ready;
 
   // Request half, returned to 0 by either reset
@@ -101,8 +108,8 @@ module apb_bridge
       pslverr <= 1'b0;
 
       if (waiting) begin
-        // A core reset ends the pending access at once
-        if (!core_rst_n) begin
+        // A core reset ends the pending access
+        if (!core_ready) begin
           waiting <= 1'b0;
           pready <= 1'b1;
           pslverr <= 1'b1;

@@ -32,11 +32,14 @@ module sensor_ctrl (
   logic apb_handshake_rst_n;
   logic request_apb;
   logic acknowledge_toggle;
+  logic core_running;
 
-  // Core half, a code arriving while a transfer is pending is dropped
+  // Core half, a code arriving while a transfer is pending or in a core reset is dropped.
+  // The core reset must stop new codes, because the APB half sees it one pclk edge late
+  // and may still capture code_held in that cycle.
   assign core_handshake_rst_n = rst_n & apb_rst_n_core;
   assign transfer_pending = request_toggle ^ acknowledge_core;
-  assign launch = temp_valid & ~test_mode & ~transfer_pending;
+  assign launch = temp_valid & ~test_mode & ~transfer_pending & rst_n;
 
   always_ff @(posedge clk) begin
     if (!core_handshake_rst_n) begin
@@ -62,6 +65,12 @@ module sensor_ctrl (
   // APB half
   assign apb_handshake_rst_n = apb_rst_n & core_rst_n_apb;
 
+  // The core reset copy falls between pclk edges, so it is registered once before it
+  // gates the TEMPERATURE load, which only the APB reset clears.
+  always_ff @(posedge pclk) begin
+    core_running <= core_rst_n_apb;
+  end
+
   sync_2ff u_request_sync (
     .clk  (pclk),
     .rst_n(apb_rst_n),
@@ -81,7 +90,7 @@ module sensor_ctrl (
   always_ff @(posedge pclk) begin
     if (!apb_rst_n) begin
       temperature <= '0;
-    end else if (apb_handshake_rst_n && (request_apb != acknowledge_toggle)) begin
+    end else if (core_running && (request_apb != acknowledge_toggle)) begin
       temperature <= {1'b1, code_held};
     end
   end

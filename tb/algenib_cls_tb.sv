@@ -437,7 +437,7 @@ module algenib_cls_tb;
           fail($sformatf("APB access to unmapped address %03h ended without PSLVERR", address));
         end
         if (address != REG_TEMPERATURE && !error && core_reset_fall >= 0.0 && core_reset_fall > start_time - 1.0 * apb_period_ns * 1ns) begin
-          if (core_reset_fall < end_time - 1.5 * apb_period_ns * 1ns) begin
+          if (core_reset_fall < end_time - 2.0 * apb_period_ns * 1ns) begin
             fail($sformatf("APB access to %03h in flight across a core reset ended without PSLVERR", address));
           end
         end
@@ -458,7 +458,8 @@ module algenib_cls_tb;
             fail($sformatf("TEMPERATURE answered after %0d wait states", waits - 1));
           end
           if (address != REG_TEMPERATURE && error && start_time >= core_reset_fall &&
-              (core_reset_rise < core_reset_fall || end_time < core_reset_rise + 250.0 * core_period_ns * 1ns) && waits != 1) begin
+              (core_reset_rise < core_reset_fall || end_time < core_reset_rise + 250.0 * core_period_ns * 1ns) && waits != 1 &&
+              !(waits == 2 && start_time < core_reset_fall + apb_period_ns * 1ns)) begin
             fail($sformatf("access to %03h refused during a core reset after %0d wait states", address, waits - 1));
           end
           if (address != REG_TEMPERATURE && core_reset_rise > core_reset_fall &&
