@@ -13,7 +13,8 @@ Ports
 =====
 
 External delays are the budget outside the block, in both directions of an interface. Every
-port is registered at the pin.
+port is registered at the pin. ``n4_tready`` and ``desc_ready`` are also ANDed with the core
+reset, so that they fall as soon as it asserts.
 
 .. list-table::
    :header-rows: 1
@@ -267,11 +268,12 @@ back.
   4 + Message Length octets. The next message starts right after it while bytes remain in the
   packet, and the end of the packet ends the message in progress.
 * The parser takes one byte a cycle, so the stream moves at most one beat every eight cycles.
-  ``n4_tready`` comes from a flop. It is 0 during a core reset and until initialization ends,
-  when the two-beat input buffer is full, and while the update engine holds up the parser: about
-  20 cycles for each stored operation, and for the whole of every commit (about 500 cycles for a
-  small Establishment, about 10,500 for a Modification or Deletion). It is never held low because
-  records are short, because the responses that free them are behind in the same stream.
+  ``n4_tready`` comes from a flop gated by the core reset. It is 0 from the moment a core reset
+  asserts until initialization ends, when the two-beat input buffer is full, and while the update
+  engine holds up the parser: about 20 cycles for each stored operation, and for the whole of
+  every commit (about 500 cycles for a small Establishment, about 10,500 for a Modification or
+  Deletion). It is never held low because records are short, because the responses that free
+  them are behind in the same stream.
 
 For example, a Heartbeat Request (16 bytes) followed by a Session Deletion Request (16 bytes)
 makes a packet of four full beats, and a 20-byte message alone takes three beats, the last with
@@ -504,11 +506,11 @@ Descriptors
 ===========
 
 A descriptor is taken in a cycle where ``desc_valid`` and ``desc_ready`` are both 1.
-``desc_ready`` is 0 during a core reset and until initialization ends. After that it is 1 while
-one of the front end's four descriptor entries and one of the 16 reorder slots are free. An entry
-is held from the handshake until a lane takes the descriptor or the front end answers it, and it
-can be reused at the earliest in cycle 8, so the front end takes at most four descriptors in any
-eight cycles.
+``desc_ready`` is 0 from the moment a core reset asserts until initialization ends. After that
+it is 1 while one of the front end's four descriptor entries and one of the 16 reorder slots are
+free. An entry is held from the handshake until a lane takes the descriptor or the front end
+answers it, and it can be reused at the earliest in cycle 8, so the front end takes at most four
+descriptors in any eight cycles.
 
 .. list-table::
    :header-rows: 1
@@ -635,7 +637,9 @@ that ends its setup phase, and every output comes from a register.
 
 * TEMPERATURE is answered in the pclk domain with no wait state, also during a core reset.
 * An access to any other address while the core is in reset or not yet initialized ends with
-  PSLVERR and no wait state, without reaching the core.
+  PSLVERR and no wait state, without reaching the core. The bridge registers the core's state
+  once, so an access whose setup phase ends on the first pclk edge after a core reset asserts
+  takes one wait state instead.
 * Any other access crosses to the core clock and back, with three wait states, or four when a
   synchronizer takes an extra edge. An address not in the table, or not word-aligned, then ends
   with PSLVERR.
@@ -803,6 +807,12 @@ The parser and the update engine report to the host through a 16-entry FIFO. The
 events go first when both arrive together. An event that finds the FIFO full is dropped and sets
 IRQ_STATUS[1], and neither source is ever held up by it. A read of EVENT pops one entry.
 
+The core pops the entry when it performs the read, before the answer has crossed back to the
+bridge, and it only knows that the answer reached the host when the next access arrives. An APB
+reset between a read of EVENT that popped an entry and the next access therefore sets
+IRQ_STATUS[1], because that entry may be lost. This also happens when the read did complete, so
+after an APB reset the flag means that an event may have been lost.
+
 .. list-table::
    :header-rows: 1
    :widths: 15 20 65
@@ -901,10 +911,10 @@ least 40 ns (four pclk periods). Either may be asserted alone, or both together.
      - During and after a core reset
      - During and after an APB reset
    * - n4_tready
-     - 0 until initialization ends
+     - 0 from the moment it asserts until initialization ends
      - Unaffected
    * - desc_ready
-     - 0 until initialization ends
+     - 0 from the moment it asserts until initialization ends
      - Unaffected
    * - res_valid
      - 0 until a result of a new descriptor. Descriptors taken before the reset, and a result
@@ -917,7 +927,8 @@ least 40 ns (four pclk periods). Either may be asserted alone, or both together.
      - Kept, and answered
      - 0
    * - pready, pslverr, prdata
-     - An access in flight ends with PSLVERR
+     - An access in flight ends with PSLVERR, or normally when the bridge takes its answer on
+       the first pclk edge after the reset asserts
      - 0 while asserted
    * - irq
      - 0

@@ -124,7 +124,7 @@ module algenib_cls_tb;
   always @(posedge core_clock) begin
     logic offer;
     offer = n4_tvalid;
-    // A core reset at the edge stops the transfer even with tready still 1 before it
+    // A core reset falling on the edge itself stops the transfer
     if (n4_tvalid && n4_tready && core_rst_n) begin
       void'(n4_queue.pop_front());
       n4_accepted++;
@@ -306,16 +306,17 @@ module algenib_cls_tb;
         init_edges <= core_release_edges;
       end
     end
-    if (checks_armed && ((!core_rst_n && core_reset_edges >= 1) || (core_rst_n && core_release_edges < 258))) begin
+    if (checks_armed && (!core_rst_n || core_release_edges < 258)) begin
       if (n4_tready) begin
         fail($sformatf("n4_tready is 1 while the core is in reset or initializing (%0d cycles after reset release)", core_release_edges));
       end
       if (desc_ready) begin
         fail($sformatf("desc_ready is 1 while the core is in reset or initializing (%0d cycles after reset release)", core_release_edges));
       end
-      if (res_valid) begin
-        fail($sformatf("res_valid is 1 while the core is in reset or initializing (%0d cycles after reset release)", core_release_edges));
-      end
+    end
+    // A result held at the port may still leave on the first edge of a core reset
+    if (checks_armed && res_valid && ((!core_rst_n && core_reset_edges >= 1) || (core_rst_n && core_release_edges < 258))) begin
+      fail($sformatf("res_valid is 1 while the core is in reset or initializing (%0d cycles after reset release)", core_release_edges));
     end
   end
 
@@ -436,7 +437,7 @@ module algenib_cls_tb;
           fail($sformatf("APB access to unmapped address %03h ended without PSLVERR", address));
         end
         if (address != REG_TEMPERATURE && !error && core_reset_fall >= 0.0 && core_reset_fall > start_time - 1.0 * apb_period_ns * 1ns) begin
-          if (core_reset_fall < end_time - 1.5 * apb_period_ns * 1ns) begin
+          if (core_reset_fall < end_time - 2.0 * apb_period_ns * 1ns) begin
             fail($sformatf("APB access to %03h in flight across a core reset ended without PSLVERR", address));
           end
         end
@@ -457,7 +458,8 @@ module algenib_cls_tb;
             fail($sformatf("TEMPERATURE answered after %0d wait states", waits - 1));
           end
           if (address != REG_TEMPERATURE && error && start_time >= core_reset_fall &&
-              (core_reset_rise < core_reset_fall || end_time < core_reset_rise + 250.0 * core_period_ns * 1ns) && waits != 1) begin
+              (core_reset_rise < core_reset_fall || end_time < core_reset_rise + 250.0 * core_period_ns * 1ns) && waits != 1 &&
+              !(waits == 2 && start_time < core_reset_fall + apb_period_ns * 1ns)) begin
             fail($sformatf("access to %03h refused during a core reset after %0d wait states", address, waits - 1));
           end
           if (address != REG_TEMPERATURE && core_reset_rise > core_reset_fall &&
