@@ -73,7 +73,7 @@
       "+test=uncontended",
       "+test=basic",
       "+test=race",
-      "+test=capacity",
+      "+test=capacity +watchdog_us=3000",
       "+test=protocol",
       "+test=reuse",
       "+test=resets +verilator+rand+reset+2",

@@ -634,6 +634,7 @@ module algenib_cls_tb;
   `include "algenib_cls_tb_cases.svh"
   `include "algenib_cls_tb_tests.svh"
   `include "algenib_cls_tb_pending.svh"
+  `include "algenib_cls_tb_tables.svh"
 
   // Clocks, reset and the chosen run
   initial begin
@@ -775,6 +776,9 @@ module algenib_cls_tb;
     wait (bench_started);
     if (test_name inside {"basic", "race", "capacity", "protocol", "reuse"}) begin
       run_vector_case(test_name);
+      if (test_name == "capacity") begin
+        run_tables();
+      end
       finish_run();
     end
   end
