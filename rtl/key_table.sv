@@ -1,10 +1,11 @@
 // Key table of the update engine. Keys live two to a row in the four ways
 // u_key0..3, backed by an eight-entry stash in flip-flops that the lookup
 // front end searches with the ways. Each row write is a read-modify-write of
-// both entries. An insert that finds its four rows full looks for a path of
-// up to 16 moves by reads alone, then applies it from the free end, so every
-// key stays findable (a moved key briefly sits in two places). The engine
-// holds the command's inputs until finished.
+// both entries. An insert that finds its four rows full searches depth first,
+// by reads alone, for a path of up to 16 moves that ends in a free slot,
+// trying every branch within a budget of node expansions. The path is applied
+// from the free end, so every key stays findable (a moved key briefly sits in
+// two places). The engine holds the command's inputs until finished.
 module key_table
   import algenib_pkg::*;
 (
@@ -48,6 +49,8 @@ module key_table
 );
 
   localparam int MAX_MOVES = 16;
+  localparam int MAX_EXPANSIONS = 1024;
+  localparam int VISITED_ENTRIES = 32;
 
   typedef enum logic [4:0] {
     STATE_IDLE,
@@ -63,6 +66,11 @@ module key_table
     STATE_PROBE,
     STATE_PROBE_CHECK,
     STATE_STEP,
+    STATE_CHILD,
+    STATE_NEXT,
+    STATE_BACK,
+    STATE_PARENT_READ,
+    STATE_PARENT_HASH,
     STATE_MOVE_READ,
     STATE_MOVE_WRITE,
     STATE_MOVE_NEXT,
@@ -156,19 +164,35 @@ module key_table
   position_t modify_position;
   key_entry_t modify_entry;
 
-  // Relocation path, position 0 taken by the probe and the last one free
+  // Relocation path, position 0 taken by the probe and the last one free.
+  // Children of a path position are the other three rows of its key, both
+  // slots each. The probe's own children are all eight of its slots.
   position_t current_position;
   position_t previous_position;
   logic [4:0] move_index;
   logic [1:0] probe_offset;
   logic [1:0] probe_way;
-  logic [1:0] start_way;
-  logic [1:0] choice;
   logic [3:0][7:0] victim_rows;
-  position_t next_position;
+  logic at_root;
+  logic [1:0] child_offset;
+  logic child_slot;
+  logic [1:0] child_way;
+  position_t child_position;
+  logic [4:0] child_index;
+  logic last_child;
+  logic [10:0] expansions;
+
+  // The first nodes expanded are remembered and never expanded again. This
+  // ends a search in a closed group of rows after one pass instead of the
+  // whole budget.
+  position_t [VISITED_ENTRIES-1:0] visited;
+  logic [5:0] visited_count;
+  logic visited_hit;
+  logic skip_child;
 
   assign path_index = move_index;
-  assign path_probe = next_position;
+  assign path_probe = child_position;
+  assign path_length = move_index;
   assign current_position = position_t'(path_current);
   assign previous_position = position_t'(path_previous);
 
@@ -206,35 +230,45 @@ module key_table
       hash_kind = row_read[current_position.slot].kind;
       hash_key = row_read[current_position.slot].key;
     end
+    if (state == STATE_PARENT_HASH) begin
+      hash_kind = row_read[previous_position.slot].kind;
+      hash_key = row_read[previous_position.slot].key;
+    end
     for (int w = 0; w < 4; w++) begin
       hashed[w] = key_hash(w, hash_kind, hash_key);
     end
   end
 
-  // Next hop of the relocation path
+  // Candidate child of the node at move_index, or of the probe at the root
+  assign child_way = probe_way + child_offset;
+  assign child_position = {child_way, victim_rows[child_way], child_slot};
+  assign child_index = at_root ? 5'd0 : move_index + 5'd1;
+  assign last_child = child_offset == 2'd3 && child_slot;
+
   always_comb begin
-    next_position.way = probe_way + (choice == 2'd3 ? 2'd1 : choice + 2'd1);
-    next_position.row = victim_rows[next_position.way];
-    next_position.slot = choice[0];
+    visited_hit = 1'b0;
+    for (int e = 0; e < VISITED_ENTRIES; e++) begin
+      if (6'(e) < visited_count && visited[e] == child_position) begin
+        visited_hit = 1'b1;
+      end
+    end
   end
 
-  // Path writes: the probe's place, then each hop
+  assign skip_child = visited_hit || (!at_root && path_loop);
+
+  // Path writes: each child taken, then the free slot
   always_comb begin
     path_write = 1'b0;
-    path_write_index = move_index + 5'd1;
-    path_write_position = next_position;
+    path_write_index = child_index;
+    path_write_position = child_position;
     case (state)
-      STATE_DECIDE: begin
-        path_write = 1'b1;
-        path_write_index = '0;
-        path_write_position = {start_way, hash_rows[start_way], choice[0]};
+      STATE_CHILD: begin
+        path_write = !skip_child && expansions != 11'(MAX_EXPANSIONS);
       end
       STATE_PROBE_CHECK: begin
         path_write = !row_read[0].valid || !row_read[1].valid;
+        path_write_index = move_index + 5'd1;
         path_write_position = {probe_way + probe_offset, victim_rows[probe_way + probe_offset], row_read[0].valid};
-      end
-      STATE_STEP: begin
-        path_write = 1'b1;
       end
       default: begin
       end
@@ -275,7 +309,8 @@ module key_table
         port_start = 1'b1;
         port_address = {probe_way + probe_offset, victim_rows[probe_way + probe_offset]};
       end
-      STATE_MOVE_READ: begin
+      STATE_MOVE_READ,
+      STATE_PARENT_READ: begin
         port_start = 1'b1;
         port_address = {previous_position.way, previous_position.row};
       end
@@ -289,19 +324,13 @@ module key_table
     if (!rst_n) begin
       state <= STATE_IDLE;
       finished <= 1'b0;
-      start_way <= '0;
-      choice <= '0;
       stash_valid <= '0;
     end else begin
       finished <= 1'b0;
-      choice <= choice + 2'd1;
       case (state)
         STATE_IDLE: begin
           if (insert_start || remove_start) begin
             state <= STATE_HASH;
-          end
-          if (insert_start) begin
-            start_way <= start_way + 2'd1;
           end
         end
 
@@ -336,7 +365,7 @@ module key_table
           end else if (way_empty) begin
             state <= STATE_MODIFY_READ;
           end else begin
-            state <= STATE_VICTIM_READ;
+            state <= STATE_CHILD;
           end
         end
 
@@ -375,11 +404,48 @@ module key_table
         end
 
         STATE_STEP: begin
-          if (move_index >= 5'(MAX_MOVES - 1) || path_loop) begin
+          if (move_index < 5'(MAX_MOVES - 1)) begin
+            state <= STATE_CHILD;
+          end else begin
+            state <= STATE_BACK;
+          end
+        end
+
+        STATE_CHILD: begin
+          if (expansions == 11'(MAX_EXPANSIONS)) begin
+            state <= STATE_STASH;
+          end else if (!skip_child) begin
+            state <= STATE_VICTIM_READ;
+          end else begin
+            state <= STATE_NEXT;
+          end
+        end
+
+        STATE_NEXT: begin
+          if (!last_child) begin
+            state <= STATE_CHILD;
+          end else if (at_root) begin
             state <= STATE_STASH;
           end else begin
-            state <= STATE_VICTIM_READ;
+            state <= STATE_BACK;
           end
+        end
+
+        STATE_BACK: begin
+          if (move_index == 5'd0) begin
+            state <= STATE_NEXT;
+          end else begin
+            state <= STATE_PARENT_READ;
+          end
+        end
+
+        STATE_PARENT_READ: begin
+          state <= STATE_WAIT;
+          resume <= STATE_PARENT_HASH;
+        end
+
+        STATE_PARENT_HASH: begin
+          state <= STATE_NEXT;
         end
 
         STATE_MOVE_READ: begin
@@ -456,27 +522,73 @@ module key_table
       STATE_DECIDE: begin
         modify_entry <= removing ? key_entry_t'(0) : probe;
         modify_position <= way_hit ? hit_position : empty_position;
-        path_length <= '0;
         move_index <= '0;
+        at_root <= 1'b1;
+        victim_rows <= hash_rows;
+        probe_way <= '0;
+        child_offset <= '0;
+        child_slot <= 1'b0;
+        expansions <= '0;
+        visited_count <= '0;
       end
 
       STATE_VICTIM_HASH: begin
         victim_rows <= hashed;
         probe_way <= current_position.way;
         probe_offset <= 2'd1;
+        expansions <= expansions + 11'd1;
+        if (visited_count != 6'(VISITED_ENTRIES)) begin
+          visited[visited_count[4:0]] <= current_position;
+          visited_count <= visited_count + 6'd1;
+        end
       end
 
       STATE_PROBE_CHECK: begin
         probe_offset <= probe_offset + 2'd1;
         if (!row_read[0].valid || !row_read[1].valid) begin
-          path_length <= move_index + 5'd1;
           move_index <= move_index + 5'd1;
         end
       end
 
+      // First child of the node just expanded
       STATE_STEP: begin
-        path_length <= move_index + 5'd1;
-        move_index <= move_index + 5'd1;
+        child_offset <= 2'd1;
+        child_slot <= 1'b0;
+      end
+
+      STATE_CHILD: begin
+        if (!skip_child) begin
+          move_index <= child_index;
+          at_root <= 1'b0;
+        end
+      end
+
+      STATE_NEXT: begin
+        child_slot <= !child_slot;
+        if (child_slot) begin
+          child_offset <= child_offset + 2'd1;
+        end
+      end
+
+      // With the node at move_index exhausted, go on with its next sibling.
+      // The root's siblings come from the probe's rows, any other node's from its
+      // parent's key, read again.
+      STATE_BACK: begin
+        if (move_index == 5'd0) begin
+          at_root <= 1'b1;
+          victim_rows <= hash_rows;
+          probe_way <= '0;
+          child_offset <= current_position.way;
+          child_slot <= current_position.slot;
+        end
+      end
+
+      STATE_PARENT_HASH: begin
+        victim_rows <= hashed;
+        probe_way <= previous_position.way;
+        child_offset <= current_position.way - previous_position.way;
+        child_slot <= current_position.slot;
+        move_index <= move_index - 5'd1;
       end
 
       STATE_MOVE_WRITE: begin

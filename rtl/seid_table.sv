@@ -2,9 +2,10 @@
 // u_ses0..3 next to the session records, backed by an eight-entry stash in
 // flip-flops. Each row write is a read-modify-write, since a row holds one
 // way's SEID entry and an unrelated session record. An insert that finds its
-// four rows taken looks for a path of up to 16 moves by reads alone, then
-// applies it from the free end so that every SEID stays findable. The
-// engine holds the command's inputs until finished.
+// four rows taken searches depth first, by reads alone, for a path of up to
+// 16 moves that ends in a free row, trying every branch within a budget of
+// node expansions. The path is applied from the free end so that every SEID
+// stays findable. The engine holds the command's inputs until finished.
 module seid_table
   import algenib_pkg::*;
 (
@@ -52,6 +53,8 @@ module seid_table
 );
 
   localparam int MAX_MOVES = 16;
+  localparam int MAX_EXPANSIONS = 1024;
+  localparam int VISITED_ENTRIES = 32;
 
   typedef enum logic [1:0] {
     COMMAND_LOOKUP,
@@ -80,6 +83,11 @@ module seid_table
     STATE_PROBE,
     STATE_PROBE_CHECK,
     STATE_STEP,
+    STATE_CHILD,
+    STATE_NEXT,
+    STATE_BACK,
+    STATE_PARENT_READ,
+    STATE_PARENT_HASH,
     STATE_MOVE_READ,
     STATE_MOVE_WRITE,
     STATE_MOVE_NEXT,
@@ -155,23 +163,38 @@ module seid_table
 
   // Relocation path, position 0 taken by the probe and the last one free.
   // A position is way and row; the shared path's low bit is unused here.
+  // Children of a path position are the other three rows of its SEID. The
+  // probe's own children are all four of its rows.
   logic [9:0] current_position;
   logic [9:0] previous_position;
   logic [4:0] move_index;
   logic [1:0] probe_offset;
   logic [1:0] probe_way;
-  logic [1:0] start_way;
-  logic [1:0] choice;
   logic [3:0][7:0] victim_rows;
-  logic [1:0] next_way;
-  logic [9:0] next_position;
   logic [1:0] path_way;
+  logic [1:0] parent_way;
+  logic at_root;
+  logic [1:0] child_offset;
+  logic [1:0] child_way;
+  logic [9:0] child_position;
+  logic [4:0] child_index;
+  logic [10:0] expansions;
+
+  // The first nodes expanded are remembered and never expanded again. This
+  // ends a search in a closed group of rows after one pass instead of the
+  // whole budget.
+  logic [VISITED_ENTRIES-1:0][9:0] visited;
+  logic [5:0] visited_count;
+  logic visited_hit;
+  logic skip_child;
 
   assign path_index = move_index;
-  assign path_probe = {next_position, 1'b0};
+  assign path_probe = {child_position, 1'b0};
+  assign path_length = move_index;
   assign current_position = path_current[10:1];
   assign previous_position = path_previous[10:1];
   assign path_way = current_position[9:8];
+  assign parent_way = previous_position[9:8];
 
   // Stash search
   always_comb begin
@@ -191,7 +214,7 @@ module seid_table
     end
   end
 
-  assign hash_input = state == STATE_VICTIM_HASH ? row_read.seid : seid;
+  assign hash_input = state == STATE_VICTIM_HASH || state == STATE_PARENT_HASH ? row_read.seid : seid;
 
   always_comb begin
     for (int w = 0; w < 4; w++) begin
@@ -199,27 +222,35 @@ module seid_table
     end
   end
 
-  // Next hop of the relocation path
-  assign next_way = probe_way + 2'(choice == 2'd3 ? 2'd1 : choice + 2'd1);
-  assign next_position = {next_way, victim_rows[next_way]};
+  // Candidate child of the node at move_index, or of the probe at the root
+  assign child_way = probe_way + child_offset;
+  assign child_position = {child_way, victim_rows[child_way]};
+  assign child_index = at_root ? 5'd0 : move_index + 5'd1;
 
-  // Path writes: the probe's place, then each hop
+  always_comb begin
+    visited_hit = 1'b0;
+    for (int e = 0; e < VISITED_ENTRIES; e++) begin
+      if (6'(e) < visited_count && visited[e] == child_position) begin
+        visited_hit = 1'b1;
+      end
+    end
+  end
+
+  assign skip_child = visited_hit || (!at_root && path_loop);
+
+  // Path writes: each child taken, then the free row
   always_comb begin
     path_write = 1'b0;
-    path_write_index = move_index + 5'd1;
-    path_write_position = {next_position, 1'b0};
+    path_write_index = child_index;
+    path_write_position = {child_position, 1'b0};
     case (state)
-      STATE_DECIDE: begin
-        path_write = 1'b1;
-        path_write_index = '0;
-        path_write_position = {start_way, hash_rows[start_way], 1'b0};
+      STATE_CHILD: begin
+        path_write = !skip_child && expansions != 11'(MAX_EXPANSIONS);
       end
       STATE_PROBE_CHECK: begin
         path_write = row_read.seid_session == session_t'(SESSION_EMPTY);
+        path_write_index = move_index + 5'd1;
         path_write_position = {probe_way + probe_offset, victim_rows[probe_way + probe_offset], 1'b0};
-      end
-      STATE_STEP: begin
-        path_write = 1'b1;
       end
       default: begin
       end
@@ -273,7 +304,8 @@ module seid_table
         port_start = 1'b1;
         port_address = {probe_way + probe_offset, victim_rows[probe_way + probe_offset]};
       end
-      STATE_MOVE_READ: begin
+      STATE_MOVE_READ,
+      STATE_PARENT_READ: begin
         port_start = 1'b1;
         port_address = previous_position;
       end
@@ -290,11 +322,8 @@ module seid_table
       state <= STATE_IDLE;
       finished <= 1'b0;
       stash_valid <= '0;
-      start_way <= '0;
-      choice <= '0;
     end else begin
       finished <= 1'b0;
-      choice <= choice + 2'd1;
       case (state)
         STATE_IDLE: begin
           if (lookup_start || insert_start || remove_start) begin
@@ -354,7 +383,7 @@ module seid_table
                 state <= STATE_MODIFY_READ;
                 modify_resume <= STATE_FINISH;
               end else begin
-                state <= STATE_VICTIM_READ;
+                state <= STATE_CHILD;
               end
             end
           endcase
@@ -395,11 +424,48 @@ module seid_table
         end
 
         STATE_STEP: begin
-          if (move_index >= 5'(MAX_MOVES - 1) || path_loop) begin
+          if (move_index < 5'(MAX_MOVES - 1)) begin
+            state <= STATE_CHILD;
+          end else begin
+            state <= STATE_BACK;
+          end
+        end
+
+        STATE_CHILD: begin
+          if (expansions == 11'(MAX_EXPANSIONS)) begin
+            state <= STATE_STASH;
+          end else if (!skip_child) begin
+            state <= STATE_VICTIM_READ;
+          end else begin
+            state <= STATE_NEXT;
+          end
+        end
+
+        STATE_NEXT: begin
+          if (child_offset != 2'd3) begin
+            state <= STATE_CHILD;
+          end else if (at_root) begin
             state <= STATE_STASH;
           end else begin
-            state <= STATE_VICTIM_READ;
+            state <= STATE_BACK;
           end
+        end
+
+        STATE_BACK: begin
+          if (move_index == 5'd0) begin
+            state <= STATE_NEXT;
+          end else begin
+            state <= STATE_PARENT_READ;
+          end
+        end
+
+        STATE_PARENT_READ: begin
+          state <= STATE_WAIT;
+          resume <= STATE_PARENT_HASH;
+        end
+
+        STATE_PARENT_HASH: begin
+          state <= STATE_NEXT;
         end
 
         STATE_MOVE_READ: begin
@@ -442,9 +508,6 @@ module seid_table
         end
       end
 
-      if (state == STATE_IDLE && insert_start) begin
-        start_way <= start_way + 2'd1;
-      end
     end
   end
 
@@ -508,27 +571,66 @@ module seid_table
           modify_address <= {empty_way, hash_rows[empty_way]};
           modify_change <= CHANGE_SET_ENTRY;
         end
-        path_length <= '0;
         move_index <= '0;
+        at_root <= 1'b1;
+        victim_rows <= hash_rows;
+        probe_way <= '0;
+        child_offset <= '0;
+        expansions <= '0;
+        visited_count <= '0;
       end
 
       STATE_VICTIM_HASH: begin
         victim_rows <= hashed;
         probe_way <= path_way;
         probe_offset <= 2'd1;
+        expansions <= expansions + 11'd1;
+        if (visited_count != 6'(VISITED_ENTRIES)) begin
+          visited[visited_count[4:0]] <= current_position;
+          visited_count <= visited_count + 6'd1;
+        end
       end
 
       STATE_PROBE_CHECK: begin
         probe_offset <= probe_offset + 2'd1;
         if (row_read.seid_session == session_t'(SESSION_EMPTY)) begin
-          path_length <= move_index + 5'd1;
           move_index <= move_index + 5'd1;
         end
       end
 
+      // First child of the node just expanded
       STATE_STEP: begin
-        path_length <= move_index + 5'd1;
-        move_index <= move_index + 5'd1;
+        child_offset <= 2'd1;
+      end
+
+      STATE_CHILD: begin
+        if (!skip_child) begin
+          move_index <= child_index;
+          at_root <= 1'b0;
+        end
+      end
+
+      STATE_NEXT: begin
+        child_offset <= child_offset + 2'd1;
+      end
+
+      // With the node at move_index exhausted, go on with its next sibling.
+      // The root's siblings come from the probe's rows, any other node's from its
+      // parent's SEID, read again.
+      STATE_BACK: begin
+        if (move_index == 5'd0) begin
+          at_root <= 1'b1;
+          victim_rows <= hash_rows;
+          probe_way <= '0;
+          child_offset <= path_way;
+        end
+      end
+
+      STATE_PARENT_HASH: begin
+        victim_rows <= hashed;
+        probe_way <= parent_way;
+        child_offset <= path_way - parent_way;
+        move_index <= move_index - 5'd1;
       end
 
       STATE_MOVE_WRITE: begin
