@@ -449,18 +449,73 @@ The key and SEID tables are four-way cuckoo tables. Each way has its own H3 hash
 output bit is the parity of a fixed subset of the key bits (``key_hash`` and ``seid_hash`` in the
 package). The subsets come from the splitmix64 finalizer of the bit's index. A generator that is
 linear in the index must be avoided, because its masks span too small a space and reach only a
-few rows of each way.
-An insert first finds a path of up to 16 moves by reads alone and then applies it from its free
-end backwards, so every key can be found at every moment. A key may briefly sit in two places,
-both naming the same session, and the front end ORs the sessions of all matching entries. The
-front end samples the stash at the edge that reads the key ways, so a key that the engine moves
-between the stash and a way is seen in at least one of them. A random fill of the tables gave 25
-failed SEID inserts in 768 with no moves, 1.7 with 4 moves and 0.04 with 16. For keys, 1,536
-entries lost none with 4 moves and 2,048 entries left 3.4 unplaced after a breadth-first search
-of 16 moves. Each table is
-therefore backed by an 8-entry stash in flip-flops, searched with the four ways (by the front
-end too, for keys), so an insert at commit doesn't fail while the reserve is kept. An insert
-that finds the stash full is reported (EVENT_INSERT_FAILED).
+few rows of each way. Each table is backed by an 8-entry stash in flip-flops, searched with the
+four ways (by the front end too, for keys).
+
+An insert goes to the first free slot of its four rows. When all of them are full, the table
+searches depth first, by reads alone, for a path of up to 16 moves that ends in a free slot. A
+node of the search is a taken slot whose key would move. We read and hash that key and read its
+other three rows, and if one of them has a free slot the path is complete. Otherwise the search
+goes down into each slot of those rows in turn (two a row for keys, one for SEIDs) and comes back
+up when a branch is exhausted or 16 moves deep. The probe's own slots (eight for a key, four for
+a SEID) are the first level. A slot already on the path is skipped, and so is any of the first 32
+nodes expanded, so that a closed group of rows is searched only once. Coming back up, the
+parent's key is read again to find its rows, so the only storage is the engine's path register
+of 17 positions, the list of 32 expanded nodes and a counter. After 1,024 node expansions the
+search gives up and the key goes to the stash. An insert that finds the stash full is reported
+(EVENT_INSERT_FAILED).
+
+The path is applied from its free end backwards, so every key can be found at every moment. A
+key may briefly sit in two places, both naming the same session, and the front end ORs the
+sessions of all matching entries. The front end samples the stash at the edge that reads the key
+ways, so a key that the engine moves between the stash and a way is seen in at least one of them.
+
+A node expansion takes four row reads of about 7 cycles each, and a return to the parent one
+more, so a search costs about 35 cycles a node. A search that fails takes about 35,000 cycles
+(35 us) unless it ends early in a closed group, and the N4 stream is held for that time. In the
+testbench's fill to 2,048 keys the 256 commits take about 700,000 cycles, of which the searches
+take roughly 300,000.
+
+The figures below come from a model of random fills in Python, with the package's hashes, random
+keys (one UE address and seven TEIDs a session) or random SEIDs, and the search as built. The
+model is not kept in the repository. Its breadth-first search has no node limit and places every
+key for which a path of up to 16 moves exists, so it shows about the least that any search can
+leave unplaced.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 32 16 16 16
+
+   * - Fill
+     - Search
+     - Unplaced, mean
+     - Unplaced, most
+     - Fills with more than 8 unplaced
+   * - 768 SEIDs
+     - none
+     - 26
+     - 38
+     - 200 of 200
+   * - 768 SEIDs
+     - depth first, as built
+     - 0
+     - 0
+     - 0 of 200
+   * - 2,048 keys
+     - depth first, as built
+     - 4.1
+     - 10
+     - 6 of 200
+   * - 2,048 keys
+     - breadth first, no node limit
+     - 3.5
+     - 10
+     - 5 of 200
+
+At 2,048 keys about one random fill in 35 leaves more than eight keys unplaced whatever the
+search, so the stated key capacity holds for random keys in about 34 fills out of 35, and not for
+every set of keys. The table fills up steeply near that point. At 2,000 keys the same model left
+no key unplaced in 200 fills, and no search expanded more than 116 nodes.
 
 Update protocol
 ===============
