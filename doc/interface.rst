@@ -917,8 +917,9 @@ least 40 ns (four pclk periods). Either may be asserted alone, or both together.
      - 0 from the moment it asserts until initialization ends
      - Unaffected
    * - res_valid
-     - 0 until a result of a new descriptor. Descriptors taken before the reset, and a result
-       held at the port, are lost
+     - 0 from the first core edge after the reset asserts until a result of a new descriptor.
+       A result held at the port can still be taken at that edge. Descriptors taken before the
+       reset, and a result held beyond that edge, are lost
      - Unaffected
    * - APB core registers
      - PSLVERR until initialization ends, then reset values
