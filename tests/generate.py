@@ -232,20 +232,30 @@ def case_workload():
     rng = random.Random(0xA2)
     numbers = Numbers(rng)
     peers = Peers(sequence=0x010000)
-    actions = [FORW, FORW | DUPL, BUFF | NOCP, DROP]
 
-    sessions = []
-    for _ in range(64):
-        session = template(numbers, actions=tuple(rng.choice(actions) for _ in range(3)))
+    # Churn: 40 Establishments of 1 to 8 rules, then every second one of the last eight deleted, so
+    # the free chain is mixed
+    churn = []
+    for _ in range(40):
+        teid = numbers.teid()
+        ue = numbers.ue()
+        rules = [PdrSpec(k, 10 * k, IF_ACCESS, 1, teid=teid, ue=ue, qfi=k) for k in range(1, rng.randint(1, 8) + 1)]
+        session = Session(numbers, rules, [FarSpec(1, FORW, IF_CORE)], ue=ue)
         establish(case, peers, session)
-        sessions.append(session)
+        churn.append(session)
+    for session in churn[-8::2]:
+        delete(case, peers, session)
+
+    # Four access rules on one TEID, QFI k at precedence k
+    teid = numbers.teid()
+    ue = numbers.ue()
+    rules = [PdrSpec(k, 10 * k, IF_ACCESS, 1, teid=teid, qfi=k) for k in range(1, 5)]
+    establish(case, peers, Session(numbers, rules, [FarSpec(1, FORW, IF_CORE)]))
     case.end_phase()
 
-    # Back to back, matches spread over rules 1..4
+    # Back to back, every match on rule 4
     for _ in range(2000):
-        session = rng.choice(sessions)
-        descriptor, pdr_id = template_traffic(session)[rng.randrange(4)]
-        case.check(descriptor, (HIT, pdr_id))
+        case.check(uplink(teid, ue, qfi=4), (HIT, 4))
     case.end_phase()
     return case
 
