@@ -9,6 +9,7 @@ include tests/tests.mk
 include flow/flow.mk
 include scripts/checks.mk
 include scripts/scan.mk
+include scripts/lane_rate.mk
 include model/model.mk
 include flow/handoff.mk
 
@@ -36,7 +37,7 @@ signoff: finish
 	  done; \
 	  $(MAKE) -k own-checks || status=1; exit $$status
 
-own-checks: scan-sim four-state vt-share layout-check clock-slew
+own-checks: scan-sim four-state vt-share layout-check clock-slew lane-rate
 
 clean:
 	rm -rf build/*
