@@ -169,7 +169,8 @@ module update_engine
     SOURCE_FREE,
     SOURCE_RECORD,
     SOURCE_TRAILER,
-    SOURCE_RELINK
+    SOURCE_RELINK,
+    SOURCE_UNLINK
   } write_source_t;
 
   typedef enum logic [6:0] {
@@ -238,6 +239,7 @@ module update_engine
     STATE_FAR_WRITE,
     STATE_FAR_WRITTEN,
     STATE_LIST,
+    STATE_LIST_PICK,
     STATE_LIST_TAKEN,
     STATE_LIST_OLD,
     STATE_LIST_MAIN,
@@ -632,6 +634,12 @@ module update_engine
   pdr_index_t build_index;
   logic successor_valid;
   pdr_index_t successor;
+  logic [2:0] ahead_valid;
+  logic [2:0][2:0] ahead_bank;
+  pdr_index_t candidate;
+  logic predecessor_valid;
+  pdr_index_t predecessor;
+  logic [2:0] skips;
   logic [4:0] fresh_count;
   logic [4:0] far_created;
   logic [4:0] far_removed;
@@ -986,6 +994,37 @@ module update_engine
 
   assign build_entry = list[build_position];
 
+  // Banks of the shared records that follow the last new one
+  logic [2:0] tail_valid;
+  logic [2:0][2:0] tail_bank;
+
+  always_comb begin
+    tail_valid = '0;
+    tail_bank = '0;
+    for (int k = 0; k < 3; k++) begin
+      for (int i = 0; i < LIST_ENTRIES; i++) begin
+        if (live[i] && 5'(list[i].rank) == fresh_count + 5'(k)) begin
+          tail_valid[k] = 1'b1;
+          tail_bank[k] = list[i].old_index[2:0];
+        end
+      end
+    end
+  end
+
+  // A new record skips free records in the banks of the three records after
+  // it, so that any four rules in a row sit in four banks and lanes walking
+  // one list don't meet at a bank. At most seven are skipped.
+  logic bank_clash;
+
+  always_comb begin
+    bank_clash = 1'b0;
+    for (int k = 0; k < 3; k++) begin
+      if (ahead_valid[k] && ahead_bank[k] == candidate[2:0]) begin
+        bank_clash = 1'b1;
+      end
+    end
+  end
+
   // Last fields of a new record: next, FAR slot, keys and host check. A rule
   // without a FAR of its session points at the last slot, a zero row that is
   // never on the free chain, so a lane reads action 0 and interface 0.
@@ -1291,6 +1330,11 @@ module update_engine
       end
       SOURCE_RELINK: begin
         pdr_wdata = {pdr_read_data[127:110], trailer_relinked};
+      end
+      SOURCE_UNLINK: begin
+        pdr_wdata = '0;
+        pdr_wdata[121] = pdr_read_record.last;
+        pdr_wdata[120:110] = pdr_read_record.next;
       end
       default: begin
         pdr_wdata = build_final;
@@ -2212,6 +2256,8 @@ module update_engine
           cursor <= '0;
           successor_valid <= shared_found;
           successor <= list[shared_position].old_index;
+          ahead_valid <= tail_valid;
+          ahead_bank <= tail_bank;
           prefix_records <= shared_found ? 5'(shared_position) : old_count;
           if (commit_procedure == PROCEDURE_DELETION) begin
             state <= STATE_KEY_REMOVE;
@@ -2305,17 +2351,44 @@ module update_engine
             state <= STATE_KEY_REMOVE;
           end else begin
             build_position <= cursor_position;
+            candidate <= free_pdr_head;
+            predecessor_valid <= 1'b0;
+            skips <= '0;
             pdr_start <= 1'b1;
             pdr_write <= 1'b0;
             pdr_address <= free_pdr_head;
-            resume <= STATE_LIST_TAKEN;
+            resume <= STATE_LIST_PICK;
             state <= STATE_PDR_WAIT;
           end
         end
 
+        // Skip a clashing record, or unlink the one taken from behind the head
+        STATE_LIST_PICK: begin
+          if (bank_clash && !pdr_read_record.last && skips != 3'd7) begin
+            candidate <= pdr_read_record.next;
+            predecessor <= candidate;
+            predecessor_valid <= 1'b1;
+            skips <= skips + 3'd1;
+            pdr_start <= 1'b1;
+            pdr_write <= 1'b0;
+            pdr_address <= pdr_read_record.next;
+            resume <= STATE_LIST_PICK;
+            state <= STATE_PDR_WAIT;
+          end else if (predecessor_valid) begin
+            pdr_start <= 1'b1;
+            pdr_write <= 1'b1;
+            pdr_address <= predecessor;
+            pdr_source <= SOURCE_UNLINK;
+            resume <= STATE_LIST_TAKEN;
+            state <= STATE_PDR_WAIT;
+          end else begin
+            free_pdr_head <= pdr_read_record.next;
+            state <= STATE_LIST_TAKEN;
+          end
+        end
+
         STATE_LIST_TAKEN: begin
-          build_index <= free_pdr_head;
-          free_pdr_head <= pdr_read_record.next;
+          build_index <= candidate;
           free_pdr <= free_pdr - 12'd1;
           if (build_entry.has_old) begin
             pdr_start <= 1'b1;
@@ -2407,6 +2480,8 @@ module update_engine
         STATE_LIST_WRITTEN: begin
           successor_valid <= 1'b1;
           successor <= build_index;
+          ahead_valid <= {ahead_valid[1:0], 1'b1};
+          ahead_bank <= {ahead_bank[1:0], build_index[2:0]};
           cursor <= cursor - 5'd1;
           if (tos_was_full) begin
             emit_kind <= EVENT_TOS_FULL;
