@@ -341,9 +341,11 @@ Free chains and initialization
 
 Free session indices, PDR records and FAR slots are chained through their own unused fields: the
 session record's ``head``, the PDR record's ``next`` with ``last`` on the final one, and bits 10:0
-of the FAR row's ``far_id``, with 11'h7FF ending a chain. The chains are LIFO, with heads and
-counts in flip-flops (FREE_PDR, FREE_FAR and FREE_SESSIONS read the counts). Apart from its link
-fields, a record that has been used keeps stale contents while it is free. The macros power up
+of the FAR row's ``far_id``, with 11'h7FF ending a chain. The chains are LIFO, apart from the
+fresh rule records of a commit, which may be taken from up to seven records behind the head (see
+Commit order). Heads and counts are held in flip-flops (FREE_PDR, FREE_FAR and FREE_SESSIONS
+read the counts). Apart from its link fields, a record that has been used keeps stale contents
+while it is free. The macros power up
 random and keep their rows through a core reset, so after every core reset an initialization phase
 rewrites them. The engine drives ``init_active`` for 256 cycles with ``init_row`` running from 0 to
 255, and each memory owner writes that row of every macro it owns in parallel, ignoring other
@@ -618,6 +620,13 @@ written fresh, A' points to D', D' to the old B, and the old A is freed after th
 Among equal precedences the rule that was in the list comes first, then new rules in operation
 order.
 
+Fresh records are written from the last one back to the head, and each is chosen by its bank
+(index mod 8). The engine reads free records from the head of the chain and skips every one that
+sits in the bank of one of the next three records of the new list, whether fresh or shared. It
+takes the first that doesn't clash and unlinks it by rewriting ``next`` and ``last`` of the free
+record before it. After seven skips, or at the end of the chain, it takes the record it has just
+read. Each skip costs one engine read. The reason is given under Throughput.
+
 Every packet must see a session's rules from before or after the whole message, so the commit
 of one message writes in this order.
 
@@ -840,39 +849,64 @@ entry is reused at the earliest in cycle 8, so it is never the limit at six lane
 
 .. list-table::
    :header-rows: 1
-   :widths: 20 30 25 25
+   :widths: 14 22 18 22 24
 
    * - LANES
      - Cycles per descriptor
      - Rate
      - Margin over 148.8 Mpps
+     - Workload case
    * - 3
      - 5.33
      - 187.5 M/s
      - 1.26
+     - 4.660
    * - 4
      - 4
      - 250 M/s
      - 1.68
+     - 3.741
+   * - 5
+     - 3.2
+     - 312.5 M/s
+     - 2.10
+     - 2.997
    * - 6
      - 2.67
      - 375 M/s
      - 2.52
+     - 2.662
 
-A bench of the classification path alone, with behavioural SRAM models, measured the first-rule
-result at 13 cycles and rules 2 to 4 at 16, 19 and 22 at three, four and six lanes, and a front end
-NO_SESSION at 9. With every match on rule 4 it sustained 4.62, 3.71 and 2.41 cycles per descriptor
-at three, four and six lanes, against 5.33, 4 and 2.67. On the whole block the testbench's
-uncontended run measured 13 cycles for the first rule and 3 for each further one, and its workload
-run 2.51 cycles per descriptor at four lanes with matches on rules 1 to 4, against 4.
+The last column is measured on the whole block. The testbench's workload case mixes the free chain
+with 40 Establishments and four Deletions, then establishes a session of four access rules on one
+TEID and one FAR, and sends 2,000 descriptors back to back that all match rule 4. At three lanes,
+the built count, the sign-off bench runs it (``+test=workload``). ``make lane-rate`` builds the same
+bench with another LANES in a copy of the top (6 unless ``LANE_RATE_LANES`` says otherwise) and
+fails when cycles per descriptor times LANES pass 16. The testbench's uncontended run measured 13
+cycles for the first rule and 3 for each further one.
 
 The requirement is 100GbE at 64-byte frames, which with preamble and gap is 84 bytes on the wire
 or 148.8 Mpps. At four lanes the lanes issue 4/3 rule reads a cycle over eight banks (a sixth of
-each bank's cycles), and the speculative FAR reads take a third of each FAR macro's cycles. Records
-are taken from the free chain, which starts in bank order (record i in bank i mod 8), so a list
-built on a fresh chain spreads over the banks. After churn the chain is mixed and two rules of a
-list can share a bank, which costs at most a lost round. The reorder buffer's 16
-slots cover the descriptors in flight, about 6 at four lanes for four-rule walks.
+each bank's cycles), and the speculative FAR reads take a third of each FAR macro's cycles. The
+reorder buffer's 16 slots cover the descriptors in flight, about 6 at four lanes for four-rule
+walks.
+
+Record i sits in bank i mod 8. The free chain starts in bank order, but after churn it is mixed,
+so a commit picks each fresh rule record to share no bank with the three records after it (see
+Commit order). Any four rules in a row of a list then sit in four banks, so lanes whose walks end
+within the first four rules of one list never meet at a bank, because each starts in a cycle of
+its own and keeps to the three-cycle hop. Two of the first four rules in one bank make the lanes
+meet there on most jobs. At six lanes
+a list whose rules 1 and 3 share a bank runs the workload case at 2.994 cycles per descriptor, so
+the rate is missed. That can still happen when the first eight free records all sit in the banks
+to avoid.
+
+The spare cycles go instead to the FAR macro that holds the session's FAR. Every rule hop sends a
+speculative FAR read, so each descriptor of the workload case reads the session's one FAR slot
+four times, and the hit's read waits whenever other lanes' speculative reads come first. A job
+takes 15 cycles at four and five lanes and 16 at six, where that macro is asked 1.5 times a cycle.
+Six lanes therefore meet the rate exactly (2.662 cycles per descriptor against 2.67), with no
+margin for other reads of that macro, such as the FAR scan of a commit.
 
 Droop stall
 -----------

@@ -1012,8 +1012,8 @@ module update_engine
   end
 
   // A new record skips free records in the banks of the three records after
-  // it, so that any four rules in a row sit in four banks and lanes walking
-  // one list don't meet at a bank. At most seven are skipped.
+  // it, so that any four rules in a row sit in four banks and lanes on the
+  // same list don't queue at one bank. At most seven are skipped.
   logic bank_clash;
 
   always_comb begin
