@@ -18,7 +18,7 @@ for memory in fakeram_256x128 fakeram_256x64; do
   grep -q "mem\[addr_in\] <= (wd_in);" "$work/$memory.v"
 done
 sources=$(python3 -c "
-import json, sys
+import json
 for name in json.load(open('$root/design.json'))['files']:
     base = name.split('/')[-1]
     if base == 'algenib_cls.sv':
