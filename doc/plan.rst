@@ -896,17 +896,16 @@ so a commit picks each fresh rule record to share no bank with the three records
 Commit order). Any four rules in a row of a list then sit in four banks, so lanes whose walks end
 within the first four rules of one list never meet at a bank, because each starts in a cycle of
 its own and keeps to the three-cycle hop. Two of the first four rules in one bank make the lanes
-meet there on most jobs. At six lanes
-a list whose rules 1 and 3 share a bank runs the workload case at 2.994 cycles per descriptor, so
-the rate is missed. That can still happen when the first eight free records all sit in the banks
-to avoid.
+meet there on most jobs. At six lanes a list whose rules 1 and 3 share a bank runs the workload
+case at 2.994 cycles per descriptor, so the rate is missed. That can still happen when the first
+eight free records all sit in the banks to avoid.
 
 The spare cycles go instead to the FAR macro that holds the session's FAR. Every rule hop sends a
 speculative FAR read, so each descriptor of the workload case reads the session's one FAR slot
 four times, and the hit's read waits whenever other lanes' speculative reads come first. A job
-takes 15 cycles at four and five lanes and 16 at six, where that macro is asked 1.5 times a cycle.
-Six lanes therefore meet the rate exactly (2.662 cycles per descriptor against 2.67), with no
-margin for other reads of that macro, such as the FAR scan of a commit.
+takes 14 cycles at three lanes, 15 at four and five, and 16 at six, where that macro is asked 1.5
+times a cycle. Six lanes therefore meet the rate exactly (2.662 cycles per descriptor against
+2.67), with no margin for other reads of that macro, such as the FAR scan of a commit.
 
 Droop stall
 -----------
