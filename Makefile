@@ -19,10 +19,10 @@ bench:
 
 # What every landing runs
 # The checks on the sources and the flow up to placement share nothing, so they run side
-# by side; the checks of the placed database follow.
+# by side; the checks of the placed database and the six-lane issue rate follow.
 ci:
 	$(MAKE) -j3 --output-sync=target check-vectors bench coverage place
-	$(MAKE) -j2 --output-sync=target early floorplan-check
+	$(MAKE) -j3 --output-sync=target early floorplan-check lane-rate
 
 # Every result from a clean checkout to GDS, the sign-off command, then the project's own
 # checks on the final netlist and database. The committed hand-off views are built first,
