@@ -656,6 +656,9 @@ endtask
 // Remove PDR 8, then Create FAR 9 before Remove FAR 8. Both messages end at eight and must apply,
 // and a third that ends at nine PDRs must be refused.
 // Rule 9 takes FAR 8, the only one that buffers, so it must lose that FAR in the second swap.
+// FAR 8 then takes a slot as an absent FAR without being one of the eight, and creating it
+// again would make nine. Last, every rule moves to a FAR ID of its own that the session lacks,
+// so the session holds eight FARs and names eight absent ones.
 task automatic swap_case();
   octets_t message;
   octets_t body;
@@ -709,7 +712,7 @@ task automatic swap_case();
   read_expect(REG_COUNT_BASE + 12'(4 * COUNT_REFUSED), 32'd0, '1, "refusal counter after the FAR swap");
   read_expect(REG_COUNT_BASE + 12'(4 * COUNT_COMMITTED), 32'd3, '1, "commit counter after the FAR swap");
   drain_events(4'd0, 10'd0, 16'd0, "FAR swap");
-  check_free_counts(SESSIONS - 1, PDR_RECORDS - FULL_RULES, FAR_SLOTS - FULL_RULES);
+  check_free_counts(SESSIONS - 1, PDR_RECORDS - FULL_RULES, FAR_SLOTS - FULL_RULES - 1);
   expect_uplink(full_teid(3, 9), make_result(STATUS_HIT, 10'd0, 16'd9, 16'd0, 4'd0) | HOST_CHECK);
   expect_uplink(full_teid(3, 1), make_result(STATUS_HIT, 10'd0, 16'd1, ACTION_FORW, IF_CORE));
   wait_results(4000);
@@ -727,8 +730,49 @@ task automatic swap_case();
   read_expect(REG_COUNT_BASE + 12'(4 * COUNT_COMMITTED), 32'd3, '1, "commit counter after nine PDRs");
   drain_events(EVENT_REFUSED, 10'd0, 16'(sequence_number), "nine PDRs");
   sequence_number++;
-  check_free_counts(SESSIONS - 1, PDR_RECORDS - FULL_RULES, FAR_SLOTS - FULL_RULES);
+  check_free_counts(SESSIONS - 1, PDR_RECORDS - FULL_RULES, FAR_SLOTS - FULL_RULES - 1);
   expect_uplink(full_teid(3, 1), make_result(STATUS_HIT, 10'd0, 16'd1, ACTION_FORW, IF_CORE));
+  wait_results(4000);
+
+  // Create FAR 8 alone would make nine FARs
+  body.delete();
+  message.delete();
+  put_create_far(body, uplink_far(8, ACTION_FORW));
+  put_message(message, MSG_MODIFICATION_REQUEST, up, sequence_number, body);
+  send_request_and_response(MSG_MODIFICATION_RESPONSE, cp, 64'd0, sequence_number, message);
+  wait_engine_idle();
+  read_expect(REG_COUNT_BASE + 12'(4 * COUNT_REFUSED), 32'd2, '1, "refusal counter after a ninth FAR");
+  read_expect(REG_COUNT_BASE + 12'(4 * COUNT_COMMITTED), 32'd3, '1, "commit counter after a ninth FAR");
+  drain_events(EVENT_REFUSED, 10'd0, 16'(sequence_number), "ninth FAR");
+  sequence_number++;
+  check_free_counts(SESSIONS - 1, PDR_RECORDS - FULL_RULES, FAR_SLOTS - FULL_RULES - 1);
+  expect_uplink(full_teid(3, 9), make_result(STATUS_HIT, 10'd0, 16'd9, 16'd0, 4'd0) | HOST_CHECK);
+  wait_results(4000);
+
+  // Rules 1 to 7 and 9 move to FAR IDs 11 to 18
+  body.delete();
+  message.delete();
+  for (int k = 1; k <= 9; k++) begin
+    if (k != 8) begin
+      octets_t update;
+      put_ie16(update, IE_PDR_ID, 16'(k));
+      put_ie32(update, IE_FAR_ID, 32'(10 + (k < 8 ? k : 8)));
+      put_ie(body, IE_UPDATE_PDR, update);
+    end
+  end
+  put_message(message, MSG_MODIFICATION_REQUEST, up, sequence_number, body);
+  send_request_and_response(MSG_MODIFICATION_RESPONSE, cp, 64'd0, sequence_number, message);
+  sequence_number++;
+  wait_engine_idle();
+  read_expect(REG_COUNT_BASE + 12'(4 * COUNT_REFUSED), 32'd2, '1, "refusal counter after eight absent FARs");
+  read_expect(REG_COUNT_BASE + 12'(4 * COUNT_COMMITTED), 32'd4, '1, "commit counter after eight absent FARs");
+  drain_events(4'd0, 10'd0, 16'd0, "eight absent FARs");
+  check_free_counts(SESSIONS - 1, PDR_RECORDS - FULL_RULES, FAR_SLOTS - 2 * FULL_RULES);
+  for (int k = 1; k <= 9; k++) begin
+    if (k != 8) begin
+      expect_uplink(full_teid(3, k), make_result(STATUS_HIT, 10'd0, 16'(k), 16'd0, 4'd0) | HOST_CHECK);
+    end
+  end
   wait_results(4000);
 
   body.delete();
