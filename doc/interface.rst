@@ -347,8 +347,10 @@ are listed under Event FIFO.
   Modification that doesn't grow the session applies, within the next limit.
 * A session holds at most 8 PDRs, 8 FARs and 8 distinct TEIDs. A message that would pass one of
   these is refused whole (REFUSED). A FAR ID that PDRs of the session name but the session does
-  not hold counts as one of its FARs, here and in the 960 above, and takes a FAR slot (FREE_FAR)
-  until the FAR is created or no PDR names it any longer.
+  not hold is not one of its FARs. It does take a FAR slot until the FAR is created or no PDR
+  names it any longer, and that slot counts in FREE_FAR and toward the 960 above like a FAR. For
+  example, when a Modification of a session with 8 FARs creates FAR 9 and removes FAR 8 while a
+  PDR still names FAR 8, the message applies and the session takes 9 FAR slots.
 * A TEID or UE address that another session still holds is taken over by the committing session,
   without an event.
 

@@ -251,7 +251,11 @@ own. The row has ``absent`` set, the FAR ID, and apply action and destination in
 those rules point at it with ``host_check`` set. A later message that creates the FAR finds the
 row in its scan, writes the FAR to a fresh row and copies the rules that point at it. A removed FAR
 that rules still name becomes an absent row the same way, and an absent row that no rule names
-any longer is freed. An absent row takes a FAR slot and counts as one of the session's 8 FARs.
+any longer is freed. An absent row takes a FAR slot, so FREE_FAR and the 960 usable slots count
+it, but it is not one of the session's 8 FARs. The commit's FAR table has 16 entries, room for
+the 8 FARs that a session may hold and for one absent FAR per rule. A rule that the message gives
+a new FAR ID lets go of its old one before the commit looks the new IDs up, so absent rows that no
+rule names any longer are dropped first and the table never runs short.
 
 .. list-table::
    :header-rows: 1

@@ -80,11 +80,15 @@ module update_engine
   output logic                           busy
 );
 
-  // Largest session a commit can hold: rules, FARs and distinct TEIDs
+  // Largest session a commit can hold: rules, FARs and distinct TEIDs. The
+  // FAR table also keeps the absent FARs beside the 8 held ones, and each
+  // rule names at most one of them.
   localparam int LIST_ENTRIES = 8;
-  localparam int FAR_ENTRIES = 8;
+  localparam int FAR_LIMIT = 8;
+  localparam int FAR_ENTRIES = FAR_LIMIT + LIST_ENTRIES;
   localparam int KEY_ENTRIES = 8;
   localparam int ENTRY_BITS = 3;
+  localparam int FAR_BITS = 4;
 
   // Pending Establishments stop staging at this many free records, so
   // together they hold at most one transaction's share of the reserve
@@ -139,7 +143,7 @@ module update_engine
     logic ue_old;
     logic ue_first;
     logic far_known;
-    logic [ENTRY_BITS-1:0] far_index;
+    logic [FAR_BITS-1:0] far_index;
     logic old_has_tos;
     logic [3:0] old_tos_class;
     logic [ENTRY_BITS-1:0] arrival;
@@ -769,7 +773,8 @@ module update_engine
   logic list_room;
   logic [ENTRY_BITS-1:0] list_free;
   logic far_room;
-  logic [ENTRY_BITS-1:0] far_free;
+  logic [FAR_BITS-1:0] far_free;
+  logic [4:0] far_held;
 
   always_comb begin
     list_room = 1'b0;
@@ -783,12 +788,14 @@ module update_engine
     end
     far_room = 1'b0;
     far_free = '0;
+    far_held = '0;
     for (int j = FAR_ENTRIES - 1; j >= 0; j--) begin
       far_live[j] = j < int'(far_count) && !fars[j].removed;
       if (!far_live[j]) begin
         far_room = 1'b1;
-        far_free = ENTRY_BITS'(j);
+        far_free = FAR_BITS'(j);
       end
+      far_held = far_held + 5'(far_live[j] && !fars[j].absent);
     end
   end
 
@@ -818,7 +825,7 @@ module update_engine
   logic id_hit;
   logic [ENTRY_BITS-1:0] id_index;
   logic far_hit;
-  logic [ENTRY_BITS-1:0] far_hit_index;
+  logic [FAR_BITS-1:0] far_hit_index;
   logic key_hit;
   logic [ENTRY_BITS-1:0] key_hit_index;
 
@@ -836,7 +843,7 @@ module update_engine
     end
     for (int i = FAR_ENTRIES - 1; i >= 0; i--) begin
       if (far_match[i]) begin
-        far_hit_index = ENTRY_BITS'(i);
+        far_hit_index = FAR_BITS'(i);
       end
     end
     for (int i = KEY_ENTRIES - 1; i >= 0; i--) begin
@@ -848,7 +855,7 @@ module update_engine
 
   // FAR slot of a loaded record among the scanned FARs
   logic loaded_far_known;
-  logic [ENTRY_BITS-1:0] loaded_far_index;
+  logic [FAR_BITS-1:0] loaded_far_index;
 
   always_comb begin
     loaded_far_known = 1'b0;
@@ -856,7 +863,7 @@ module update_engine
     for (int j = FAR_ENTRIES - 1; j >= 0; j--) begin
       if (j < int'(far_count) && fars[j].has_old && fars[j].old_slot == pdr_read_record.far_slot) begin
         loaded_far_known = 1'b1;
-        loaded_far_index = ENTRY_BITS'(j);
+        loaded_far_index = FAR_BITS'(j);
       end
     end
   end
@@ -1071,12 +1078,12 @@ module update_engine
 
   always_comb begin
     far_build.valid = 1'b1;
-    far_build.absent = fars[cursor[ENTRY_BITS-1:0]].absent;
+    far_build.absent = fars[cursor[FAR_BITS-1:0]].absent;
     far_build.session = commit_session;
-    far_build.far_id = fars[cursor[ENTRY_BITS-1:0]].far_id;
+    far_build.far_id = fars[cursor[FAR_BITS-1:0]].far_id;
     far_build.apply_action = '0;
     far_build.dest_if = '0;
-    if (fars[cursor[ENTRY_BITS-1:0]].has_old) begin
+    if (fars[cursor[FAR_BITS-1:0]].has_old) begin
       far_build.apply_action = far_read_record.apply_action;
       far_build.dest_if = far_read_record.dest_if;
     end
@@ -1086,7 +1093,7 @@ module update_engine
     if (read_far.has_dest) begin
       far_build.dest_if = read_far.dest_if;
     end
-    if (fars[cursor[ENTRY_BITS-1:0]].absent) begin
+    if (fars[cursor[FAR_BITS-1:0]].absent) begin
       far_build.apply_action = '0;
       far_build.dest_if = '0;
     end
@@ -1160,6 +1167,10 @@ module update_engine
             end
             list_update.has_main = 1'b1;
             list_update.main_op = walk_current;
+            // A new FAR ID is bound in the analysis
+            if (read_main.has_far_id) begin
+              list_update.far_known = 1'b0;
+            end
             update_fresh = 1'b1;
           end
           OP_PDR_MATCH: begin
@@ -1223,20 +1234,20 @@ module update_engine
   end
 
   logic far_entry_write;
-  logic [ENTRY_BITS-1:0] far_target;
+  logic [FAR_BITS-1:0] far_target;
   far_entry_t far_update;
 
   always_comb begin
     far_entry_write = 1'b0;
     far_target = far_hit_index;
     if (state == STATE_SCAN_CHECK) begin
-      far_target = far_count[ENTRY_BITS-1:0];
+      far_target = far_count[FAR_BITS-1:0];
     end else if (state == STATE_OP_APPLY && operation_read.kind == OP_FAR && !read_far.update && !far_hit) begin
       far_target = far_free;
     end else if (state == STATE_ANALYZE_FAR_SET && !far_hit) begin
       far_target = far_free;
     end else if (state == STATE_FAR_TAKEN) begin
-      far_target = cursor[ENTRY_BITS-1:0];
+      far_target = cursor[FAR_BITS-1:0];
     end
     far_update = fars[far_target];
     case (state)
@@ -1344,7 +1355,10 @@ module update_engine
     if (far_entry_write) begin
       fars[far_target] <= far_update;
     end
-    if (state == STATE_ANALYZE_BIND) begin
+    // Absent FARs that no rule names are dropped before the analysis looks
+    // up the rules' FAR IDs, so the absent entries never outnumber the rules
+    // and the table has room for each one that the analysis adds.
+    if (state == STATE_CREATED && walk_remaining == 12'd0) begin
       for (int j = 0; j < FAR_ENTRIES; j++) begin
         if (far_live[j] && fars[j].absent && !referenced[j]) begin
           fars[j].removed <= 1'b1;
@@ -2167,7 +2181,7 @@ module update_engine
                   emit_detail <= read_far.far_id[15:0];
                   emit_resume <= STATE_OPS;
                   state <= STATE_EMIT;
-                end else if (!far_hit && !far_room) begin
+                end else if (far_held == 5'(FAR_LIMIT) || (!far_hit && !far_room)) begin
                   overflow <= 1'b1;
                 end else if (!far_hit && 5'(far_free) == far_count) begin
                   far_count <= far_count + 5'd1;
@@ -2276,8 +2290,8 @@ module update_engine
           state <= STATE_ANALYZE;
         end
 
-        // Absent FARs that no rule names are dropped. Rules whose FAR turns up
-        // or goes away are rewritten, so those FARs move to fresh rows.
+        // Rules whose FAR turns up or goes away are rewritten, so those FARs
+        // move to fresh rows
         STATE_ANALYZE_BIND: begin
           for (int j = 0; j < FAR_ENTRIES; j++) begin
             if (far_live[j] && fars[j].rebind && referenced[j]) begin
@@ -2350,8 +2364,8 @@ module update_engine
           if (cursor == far_count) begin
             cursor <= fresh_count;
             state <= STATE_LIST;
-          end else if (fars[cursor[ENTRY_BITS-1:0]].has_op && !fars[cursor[ENTRY_BITS-1:0]].removed) begin
-            if (!fars[cursor[ENTRY_BITS-1:0]].has_old || far_pdr_mode) begin
+          end else if (fars[cursor[FAR_BITS-1:0]].has_op && !fars[cursor[FAR_BITS-1:0]].removed) begin
+            if (!fars[cursor[FAR_BITS-1:0]].has_old || far_pdr_mode) begin
               far_start <= 1'b1;
               far_write <= 1'b0;
               far_address <= free_far_head;
@@ -2374,10 +2388,10 @@ module update_engine
         // An update keeps the old row's fields that it does not carry
         STATE_FAR_OLD_READ: begin
           state <= STATE_FAR_OP_READ;
-          if (fars[cursor[ENTRY_BITS-1:0]].has_old) begin
+          if (fars[cursor[FAR_BITS-1:0]].has_old) begin
             far_start <= 1'b1;
             far_write <= 1'b0;
-            far_address <= fars[cursor[ENTRY_BITS-1:0]].old_slot;
+            far_address <= fars[cursor[FAR_BITS-1:0]].old_slot;
             resume <= STATE_FAR_OP_READ;
             state <= STATE_FAR_WAIT;
           end
@@ -2386,7 +2400,7 @@ module update_engine
         STATE_FAR_OP_READ: begin
           pdr_start <= 1'b1;
           pdr_write <= 1'b0;
-          pdr_address <= fars[cursor[ENTRY_BITS-1:0]].op_index;
+          pdr_address <= fars[cursor[FAR_BITS-1:0]].op_index;
           resume <= STATE_FAR_WRITE;
           state <= STATE_PDR_WAIT;
         end
@@ -2399,7 +2413,7 @@ module update_engine
         STATE_FAR_WRITE: begin
           far_start <= 1'b1;
           far_write <= 1'b1;
-          far_address <= fars[cursor[ENTRY_BITS-1:0]].slot;
+          far_address <= fars[cursor[FAR_BITS-1:0]].slot;
           far_freeing <= 1'b0;
           resume <= STATE_FAR_WRITTEN;
           state <= STATE_FAR_WAIT;
@@ -2692,11 +2706,11 @@ module update_engine
         STATE_FREE_FARS: begin
           if (cursor == far_count) begin
             state <= STATE_FREE_REQUEST;
-          end else if ((fars[cursor[ENTRY_BITS-1:0]].has_old && (fars[cursor[ENTRY_BITS-1:0]].removed || far_replaced[cursor[ENTRY_BITS-1:0]])) ||
-                       fars[cursor[ENTRY_BITS-1:0]].release_old) begin
+          end else if ((fars[cursor[FAR_BITS-1:0]].has_old && (fars[cursor[FAR_BITS-1:0]].removed || far_replaced[cursor[FAR_BITS-1:0]])) ||
+                       fars[cursor[FAR_BITS-1:0]].release_old) begin
             far_start <= 1'b1;
             far_write <= 1'b1;
-            far_address <= fars[cursor[ENTRY_BITS-1:0]].old_slot;
+            far_address <= fars[cursor[FAR_BITS-1:0]].old_slot;
             far_freeing <= 1'b1;
             resume <= STATE_FREE_FAR_WRITTEN;
             state <= STATE_FAR_WAIT;
@@ -2706,7 +2720,7 @@ module update_engine
         end
 
         STATE_FREE_FAR_WRITTEN: begin
-          free_far_head <= fars[cursor[ENTRY_BITS-1:0]].old_slot;
+          free_far_head <= fars[cursor[FAR_BITS-1:0]].old_slot;
           free_far <= free_far + 11'd1;
           cursor <= cursor + 5'd1;
           state <= STATE_FREE_FARS;
