@@ -25,6 +25,8 @@ SESSION_TEIDS = 8
 KIND_TEID = 0
 KIND_UE = 1
 
+REMOVALS = (pfcp.REMOVE_PDR, pfcp.REMOVE_FAR)
+
 
 class ModelError(Exception):
     """The stimulus asks for something the cases must never contain."""
@@ -44,6 +46,10 @@ class Pdr:
         self.tos = None
         self.has_tos = False
         self.has_sdf = False
+        self.pdi_check = False
+        self.teid_owed = False
+        self.ue_owed = False
+        self.second_ue = False
         self.host_check = False
         self.pdi = None
 
@@ -234,7 +240,7 @@ class Mirror:
         return sum(len(s.pdrs) for s in self.sessions.values())
 
     def far_used(self):
-        return sum(len(s.fars) for s in self.sessions.values())
+        return sum(len(far_ids(s.pdrs, s.fars)) for s in self.sessions.values())
 
     def note(self, text):
         self.log.append(text)
@@ -320,15 +326,16 @@ class Mirror:
             self.note("retransmission: SEID %x exists" % seid)
             return
         pdrs, fars = {}, {}
-        self.apply_operations(pdrs, fars, transaction)
-        self.check_budget(transaction.operation_records(), len(fars))
-        if (not self.free_sessions or self.over_limits(pdrs, fars, response)
+        written = self.apply_operations(pdrs, fars, transaction)
+        self.check_budget(transaction.operation_records(), len(far_ids(pdrs, fars)))
+        ue = bind(None, pdrs, written, response)
+        if (not self.free_sessions or over_limits(pdrs, fars)
                 or self.pdr_used() + len(pdrs) > PDR_RECORDS - RESERVE_PDR
-                or self.far_used() + len(fars) > FAR_ROWS - RESERVE_FAR):
+                or self.far_used() + len(far_ids(pdrs, fars)) > FAR_ROWS - RESERVE_FAR):
             self.note("refused: establishment %d" % transaction.sequence)
             return
         session = Session(self.free_sessions.popleft(), seid)
-        self.resolve(session, pdrs, response, [])
+        self.resolve(session, pdrs, ue, [])
         session.fars = fars
         self.sessions[session.index] = session
         self.by_seid[seid] = session
@@ -349,18 +356,19 @@ class Mirror:
         pdrs = {k: p.copy() for k, p in session.pdrs.items()}
         fars = {k: f.copy() for k, f in session.fars.items()}
         originals = dict(pdrs)
-        self.apply_operations(pdrs, fars, transaction)
+        written = self.apply_operations(pdrs, fars, transaction)
         released = [session.pdrs[i] for i, p in originals.items() if pdrs.get(i) is not p or p.pdi is not None]
         self.check_budget(transaction.operation_records() + copies(session, pdrs, fars),
                           fresh_fars(session, pdrs, fars))
+        ue = bind(session.ue, pdrs, written, response)
         pdr_growth = len(pdrs) - len(session.pdrs)
-        far_growth = len(fars) - len(session.fars)
-        if (self.over_limits(pdrs, fars, response)
+        far_growth = len(far_ids(pdrs, fars)) - len(far_ids(session.pdrs, session.fars))
+        if (over_limits(pdrs, fars)
                 or (pdr_growth > 0 and self.pdr_used() + pdr_growth > PDR_RECORDS - RESERVE_PDR)
                 or (far_growth > 0 and self.far_used() + far_growth > FAR_ROWS - RESERVE_FAR)):
             self.note("refused: modification %d" % transaction.sequence)
             return
-        self.resolve(session, pdrs, response, released)
+        self.resolve(session, pdrs, ue, released)
         session.fars = fars
         self.update_keys(session)
         session.sequence = transaction.sequence
@@ -381,24 +389,17 @@ class Mirror:
         self.free_sessions.appendleft(session.index)
         self.commits += 1
 
-    def over_limits(self, pdrs, fars, response):
-        teids = set()
-        for pdr in pdrs.values():
-            if pdr.pdi is None:
-                if pdr.has_teid:
-                    teids.add(pdr.teid)
-            elif pdr.pdi["f_teid"] is not None:
-                choose, teid = pdr.pdi["f_teid"]
-                if choose:
-                    teid = response["created"].get(pdr.pdr_id, {}).get("teid")
-                if teid is not None:
-                    teids.add(teid)
-        return len(pdrs) > SESSION_PDRS or len(fars) > SESSION_FARS or len(teids) > SESSION_TEIDS
-
     def apply_operations(self, pdrs, fars, transaction):
-        """The message's operations on the copied tables, in the order of its IEs."""
+        """The message's operations on the copied tables, removals first and the rest in the order
+        of its IEs. Returns the operation position of every PDI written, by PDR ID."""
+        named = [named_id(kind, operation) for kind, operation in transaction.operations]
+        for item in set(named):
+            if named.count(item) > 1:
+                raise ModelError("%s ID %d named twice in one message" % item)
+        written = {}
         created = 0
-        for kind, operation in transaction.operations:
+        ordered = sorted(enumerate(transaction.operations), key=lambda item: item[1][0] not in REMOVALS)
+        for position, (kind, operation) in ordered:
             if kind == pfcp.REMOVE_PDR:
                 pdrs.pop(operation, None)
             elif kind == pfcp.REMOVE_FAR:
@@ -430,6 +431,7 @@ class Mirror:
                 pdr.serial = 1000 + created
                 pdr.pdi = operation["pdi"]
                 pdrs[pdr.pdr_id] = pdr
+                written[pdr.pdr_id] = position
             elif kind == pfcp.UPDATE_PDR:
                 pdr = pdrs.get(operation["pdr_id"])
                 if pdr is None:
@@ -440,66 +442,29 @@ class Mirror:
                     pdr.far_id = operation["far_id"]
                 if operation["pdi"] is not None:
                     pdr.pdi = operation["pdi"]
+                    written[pdr.pdr_id] = position
+        return written
 
     def check_budget(self, records, far_rows):
         """A transaction must fit its share of the reserve, or the case would depend on luck."""
         if records > TXN_RECORDS or far_rows > TXN_FARS:
             raise ModelError("transaction needs %d records and %d FAR rows" % (records, far_rows))
 
-    def resolve(self, session, pdrs, response, released):
-        """Fill in the PDI fields of new and updated PDRs, then release what the old versions held."""
-        if not any(p.has_ue for p in pdrs.values() if p.pdi is None):
-            session.ue = None
-        for entry in response["created"].values():
-            if entry.get("ue") is not None:
-                session.ue = entry["ue"]
+    def resolve(self, session, pdrs, ue, released):
+        """Take ToS classes for the written PDIs, then release what the old versions held."""
         for pdr in pdrs.values():
             pdi = pdr.pdi
             if pdi is None:
                 continue
             pdr.pdi = None
-            created = response["created"].get(pdr.pdr_id, {})
-            pdr.src_if = pdi["src_if"]
-            pdr.host_check = False
-            pdr.has_teid = False
-            pdr.teid = 0
-            if pdi["f_teid"] is not None:
-                choose, teid = pdi["f_teid"]
-                if choose:
-                    teid = created.get("teid")
-                if teid is None:
-                    pdr.host_check = True
-                else:
-                    pdr.has_teid = True
-                    pdr.teid = teid
-            pdr.ue_address = None
-            pdr.has_ue = False
-            if pdi["ue"] is not None:
-                choose, address = pdi["ue"]
-                if choose:
-                    address = created.get("ue")
-                if address is None:
-                    pdr.host_check = True
-                elif session.ue is None or session.ue == address:
-                    session.ue = address
-                    pdr.ue_address = address
-                    pdr.has_ue = True
-                else:
-                    pdr.host_check = True
-            pdr.qfi = pdi["qfi"]
             pdr.tos = None
             pdr.has_tos = False
-            pdr.has_sdf = bool(pdi["sdf"])
-            for position, (has_fd, tos) in enumerate(pdi["sdf"]):
-                if has_fd or position > 0:
-                    pdr.host_check = True
-                if tos is not None and position == 0:
-                    self.take_tos(pdr, tos)
+            if pdi["sdf"] and pdi["sdf"][0][1] is not None:
+                self.take_tos(pdr, pdi["sdf"][0][1])
         for pdr in released:
             self.release_tos(pdr)
         session.pdrs = pdrs
-        if not any(p.has_ue for p in pdrs.values()):
-            session.ue = None
+        session.ue = ue
 
     def take_tos(self, pdr, tos):
         value, mask = tos
@@ -510,6 +475,7 @@ class Mirror:
             self.tos_classes[pair] = 1
         else:
             self.note("ToS table full: PDR %d host check" % pdr.pdr_id)
+            pdr.pdi_check = True
             pdr.host_check = True
             return
         pdr.tos = pair
@@ -540,17 +506,90 @@ class Mirror:
         session.keys = wanted
 
 
+def named_id(kind, operation):
+    if kind in REMOVALS:
+        return ("PDR" if kind == pfcp.REMOVE_PDR else "FAR", operation)
+    if kind in (pfcp.CREATE_PDR, pfcp.UPDATE_PDR):
+        return ("PDR", operation["pdr_id"])
+    return ("FAR", operation["far_id"])
+
+
+def far_ids(pdrs, fars):
+    """FAR IDs that count against the limits: those held and those that rules name."""
+    return set(fars) | {p.far_id for p in pdrs.values() if p.far_id is not None}
+
+
+def over_limits(pdrs, fars):
+    teids = {p.teid for p in pdrs.values() if p.has_teid}
+    return len(pdrs) > SESSION_PDRS or len(far_ids(pdrs, fars)) > SESSION_FARS or len(teids) > SESSION_TEIDS
+
+
+def bind(old_ue, pdrs, written, response):
+    """Key fields and host-check of every PDR of the new version, and the session's UE address after
+    the message, which the caller applies only if the message is admitted."""
+    last = max(written.values(), default=0)
+    offers = {}
+    for pdr in pdrs.values():
+        if pdr.pdi is not None:
+            pdi = pdr.pdi
+            pdr.src_if = pdi["src_if"]
+            pdr.qfi = pdi["qfi"]
+            pdr.has_sdf = bool(pdi["sdf"])
+            pdr.pdi_check = any(has_fd or position > 0 for position, (has_fd, _) in enumerate(pdi["sdf"]))
+            pdr.has_teid = False
+            pdr.teid = 0
+            pdr.teid_owed = False
+            if pdi["f_teid"] is not None:
+                choose, teid = pdi["f_teid"]
+                pdr.teid_owed = choose
+                pdr.has_teid = not choose
+                pdr.teid = teid or 0
+            pdr.ue_owed = False
+            if pdi["ue"] is not None:
+                choose, address = pdi["ue"]
+                pdr.ue_owed = choose
+                if address is not None:
+                    offers[pdr.pdr_id] = (written[pdr.pdr_id], address)
+                elif not choose:
+                    pdr.pdi_check = True
+
+        # Created PDR values come after the request's operations
+        entry = response["created"].get(pdr.pdr_id, {})
+        if entry.get("teid") is not None:
+            pdr.has_teid = True
+            pdr.teid = entry["teid"]
+            pdr.teid_owed = False
+        if entry.get("ue") is not None:
+            pdr.ue_owed = False
+            offers[pdr.pdr_id] = (last + 1 + list(response["created"]).index(pdr.pdr_id), entry["ue"])
+
+    # Rules whose address the message leaves alone keep the old one, else the first offered wins
+    kept = [p for p in pdrs.values() if p.pdr_id not in offers and p.pdi is None and p.has_ue]
+    ue = old_ue if kept else min(offers.values(), default=(0, None))[1]
+    for pdr in pdrs.values():
+        if pdr.pdi is not None or pdr.pdr_id in offers:
+            address = offers.get(pdr.pdr_id, (0, None))[1]
+            pdr.has_ue = address is not None and address == ue
+            pdr.second_ue = address is not None and address != ue
+            pdr.ue_address = address if pdr.has_ue else None
+        pdr.host_check = pdr.pdi_check or pdr.teid_owed or pdr.ue_owed or pdr.second_ue
+    if not any(p.has_ue for p in pdrs.values()):
+        ue = None
+    return ue
+
+
 def changed_fars(session, fars):
     return {i for i, f in fars.items() if i not in session.fars or f.__dict__ != session.fars[i].__dict__}
 
 
 def fresh_fars(session, pdrs, fars):
-    """FAR rows written fresh: every new FAR, and changed ones when PDRs change too."""
+    """FAR rows written fresh: every new FAR and absent FAR, and changed ones when PDRs change too."""
     created = {i for i in fars if i not in session.fars}
     changed = changed_fars(session, fars)
+    absent = far_ids(pdrs, fars) - set(fars) - (far_ids(session.pdrs, session.fars) - set(session.fars))
     pdrs_change = any(p.pdi is not None or p.__dict__ != session.pdrs.get(p.pdr_id, Pdr(0)).__dict__
                       for p in pdrs.values()) or set(session.pdrs) - set(pdrs)
-    return len(changed) if pdrs_change else len(created)
+    return len(absent) + (len(changed) if pdrs_change else len(created))
 
 
 def copies(session, pdrs, fars):
