@@ -858,6 +858,62 @@ def case_protocol():
     for session in far + small[:2]:
         case.check(uplink(session.teid_of(1), 0), (HIT, 1))
     case.end_phase()
+
+    # UE address after a message. A CHV4 answered with another address leaves the session on the
+    # address of its unwritten rule, and the first address in operation order wins among written ones
+    kept_ue, offered_ue = numbers.ue(), numbers.ue()
+    keeper = Session(numbers, [PdrSpec(1, 10, IF_CORE, 1, ue=kept_ue)], [FarSpec(1, FORW, IF_ACCESS)], ue=kept_ue)
+    old_ue, first_ue, later_ue = numbers.ue(), numbers.ue(), numbers.ue()
+    mover = Session(numbers, [PdrSpec(1, 10, IF_CORE, 1, ue=old_ue), PdrSpec(2, 20, IF_CORE, 1, ue=old_ue, tos=EF)],
+                    [FarSpec(1, FORW, IF_ACCESS)], ue=old_ue)
+    for session in (keeper, mover):
+        establish(case, peers, session)
+    case.end_phase()
+    modify(case, peers, keeper, create_pdrs=[PdrSpec(2, 20, IF_SGI_LAN, 1, choose_ue=True)],
+           created={2: (None, offered_ue)})
+    modify(case, peers, mover, create_pdrs=[PdrSpec(3, 5, IF_SGI_LAN, 1, ue=first_ue)],
+           update_pdrs=[dict(pdr_id=p, match=PdrSpec(p, 0, IF_CORE, 1, ue=later_ue)) for p in (1, 2)])
+    case.end_phase()
+    case.check(downlink(kept_ue), (HIT, 1, 0))
+    case.check(downlink(offered_ue), NO_SESSION)
+    case.check(downlink(kept_ue, src_if=IF_SGI_LAN), (HIT, 2, 1))
+    case.check(downlink(first_ue, src_if=IF_SGI_LAN), (HIT, 3, 0))
+    case.check(downlink(first_ue), (HIT, 1, 1))
+    case.check(downlink(later_ue), NO_SESSION)
+    case.check(downlink(old_ue), NO_SESSION)
+    case.end_phase()
+
+    # CHOOSE F-TEID and CHV4 left without a Created PDR value: not compared, host check
+    owed_ue = numbers.ue()
+    owed = Session(numbers, [PdrSpec(1, 10, IF_ACCESS, 1, choose=True, ue=owed_ue, qfi=1),
+                             PdrSpec(2, 20, IF_CORE, 1, choose_ue=True)], [FarSpec(1, FORW, IF_CORE)], ue=owed_ue)
+    owed.created = {}
+    establish(case, peers, owed)
+    case.end_phase()
+    case.check(Descriptor(IF_ACCESS, 0, 1, 1, 0, 0, owed_ue, owed_ue), (HIT, 1, 1))
+    case.check(downlink(owed_ue), (HIT, 2, 1))
+    case.end_phase()
+
+    # A FAR ID that rules name and the session lacks counts as one of its 8 FARs until it is created,
+    # and the FAR's creation binds the rule and clears its host check
+    bound_teid = numbers.teid()
+    binder = Session(numbers, [PdrSpec(1, 10, IF_ACCESS, 1, teid=bound_teid),
+                               PdrSpec(2, 5, IF_ACCESS, 9, teid=bound_teid, qfi=2)],
+                     [FarSpec(k, FORW, IF_CORE) for k in range(1, 8)])
+    establish(case, peers, binder)
+    case.end_phase()
+    case.check(uplink(bound_teid, 0, qfi=2), (HIT, 2, 1))
+    case.end_phase()
+    modify(case, peers, binder, create_fars=[FarSpec(10, FORW, IF_CORE)],
+           create_pdrs=[PdrSpec(3, 7, IF_ACCESS, 10, teid=bound_teid, qfi=3)])
+    case.end_phase()
+    case.check(uplink(bound_teid, 0, qfi=3), (HIT, 1, 0))
+    case.check(uplink(bound_teid, 0, qfi=2), (HIT, 2, 1))
+    case.end_phase()
+    modify(case, peers, binder, create_fars=[FarSpec(9, FORW | DUPL, IF_SGI_LAN)])
+    case.end_phase()
+    case.check(uplink(bound_teid, 0, qfi=2), (HIT, 2, 0))
+    case.end_phase()
     return case
 
 
@@ -932,7 +988,7 @@ def case_reuse():
 
 
 # Messages refused by the model, per case
-REFUSED = {"capacity": 3, "protocol": 1}
+REFUSED = {"capacity": 3, "protocol": 2}
 
 
 def main():

@@ -45,6 +45,10 @@ def pack_result(status, host_check=0, session=0, pdr_id=0, apply_action=0, dest_
     return word << 15
 
 
+def host_check_of(result):
+    return result >> 61 & 1
+
+
 def lookup_key(d):
     if d.src_if == IF_ACCESS and d.teid_valid:
         return (KIND_TEID, d.teid)

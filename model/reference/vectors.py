@@ -3,7 +3,7 @@
 import os
 
 from . import pfcp
-from .classify import WALK_LIMIT_DEFAULT, classify, pack_descriptor, walk
+from .classify import WALK_LIMIT_DEFAULT, classify, host_check_of, pack_descriptor, walk
 from .mirror import Mirror
 
 END_PHASE = 0xFF
@@ -41,7 +41,8 @@ class Case:
         self.frames.append(frame)
 
     def check(self, descriptor, want=None):
-        """Queue a descriptor. want is (status, pdr_id) or a status, checked on the model's final answer."""
+        """Queue a descriptor. want is a status, (status, pdr_id) or (status, pdr_id, host_check), checked on
+        the model's final answer."""
         self.checks.append((descriptor, want))
 
     def end_phase(self, race=False):
@@ -59,7 +60,7 @@ class Case:
             assert mirror.commits - commits <= 1, "a race phase may hold one commit only"
         for position, (descriptor, want) in enumerate(self.checks):
             new = classify(mirror, descriptor, self.walk_limit)
-            self._assert(want, walk(mirror, descriptor, self.walk_limit), descriptor)
+            self._assert(want, walk(mirror, descriptor, self.walk_limit), new, descriptor)
             alternative = old[position] if race else new
             self.desc.append("%02x%02x%032x" % (self.phase, RACE if race else 0, pack_descriptor(descriptor)))
             self.expect.append("%016x%016x" % (alternative, new))
@@ -67,16 +68,17 @@ class Case:
         self.checks = []
         self.phase += 1
 
-    def _assert(self, want, walked, descriptor):
+    def _assert(self, want, walked, result, descriptor):
         if want is None:
             return
         status, session, pdr, _ = walked
         if isinstance(want, tuple):
             ok = status == want[0] and pdr is not None and pdr.pdr_id == want[1]
+            ok = ok and (len(want) < 3 or host_check_of(result) == want[2])
         else:
             ok = status == want
-        assert ok, "%s phase %d: %r gave status %d PDR %s, wanted %r" % (
-            self.name, self.phase, descriptor, status, pdr.pdr_id if pdr else None, want)
+        assert ok, "%s phase %d: %r gave status %d PDR %s host check %d, wanted %r" % (
+            self.name, self.phase, descriptor, status, pdr.pdr_id if pdr else None, host_check_of(result), want)
 
     def write(self, root):
         folder = os.path.join(root, self.name)
