@@ -386,9 +386,9 @@ enterprise bit set included.
    * - Created PDR
      - 8
      - response
-     - PDR ID, F-TEID and UE IP Address chosen by the UPF. Sets the F-TEID or UE address of the
-       session's PDR with its ID after the request's operations, whether or not that PDR asked for
-       CHOOSE
+     - PDR ID, F-TEID and UE IP Address chosen by the UPF. Sets the F-TEID of the session's PDR
+       with its ID after the request's operations, whether or not that PDR asked for CHOOSE, and
+       its UE address where the request's PDI of that PDR asked for CHV4
    * - Cause
      - 19
      - response

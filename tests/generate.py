@@ -904,8 +904,8 @@ def case_protocol():
     case.check(downlink(owed_ue), (HIT, 2, 1))
     case.end_phase()
 
-    # A FAR ID that rules name and the session lacks counts as one of its 8 FARs until it is created,
-    # and the FAR's creation binds the rule and clears its host check
+    # A FAR ID that rules name and the session lacks is not one of its 8 FARs, and the FAR's creation
+    # binds the rule and clears its host check
     bound_teid = numbers.teid()
     binder = Session(numbers, [PdrSpec(1, 10, IF_ACCESS, 1, teid=bound_teid),
                                PdrSpec(2, 5, IF_ACCESS, 9, teid=bound_teid, qfi=2)],
@@ -917,12 +917,17 @@ def case_protocol():
     modify(case, peers, binder, create_fars=[FarSpec(10, FORW, IF_CORE)],
            create_pdrs=[PdrSpec(3, 7, IF_ACCESS, 10, teid=bound_teid, qfi=3)])
     case.end_phase()
-    case.check(uplink(bound_teid, 0, qfi=3), (HIT, 1, 0))
+    case.check(uplink(bound_teid, 0, qfi=3), (HIT, 3, 0))
     case.check(uplink(bound_teid, 0, qfi=2), (HIT, 2, 1))
     case.end_phase()
     modify(case, peers, binder, create_fars=[FarSpec(9, FORW | DUPL, IF_SGI_LAN)])
     case.end_phase()
+    case.check(uplink(bound_teid, 0, qfi=2), (HIT, 2, 1))
+    case.end_phase()
+    modify(case, peers, binder, create_fars=[FarSpec(9, FORW | DUPL, IF_SGI_LAN)], remove_fars=[10])
+    case.end_phase()
     case.check(uplink(bound_teid, 0, qfi=2), (HIT, 2, 0))
+    case.check(uplink(bound_teid, 0, qfi=3), (HIT, 3, 1))
     case.end_phase()
     return case
 

@@ -515,13 +515,13 @@ def named_id(kind, operation):
 
 
 def far_ids(pdrs, fars):
-    """FAR IDs that count against the limits: those held and those that rules name."""
+    """FAR IDs that take a FAR slot: those held and those that rules name."""
     return set(fars) | {p.far_id for p in pdrs.values() if p.far_id is not None}
 
 
 def over_limits(pdrs, fars):
     teids = {p.teid for p in pdrs.values() if p.has_teid}
-    return len(pdrs) > SESSION_PDRS or len(far_ids(pdrs, fars)) > SESSION_FARS or len(teids) > SESSION_TEIDS
+    return len(pdrs) > SESSION_PDRS or len(fars) > SESSION_FARS or len(teids) > SESSION_TEIDS
 
 
 def bind(old_ue, pdrs, written, response):
@@ -559,7 +559,7 @@ def bind(old_ue, pdrs, written, response):
             pdr.has_teid = True
             pdr.teid = entry["teid"]
             pdr.teid_owed = False
-        if entry.get("ue") is not None:
+        if entry.get("ue") is not None and pdr.ue_owed:
             pdr.ue_owed = False
             offers[pdr.pdr_id] = (last + 1 + list(response["created"]).index(pdr.pdr_id), entry["ue"])
 
