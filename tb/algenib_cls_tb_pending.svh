@@ -784,6 +784,73 @@ task automatic swap_case();
 endtask
 
 // Each case starts from a core reset, so one that fails leaves the next unaffected
+// FAR updates: a FAR changed alone is written in place, and one changed together with a rule
+// moves to a fresh row, which the rules that use it must follow even when the message leaves them
+// alone. Either way the session holds the same number of FAR slots afterwards.
+task automatic far_update_case();
+  octets_t message;
+  octets_t body;
+  octets_t update;
+  logic [23:0] sequence_number;
+  logic [63:0] cp;
+  logic [63:0] up;
+
+  restart_core();
+  sequence_number = 24'd500;
+  cp = CP_FULL + 64'd32;
+  up = UP_FULL + 64'd32;
+  body.delete();
+  message.delete();
+  put_node_id(body, CP_NODE_IPV4);
+  put_f_seid(body, cp, CP_NODE_IPV4);
+  for (int k = 1; k <= 2; k++) begin
+    put_create_pdr(body, uplink_rule(k, 100 * k, full_teid(5, k), k));
+    put_create_far(body, uplink_far(k, ACTION_FORW));
+  end
+  put_message(message, MSG_ESTABLISHMENT_REQUEST, 64'd0, sequence_number, body);
+  send_request_and_response(MSG_ESTABLISHMENT_RESPONSE, cp, up, sequence_number, message);
+  sequence_number++;
+  wait_engine_idle();
+  check_free_counts(SESSIONS - 1, PDR_RECORDS - 2, FAR_SLOTS - 2);
+
+  message.delete();
+  put_far_modification(message, up, sequence_number, 1, ACTION_BUFF);
+  send_request_and_response(MSG_MODIFICATION_RESPONSE, cp, 64'd0, sequence_number, message);
+  sequence_number++;
+  wait_engine_idle();
+  $display("FAR update: FAR 1 alone");
+  check_free_counts(SESSIONS - 1, PDR_RECORDS - 2, FAR_SLOTS - 2);
+  expect_uplink(full_teid(5, 1), make_result(STATUS_HIT, 10'd0, 16'd1, ACTION_BUFF, IF_CORE));
+  expect_uplink(full_teid(5, 2), make_result(STATUS_HIT, 10'd0, 16'd2, ACTION_FORW, IF_CORE));
+  wait_results(4000);
+
+  body.delete();
+  message.delete();
+  update.delete();
+  put_update_far(body, 32'd2, ACTION_DROP);
+  put_ie16(update, IE_PDR_ID, 16'd1);
+  put_ie32(update, IE_PRECEDENCE, 32'd300);
+  put_ie(body, IE_UPDATE_PDR, update);
+  put_message(message, MSG_MODIFICATION_REQUEST, up, sequence_number, body);
+  send_request_and_response(MSG_MODIFICATION_RESPONSE, cp, 64'd0, sequence_number, message);
+  sequence_number++;
+  wait_engine_idle();
+  $display("FAR update: FAR 2 with another rule");
+  check_free_counts(SESSIONS - 1, PDR_RECORDS - 2, FAR_SLOTS - 2);
+  expect_uplink(full_teid(5, 1), make_result(STATUS_HIT, 10'd0, 16'd1, ACTION_BUFF, IF_CORE));
+  expect_uplink(full_teid(5, 2), make_result(STATUS_HIT, 10'd0, 16'd2, ACTION_DROP, IF_CORE));
+  wait_results(4000);
+
+  body.delete();
+  message.delete();
+  put_message(message, MSG_DELETION_REQUEST, up, sequence_number, body);
+  send_request_and_response(MSG_DELETION_RESPONSE, cp, 64'd0, sequence_number, message);
+  wait_engine_idle();
+  check_free_counts(SESSIONS, PDR_RECORDS, FAR_SLOTS);
+  read_expect(REG_COUNT_BASE + 12'(4 * COUNT_COMMITTED), 32'd4, '1, "commit counter after the FAR updates");
+  drain_events(4'd0, 10'd0, 16'd0, "FAR update");
+endtask
+
 task automatic run_pending();
   string only;
   #(1.3ns);
@@ -817,5 +884,8 @@ task automatic run_pending();
   end
   if (only == "all" || only == "swap") begin
     swap_case();
+  end
+  if (only == "all" || only == "far_update") begin
+    far_update_case();
   end
 endtask

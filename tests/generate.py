@@ -929,6 +929,27 @@ def case_protocol():
     case.check(uplink(bound_teid, 0, qfi=2), (HIT, 2, 0))
     case.check(uplink(bound_teid, 0, qfi=3), (HIT, 3, 1))
     case.end_phase()
+
+    # The UE key leaves with the last rule on it, and a later address doesn't bring it back
+    gone_ue, next_ue = numbers.ue(), numbers.ue()
+    kept_teid = numbers.teid()
+    dropper = Session(numbers, [PdrSpec(1, 10, IF_CORE, 1, ue=gone_ue),
+                                PdrSpec(2, 20, IF_ACCESS, 1, teid=kept_teid)],
+                      [FarSpec(1, FORW, IF_CORE)], ue=gone_ue)
+    establish(case, peers, dropper)
+    case.end_phase()
+    case.check(downlink(gone_ue), (HIT, 1, 0))
+    case.end_phase()
+    modify(case, peers, dropper, remove_pdrs=[1])
+    case.end_phase()
+    case.check(downlink(gone_ue), NO_SESSION)
+    case.check(uplink(kept_teid, 0), (HIT, 2, 0))
+    case.end_phase()
+    modify(case, peers, dropper, create_pdrs=[PdrSpec(3, 5, IF_CORE, 1, ue=next_ue)])
+    case.end_phase()
+    case.check(downlink(next_ue), (HIT, 3, 0))
+    case.check(downlink(gone_ue), NO_SESSION)
+    case.end_phase()
     return case
 
 
