@@ -10,6 +10,12 @@ scan shift. What the block does at its ports and registers is specified in Algen
 interface. This note gives what the chip needs around it. Figures come from run28, the layout
 of release 1.0 (runs/run28.rst), unless a line says otherwise.
 
+The RTL has been repaired since release 1.0 and not yet laid out again, so the figures here are
+those of release 1.0's block. One repair changes what the chip sees at the ports: ``n4_tready``
+and ``desc_ready`` are ANDed with the core reset, so that they fall as soon as it asserts, and
+their output paths then start at the core reset's synchronizer rather than at a register beside
+the pin.
+
 Hand-off views
 ==============
 
