@@ -126,6 +126,8 @@ module key_table
   // Probe and its rows, and one hash shared with the relocation victims
   key_entry_t probe;
   logic [3:0][7:0] hash_rows;
+  logic hash_from_row;
+  logic hash_slot;
   logic hash_kind;
   logic [31:0] hash_key;
   logic [3:0][7:0] hashed;
@@ -176,7 +178,10 @@ module key_table
   logic at_root;
   logic [1:0] child_offset;
   logic child_slot;
-  logic [1:0] child_way;
+  logic [1:0] next_offset;
+  logic next_slot;
+  logic [1:0] next_way;
+  logic [3:0][7:0] next_rows;
   position_t child_position;
   logic [4:0] child_index;
   logic last_child;
@@ -223,25 +228,40 @@ module key_table
     end
   end
 
+  // The hash input is picked by flops set when the row read starts, so that
+  // neither the state nor the path register's read mux sits in front of the
+  // parity trees.
   always_comb begin
     hash_kind = kind;
     hash_key = key;
-    if (state == STATE_VICTIM_HASH) begin
-      hash_kind = row_read[current_position.slot].kind;
-      hash_key = row_read[current_position.slot].key;
-    end
-    if (state == STATE_PARENT_HASH) begin
-      hash_kind = row_read[previous_position.slot].kind;
-      hash_key = row_read[previous_position.slot].key;
+    if (hash_from_row) begin
+      hash_kind = row_read[hash_slot].kind;
+      hash_key = row_read[hash_slot].key;
     end
     for (int w = 0; w < 4; w++) begin
       hashed[w] = key_hash(w, hash_kind, hash_key);
     end
   end
 
-  // Candidate child of the node at move_index, or of the probe at the root
-  assign child_way = probe_way + child_offset;
-  assign child_position = {child_way, victim_rows[child_way], child_slot};
+  // Candidate child of the node at move_index, or of the probe at the root.
+  // child_position is a flop loaded with the candidate that STATE_CHILD will
+  // test, so the skip compares start from a register.
+  always_comb begin
+    next_offset = child_offset + 2'(child_slot);
+    next_slot = !child_slot;
+    next_rows = victim_rows;
+    if (state == STATE_DECIDE) begin
+      next_offset = '0;
+      next_slot = 1'b0;
+      next_rows = hash_rows;
+    end
+    if (state == STATE_STEP) begin
+      next_offset = 2'd1;
+      next_slot = 1'b0;
+    end
+  end
+
+  assign next_way = (state == STATE_DECIDE ? 2'd0 : probe_way) + next_offset;
   assign child_index = at_root ? 5'd0 : move_index + 5'd1;
   assign last_child = child_offset == 2'd3 && child_slot;
 
@@ -256,14 +276,17 @@ module key_table
 
   assign skip_child = visited_hit || (!at_root && path_loop);
 
-  // Path writes: each child taken, then the free slot
+  // Path writes: each child tested, then the free slot. A child is written
+  // before its skip test is known, so the skip compares stay off the path
+  // register's enables. A skipped child's entry lies beyond the path, and
+  // the next child tested overwrites it.
   always_comb begin
     path_write = 1'b0;
     path_write_index = child_index;
     path_write_position = child_position;
     case (state)
       STATE_CHILD: begin
-        path_write = !skip_child && expansions != 11'(MAX_EXPANSIONS);
+        path_write = 1'b1;
       end
       STATE_PROBE_CHECK: begin
         path_write = !row_read[0].valid || !row_read[1].valid;
@@ -491,6 +514,7 @@ module key_table
     case (state)
       STATE_IDLE: begin
         if (insert_start || remove_start) begin
+          hash_from_row <= 1'b0;
           removing <= remove_start;
           scan_way <= '0;
           way_hit <= 1'b0;
@@ -528,8 +552,19 @@ module key_table
         probe_way <= '0;
         child_offset <= '0;
         child_slot <= 1'b0;
+        child_position <= {next_way, next_rows[next_way], next_slot};
         expansions <= '0;
         visited_count <= '0;
+      end
+
+      STATE_VICTIM_READ: begin
+        hash_from_row <= 1'b1;
+        hash_slot <= current_position.slot;
+      end
+
+      STATE_PARENT_READ: begin
+        hash_from_row <= 1'b1;
+        hash_slot <= previous_position.slot;
       end
 
       STATE_VICTIM_HASH: begin
@@ -554,6 +589,7 @@ module key_table
       STATE_STEP: begin
         child_offset <= 2'd1;
         child_slot <= 1'b0;
+        child_position <= {next_way, next_rows[next_way], next_slot};
       end
 
       STATE_CHILD: begin
@@ -564,10 +600,9 @@ module key_table
       end
 
       STATE_NEXT: begin
-        child_slot <= !child_slot;
-        if (child_slot) begin
-          child_offset <= child_offset + 2'd1;
-        end
+        child_offset <= next_offset;
+        child_slot <= next_slot;
+        child_position <= {next_way, next_rows[next_way], next_slot};
       end
 
       // With the node at move_index exhausted, go on with its next sibling.

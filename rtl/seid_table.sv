@@ -135,6 +135,7 @@ module seid_table
 
   // Rows of the probe, and one hash shared with the relocation victims
   logic [3:0][7:0] hash_rows;
+  logic hash_from_row;
   logic [63:0] hash_input;
   logic [3:0][7:0] hashed;
 
@@ -175,7 +176,9 @@ module seid_table
   logic [1:0] parent_way;
   logic at_root;
   logic [1:0] child_offset;
-  logic [1:0] child_way;
+  logic [1:0] next_offset;
+  logic [1:0] next_way;
+  logic [3:0][7:0] next_rows;
   logic [9:0] child_position;
   logic [4:0] child_index;
   logic [10:0] expansions;
@@ -214,7 +217,9 @@ module seid_table
     end
   end
 
-  assign hash_input = state == STATE_VICTIM_HASH || state == STATE_PARENT_HASH ? row_read.seid : seid;
+  // A flop set when the row read starts picks the hash input, so the state
+  // decode stays out of the parity trees.
+  assign hash_input = hash_from_row ? row_read.seid : seid;
 
   always_comb begin
     for (int w = 0; w < 4; w++) begin
@@ -222,9 +227,22 @@ module seid_table
     end
   end
 
-  // Candidate child of the node at move_index, or of the probe at the root
-  assign child_way = probe_way + child_offset;
-  assign child_position = {child_way, victim_rows[child_way]};
+  // Candidate child of the node at move_index, or of the probe at the root.
+  // child_position is a flop loaded with the candidate that STATE_CHILD will
+  // test, so the skip compares start from a register.
+  always_comb begin
+    next_offset = child_offset + 2'd1;
+    next_rows = victim_rows;
+    if (state == STATE_DECIDE) begin
+      next_offset = '0;
+      next_rows = hash_rows;
+    end
+    if (state == STATE_STEP) begin
+      next_offset = 2'd1;
+    end
+  end
+
+  assign next_way = (state == STATE_DECIDE ? 2'd0 : probe_way) + next_offset;
   assign child_index = at_root ? 5'd0 : move_index + 5'd1;
 
   always_comb begin
@@ -238,14 +256,17 @@ module seid_table
 
   assign skip_child = visited_hit || (!at_root && path_loop);
 
-  // Path writes: each child taken, then the free row
+  // Path writes: each child tested, then the free row. A child is written
+  // before its skip test is known, so the skip compares stay off the path
+  // register's enables. A skipped child's entry lies beyond the path, and
+  // the next child tested overwrites it.
   always_comb begin
     path_write = 1'b0;
     path_write_index = child_index;
     path_write_position = {child_position, 1'b0};
     case (state)
       STATE_CHILD: begin
-        path_write = !skip_child && expansions != 11'(MAX_EXPANSIONS);
+        path_write = 1'b1;
       end
       STATE_PROBE_CHECK: begin
         path_write = row_read.seid_session == session_t'(SESSION_EMPTY);
@@ -516,6 +537,7 @@ module seid_table
     case (state)
       STATE_IDLE: begin
         if (lookup_start || insert_start || remove_start || record_read_start || record_write_start) begin
+          hash_from_row <= 1'b0;
           scan_way <= '0;
           way_hit <= 1'b0;
           way_empty <= 1'b0;
@@ -576,8 +598,14 @@ module seid_table
         victim_rows <= hash_rows;
         probe_way <= '0;
         child_offset <= '0;
+        child_position <= {next_way, next_rows[next_way]};
         expansions <= '0;
         visited_count <= '0;
+      end
+
+      STATE_VICTIM_READ,
+      STATE_PARENT_READ: begin
+        hash_from_row <= 1'b1;
       end
 
       STATE_VICTIM_HASH: begin
@@ -601,6 +629,7 @@ module seid_table
       // First child of the node just expanded
       STATE_STEP: begin
         child_offset <= 2'd1;
+        child_position <= {next_way, next_rows[next_way]};
       end
 
       STATE_CHILD: begin
@@ -611,7 +640,8 @@ module seid_table
       end
 
       STATE_NEXT: begin
-        child_offset <= child_offset + 2'd1;
+        child_offset <= next_offset;
+        child_position <= {next_way, next_rows[next_way]};
       end
 
       // With the node at move_index exhausted, go on with its next sibling.

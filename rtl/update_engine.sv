@@ -2719,8 +2719,13 @@ module update_engine
           end
         end
 
-        // Keys of the new version, and changed reference counts
+        // Keys of the new version, and changed reference counts. The
+        // arguments are loaded at every position, so the count compare does
+        // not reach the wide argument register's enable.
         STATE_KEY_INSERT: begin
+          key_kind_argument <= key_due_kind;
+          key_argument <= key_due;
+          refcount_argument <= 8'(key_due_count);
           if (cursor > key_count) begin
             if (commit_procedure == PROCEDURE_MODIFICATION) begin
               resume <= STATE_FREE_LIST;
@@ -2729,9 +2734,6 @@ module update_engine
               state <= STATE_FREE_LIST;
             end
           end else if (key_insert_due) begin
-            key_kind_argument <= key_due_kind;
-            key_argument <= key_due;
-            refcount_argument <= 8'(key_due_count);
             key_insert_start <= 1'b1;
             resume <= STATE_KEY_INSERTED;
             state <= STATE_KEY_WAIT;
