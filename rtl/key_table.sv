@@ -41,7 +41,6 @@ module key_table
   output logic [4:0]                       path_length,
   input  logic [10:0]                      path_current,
   input  logic [10:0]                      path_previous,
-  input  logic [10:0]                      path_first,
   input  logic                             path_loop,
 
   // Stash, searched by the lookup front end
@@ -89,6 +88,9 @@ module key_table
   state_t resume;
   state_t modify_resume;
   logic removing;
+  logic searching;
+  logic child_testing;
+  logic probe_checking;
 
   // Port
   logic port_start;
@@ -184,6 +186,9 @@ module key_table
   logic [3:0][7:0] next_rows;
   position_t child_position;
   logic [4:0] child_index;
+  logic [4:0] child_write_index;
+  position_t move_destination;
+  logic move_slot;
   logic last_child;
   logic [10:0] expansions;
 
@@ -195,9 +200,11 @@ module key_table
   logic visited_hit;
   logic skip_child;
 
-  assign path_index = move_index;
-  assign path_probe = child_position;
-  assign path_length = move_index;
+  // Outside a search the path ports are zero, so the engine can OR the two
+  // tables' ports instead of muxing them
+  assign path_index = searching ? move_index : '0;
+  assign path_probe = searching ? child_position : '0;
+  assign path_length = searching ? move_index : '0;
   assign current_position = position_t'(path_current);
   assign previous_position = position_t'(path_previous);
 
@@ -279,23 +286,15 @@ module key_table
   // Path writes: each child tested, then the free slot. A child is written
   // before its skip test is known, so the skip compares stay off the path
   // register's enables. A skipped child's entry lies beyond the path, and
-  // the next child tested overwrites it.
+  // the next child tested overwrites it. The free slot is the row that the
+  // port has just probed.
   always_comb begin
-    path_write = 1'b0;
-    path_write_index = child_index;
-    path_write_position = child_position;
-    case (state)
-      STATE_CHILD: begin
-        path_write = 1'b1;
-      end
-      STATE_PROBE_CHECK: begin
-        path_write = !row_read[0].valid || !row_read[1].valid;
-        path_write_index = move_index + 5'd1;
-        path_write_position = {probe_way + probe_offset, victim_rows[probe_way + probe_offset], row_read[0].valid};
-      end
-      default: begin
-      end
-    endcase
+    path_write = child_testing || (probe_checking && (!row_read[0].valid || !row_read[1].valid));
+    path_write_index = searching ? child_write_index : '0;
+    path_write_position = searching ? child_position : '0;
+    if (probe_checking) begin
+      path_write_position = {key_way, key_row, row_read[0].valid};
+    end
   end
 
   // Row data for the port
@@ -347,9 +346,14 @@ module key_table
     if (!rst_n) begin
       state <= STATE_IDLE;
       finished <= 1'b0;
+      searching <= 1'b0;
+      child_testing <= 1'b0;
+      probe_checking <= 1'b0;
       stash_valid <= '0;
     end else begin
       finished <= 1'b0;
+      child_testing <= 1'b0;
+      probe_checking <= 1'b0;
       case (state)
         STATE_IDLE: begin
           if (insert_start || remove_start) begin
@@ -376,6 +380,7 @@ module key_table
         STATE_WAIT: begin
           if (port_finished) begin
             state <= resume;
+            probe_checking <= resume == STATE_PROBE_CHECK;
           end
         end
 
@@ -389,6 +394,8 @@ module key_table
             state <= STATE_MODIFY_READ;
           end else begin
             state <= STATE_CHILD;
+            searching <= 1'b1;
+            child_testing <= 1'b1;
           end
         end
 
@@ -429,6 +436,7 @@ module key_table
         STATE_STEP: begin
           if (move_index < 5'(MAX_MOVES - 1)) begin
             state <= STATE_CHILD;
+            child_testing <= 1'b1;
           end else begin
             state <= STATE_BACK;
           end
@@ -447,6 +455,7 @@ module key_table
         STATE_NEXT: begin
           if (!last_child) begin
             state <= STATE_CHILD;
+            child_testing <= 1'b1;
           end else if (at_root) begin
             state <= STATE_STASH;
           end else begin
@@ -504,6 +513,7 @@ module key_table
         default: begin
           state <= STATE_IDLE;
           finished <= 1'b1;
+          searching <= 1'b0;
         end
       endcase
     end
@@ -553,6 +563,7 @@ module key_table
         child_offset <= '0;
         child_slot <= 1'b0;
         child_position <= {next_way, next_rows[next_way], next_slot};
+        child_write_index <= '0;
         expansions <= '0;
         visited_count <= '0;
       end
@@ -582,6 +593,7 @@ module key_table
         probe_offset <= probe_offset + 2'd1;
         if (!row_read[0].valid || !row_read[1].valid) begin
           move_index <= move_index + 5'd1;
+          move_destination <= {key_way, key_row, row_read[0].valid};
         end
       end
 
@@ -590,12 +602,14 @@ module key_table
         child_offset <= 2'd1;
         child_slot <= 1'b0;
         child_position <= {next_way, next_rows[next_way], next_slot};
+        child_write_index <= child_index;
       end
 
       STATE_CHILD: begin
         if (!skip_child) begin
           move_index <= child_index;
           at_root <= 1'b0;
+          child_write_index <= child_write_index + 5'd1;
         end
       end
 
@@ -603,6 +617,7 @@ module key_table
         child_offset <= next_offset;
         child_slot <= next_slot;
         child_position <= {next_way, next_rows[next_way], next_slot};
+        child_write_index <= child_index;
       end
 
       // With the node at move_index exhausted, go on with its next sibling.
@@ -626,15 +641,22 @@ module key_table
         move_index <= move_index - 5'd1;
       end
 
+      // Each move's target is the slot read by the move before it, or the
+      // free slot for the first, so the path register is not read here
+      STATE_MOVE_READ: begin
+        move_slot <= previous_position.slot;
+      end
+
       STATE_MOVE_WRITE: begin
-        modify_position <= current_position;
-        modify_entry <= row_read[previous_position.slot];
+        modify_position <= move_destination;
+        modify_entry <= row_read[move_slot];
+        move_destination <= {key_way, key_row, move_slot};
       end
 
       STATE_MOVE_NEXT: begin
         move_index <= move_index - 5'd1;
         if (move_index == 5'd1) begin
-          modify_position <= position_t'(path_first);
+          modify_position <= move_destination;
           modify_entry <= probe;
         end
       end

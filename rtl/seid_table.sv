@@ -47,7 +47,6 @@ module seid_table
   /* verilator lint_off UNUSEDSIGNAL */
   input  logic [10:0]     path_current,
   input  logic [10:0]     path_previous,
-  input  logic [10:0]     path_first,
   /* verilator lint_on UNUSEDSIGNAL */
   input  logic            path_loop
 );
@@ -99,6 +98,9 @@ module seid_table
   state_t resume;
   state_t modify_resume;
   command_t command;
+  logic searching;
+  logic child_testing;
+  logic probe_checking;
 
   // Port
   logic port_start;
@@ -181,6 +183,8 @@ module seid_table
   logic [3:0][7:0] next_rows;
   logic [9:0] child_position;
   logic [4:0] child_index;
+  logic [4:0] child_write_index;
+  logic [9:0] move_destination;
   logic [10:0] expansions;
 
   // The first nodes expanded are remembered and never expanded again. This
@@ -191,9 +195,11 @@ module seid_table
   logic visited_hit;
   logic skip_child;
 
-  assign path_index = move_index;
-  assign path_probe = {child_position, 1'b0};
-  assign path_length = move_index;
+  // Outside a search the path ports are zero, so the engine can OR the two
+  // tables' ports instead of muxing them
+  assign path_index = searching ? move_index : '0;
+  assign path_probe = searching ? {child_position, 1'b0} : '0;
+  assign path_length = searching ? move_index : '0;
   assign current_position = path_current[10:1];
   assign previous_position = path_previous[10:1];
   assign path_way = current_position[9:8];
@@ -259,23 +265,15 @@ module seid_table
   // Path writes: each child tested, then the free row. A child is written
   // before its skip test is known, so the skip compares stay off the path
   // register's enables. A skipped child's entry lies beyond the path, and
-  // the next child tested overwrites it.
+  // the next child tested overwrites it. The free row is the one that the
+  // port has just probed.
   always_comb begin
-    path_write = 1'b0;
-    path_write_index = child_index;
-    path_write_position = {child_position, 1'b0};
-    case (state)
-      STATE_CHILD: begin
-        path_write = 1'b1;
-      end
-      STATE_PROBE_CHECK: begin
-        path_write = row_read.seid_session == session_t'(SESSION_EMPTY);
-        path_write_index = move_index + 5'd1;
-        path_write_position = {probe_way + probe_offset, victim_rows[probe_way + probe_offset], 1'b0};
-      end
-      default: begin
-      end
-    endcase
+    path_write = child_testing || (probe_checking && row_read.seid_session == session_t'(SESSION_EMPTY));
+    path_write_index = searching ? child_write_index : '0;
+    path_write_position = searching ? {child_position, 1'b0} : '0;
+    if (probe_checking) begin
+      path_write_position = {ses_way, ses_row, 1'b0};
+    end
   end
 
   // Row data for the port
@@ -342,9 +340,14 @@ module seid_table
     if (!rst_n) begin
       state <= STATE_IDLE;
       finished <= 1'b0;
+      searching <= 1'b0;
+      child_testing <= 1'b0;
+      probe_checking <= 1'b0;
       stash_valid <= '0;
     end else begin
       finished <= 1'b0;
+      child_testing <= 1'b0;
+      probe_checking <= 1'b0;
       case (state)
         STATE_IDLE: begin
           if (lookup_start || insert_start || remove_start) begin
@@ -376,6 +379,7 @@ module seid_table
         STATE_WAIT: begin
           if (port_finished) begin
             state <= resume;
+            probe_checking <= resume == STATE_PROBE_CHECK;
           end
         end
 
@@ -405,6 +409,8 @@ module seid_table
                 modify_resume <= STATE_FINISH;
               end else begin
                 state <= STATE_CHILD;
+                searching <= 1'b1;
+                child_testing <= 1'b1;
               end
             end
           endcase
@@ -447,6 +453,7 @@ module seid_table
         STATE_STEP: begin
           if (move_index < 5'(MAX_MOVES - 1)) begin
             state <= STATE_CHILD;
+            child_testing <= 1'b1;
           end else begin
             state <= STATE_BACK;
           end
@@ -465,6 +472,7 @@ module seid_table
         STATE_NEXT: begin
           if (child_offset != 2'd3) begin
             state <= STATE_CHILD;
+            child_testing <= 1'b1;
           end else if (at_root) begin
             state <= STATE_STASH;
           end else begin
@@ -515,6 +523,7 @@ module seid_table
         default: begin
           state <= STATE_IDLE;
           finished <= 1'b1;
+          searching <= 1'b0;
         end
       endcase
 
@@ -599,6 +608,7 @@ module seid_table
         probe_way <= '0;
         child_offset <= '0;
         child_position <= {next_way, next_rows[next_way]};
+        child_write_index <= '0;
         expansions <= '0;
         visited_count <= '0;
       end
@@ -623,6 +633,7 @@ module seid_table
         probe_offset <= probe_offset + 2'd1;
         if (row_read.seid_session == session_t'(SESSION_EMPTY)) begin
           move_index <= move_index + 5'd1;
+          move_destination <= {ses_way, ses_row};
         end
       end
 
@@ -630,18 +641,21 @@ module seid_table
       STATE_STEP: begin
         child_offset <= 2'd1;
         child_position <= {next_way, next_rows[next_way]};
+        child_write_index <= child_index;
       end
 
       STATE_CHILD: begin
         if (!skip_child) begin
           move_index <= child_index;
           at_root <= 1'b0;
+          child_write_index <= child_write_index + 5'd1;
         end
       end
 
       STATE_NEXT: begin
         child_offset <= next_offset;
         child_position <= {next_way, next_rows[next_way]};
+        child_write_index <= child_index;
       end
 
       // With the node at move_index exhausted, go on with its next sibling.
@@ -663,17 +677,20 @@ module seid_table
         move_index <= move_index - 5'd1;
       end
 
+      // Each move's target is the row read by the move before it, or the
+      // free row for the first, so the path register is not read here
       STATE_MOVE_WRITE: begin
-        modify_address <= current_position;
+        modify_address <= move_destination;
         modify_change <= CHANGE_SET_ENTRY;
         modify_seid <= row_read.seid;
         modify_session <= row_read.seid_session;
+        move_destination <= {ses_way, ses_row};
       end
 
       STATE_MOVE_NEXT: begin
         move_index <= move_index - 5'd1;
         if (move_index == 5'd1) begin
-          modify_address <= path_first[10:1];
+          modify_address <= move_destination;
           modify_seid <= seid;
           modify_session <= session;
         end

@@ -347,7 +347,6 @@ module update_engine
   localparam int PATH_POSITIONS = 17;
 
   logic [PATH_POSITIONS-1:0][10:0] path;
-  logic path_key;
   logic path_write;
   logic [4:0] path_write_index;
   logic [10:0] path_write_position;
@@ -356,7 +355,6 @@ module update_engine
   logic [4:0] path_length;
   logic [10:0] path_current;
   logic [10:0] path_previous;
-  logic [10:0] path_first;
   logic path_loop;
   logic key_path_write;
   logic [4:0] key_path_write_index;
@@ -371,12 +369,13 @@ module update_engine
   logic [10:0] seid_path_probe;
   logic [4:0] seid_path_length;
 
-  assign path_write = path_key ? key_path_write : seid_path_write;
-  assign path_write_index = path_key ? key_path_write_index : seid_path_write_index;
-  assign path_write_position = path_key ? key_path_write_position : seid_path_write_position;
-  assign path_index = path_key ? key_path_index : seid_path_index;
-  assign path_probe = path_key ? key_path_probe : seid_path_probe;
-  assign path_length = path_key ? key_path_length : seid_path_length;
+  // A table drives zeros on its path ports outside its own search
+  assign path_write = key_path_write | seid_path_write;
+  assign path_write_index = key_path_write_index | seid_path_write_index;
+  assign path_write_position = key_path_write_position | seid_path_write_position;
+  assign path_index = key_path_index | seid_path_index;
+  assign path_probe = key_path_probe | seid_path_probe;
+  assign path_length = key_path_length | seid_path_length;
 
   always_ff @(posedge clk) begin
     if (path_write) begin
@@ -386,7 +385,6 @@ module update_engine
 
   assign path_current = path[path_index];
   assign path_previous = path[path_index - 5'd1];
-  assign path_first = path[0];
 
   always_comb begin
     path_loop = 1'b0;
@@ -446,7 +444,6 @@ module update_engine
     .path_length        (seid_path_length),
     .path_current       (path_current),
     .path_previous      (path_previous),
-    .path_first         (path_first),
     .path_loop          (path_loop)
   );
 
@@ -486,19 +483,9 @@ module update_engine
     .path_length        (key_path_length),
     .path_current       (path_current),
     .path_previous      (path_previous),
-    .path_first         (path_first),
     .path_loop          (path_loop),
     .key_stash          (key_stash)
   );
-
-  // Each insert takes the shared path for its table
-  always_ff @(posedge clk) begin
-    if (key_insert_start) begin
-      path_key <= 1'b1;
-    end else if (seid_insert_start) begin
-      path_key <= 1'b0;
-    end
-  end
 
   // ToS classes
   logic tos_acquire_start;
@@ -2605,6 +2592,7 @@ module update_engine
         // each new key its old count. A TEID of two old rules is removed
         // twice, and the second removal finds nothing.
         STATE_KEY_REMOVE: begin
+          key_argument <= old_ue;
           if (cursor > old_count) begin
             cursor <= '0;
             if (commit_procedure == PROCEDURE_DELETION) begin
@@ -2625,7 +2613,6 @@ module update_engine
             state <= STATE_PDR_WAIT;
           end else if (ue_remove_due) begin
             key_kind_argument <= KIND_UE_IPV4;
-            key_argument <= old_ue;
             key_remove_start <= 1'b1;
             keys_removed <= 1'b1;
             resume <= STATE_KEY_REMOVED;
