@@ -171,7 +171,9 @@ module key_table
   // Relocation path, position 0 taken by the probe and the last one free.
   // Children of a path position are the other three rows of its key, both
   // slots each. The probe's own children are all eight of its slots.
+  /* verilator lint_off UNUSEDSIGNAL */
   position_t current_position;
+  /* verilator lint_on UNUSEDSIGNAL */
   position_t previous_position;
   logic [4:0] move_index;
   logic [1:0] probe_offset;
@@ -199,6 +201,10 @@ module key_table
   logic [5:0] visited_count;
   logic visited_hit;
   logic skip_child;
+  logic child_skipped;
+  logic [1:0] return_way;
+  logic return_slot;
+  logic [1:0] parent_way;
 
   // Outside a search the path ports are zero, so the engine can OR the two
   // tables' ports instead of muxing them
@@ -324,8 +330,8 @@ module key_table
         port_write = 1'b1;
       end
       STATE_VICTIM_READ: begin
-        port_start = 1'b1;
-        port_address = {current_position.way, current_position.row};
+        port_start = !child_skipped;
+        port_address = {child_position.way, child_position.row};
       end
       STATE_PROBE: begin
         port_start = 1'b1;
@@ -410,8 +416,12 @@ module key_table
         end
 
         STATE_VICTIM_READ: begin
-          state <= STATE_WAIT;
-          resume <= STATE_VICTIM_HASH;
+          if (child_skipped) begin
+            state <= STATE_NEXT;
+          end else begin
+            state <= STATE_WAIT;
+            resume <= STATE_VICTIM_HASH;
+          end
         end
 
         STATE_VICTIM_HASH: begin
@@ -445,10 +455,8 @@ module key_table
         STATE_CHILD: begin
           if (expansions == 11'(MAX_EXPANSIONS)) begin
             state <= STATE_STASH;
-          end else if (!skip_child) begin
-            state <= STATE_VICTIM_READ;
           end else begin
-            state <= STATE_NEXT;
+            state <= STATE_VICTIM_READ;
           end
         end
 
@@ -519,6 +527,16 @@ module key_table
     end
   end
 
+  // Way and slot of the path entries at move_index and below, one cycle
+  // late. STATE_BACK and STATE_PARENT_HASH use these copies, which is safe
+  // because move_index and those entries never change in the cycle before
+  // either state.
+  always_ff @(posedge clk) begin
+    return_way <= current_position.way;
+    return_slot <= current_position.slot;
+    parent_way <= previous_position.way;
+  end
+
   // Datapath of the sequencer
   always_ff @(posedge clk) begin
     case (state)
@@ -568,9 +586,16 @@ module key_table
         visited_count <= '0;
       end
 
+      // The child's skip test is registered in STATE_CHILD and acted on
+      // here, where a skipped child starts no read
       STATE_VICTIM_READ: begin
-        hash_from_row <= 1'b1;
-        hash_slot <= current_position.slot;
+        if (!child_skipped) begin
+          move_index <= child_index;
+          at_root <= 1'b0;
+          child_write_index <= child_write_index + 5'd1;
+          hash_from_row <= 1'b1;
+          hash_slot <= child_position.slot;
+        end
       end
 
       STATE_PARENT_READ: begin
@@ -580,11 +605,11 @@ module key_table
 
       STATE_VICTIM_HASH: begin
         victim_rows <= hashed;
-        probe_way <= current_position.way;
+        probe_way <= child_position.way;
         probe_offset <= 2'd1;
         expansions <= expansions + 11'd1;
         if (visited_count != 6'(VISITED_ENTRIES)) begin
-          visited[visited_count[4:0]] <= current_position;
+          visited[visited_count[4:0]] <= child_position;
           visited_count <= visited_count + 6'd1;
         end
       end
@@ -606,11 +631,7 @@ module key_table
       end
 
       STATE_CHILD: begin
-        if (!skip_child) begin
-          move_index <= child_index;
-          at_root <= 1'b0;
-          child_write_index <= child_write_index + 5'd1;
-        end
+        child_skipped <= skip_child;
       end
 
       STATE_NEXT: begin
@@ -628,16 +649,16 @@ module key_table
           at_root <= 1'b1;
           victim_rows <= hash_rows;
           probe_way <= '0;
-          child_offset <= current_position.way;
-          child_slot <= current_position.slot;
+          child_offset <= return_way;
+          child_slot <= return_slot;
         end
       end
 
       STATE_PARENT_HASH: begin
         victim_rows <= hashed;
-        probe_way <= previous_position.way;
-        child_offset <= current_position.way - previous_position.way;
-        child_slot <= current_position.slot;
+        probe_way <= parent_way;
+        child_offset <= return_way - parent_way;
+        child_slot <= return_slot;
         move_index <= move_index - 5'd1;
       end
 

@@ -168,13 +168,15 @@ module seid_table
   // A position is way and row; the shared path's low bit is unused here.
   // Children of a path position are the other three rows of its SEID. The
   // probe's own children are all four of its rows.
+  /* verilator lint_off UNUSEDSIGNAL */
   logic [9:0] current_position;
+  /* verilator lint_on UNUSEDSIGNAL */
   logic [9:0] previous_position;
   logic [4:0] move_index;
   logic [1:0] probe_offset;
   logic [1:0] probe_way;
   logic [3:0][7:0] victim_rows;
-  logic [1:0] path_way;
+  logic [1:0] return_way;
   logic [1:0] parent_way;
   logic at_root;
   logic [1:0] child_offset;
@@ -194,6 +196,7 @@ module seid_table
   logic [5:0] visited_count;
   logic visited_hit;
   logic skip_child;
+  logic child_skipped;
 
   // Outside a search the path ports are zero, so the engine can OR the two
   // tables' ports instead of muxing them
@@ -202,8 +205,6 @@ module seid_table
   assign path_length = searching ? move_index : '0;
   assign current_position = path_current[10:1];
   assign previous_position = path_previous[10:1];
-  assign path_way = current_position[9:8];
-  assign parent_way = previous_position[9:8];
 
   // Stash search
   always_comb begin
@@ -316,8 +317,8 @@ module seid_table
         port_write = 1'b1;
       end
       STATE_VICTIM_READ: begin
-        port_start = 1'b1;
-        port_address = current_position;
+        port_start = !child_skipped;
+        port_address = child_position;
       end
       STATE_PROBE: begin
         port_start = 1'b1;
@@ -427,8 +428,12 @@ module seid_table
         end
 
         STATE_VICTIM_READ: begin
-          state <= STATE_WAIT;
-          resume <= STATE_VICTIM_HASH;
+          if (child_skipped) begin
+            state <= STATE_NEXT;
+          end else begin
+            state <= STATE_WAIT;
+            resume <= STATE_VICTIM_HASH;
+          end
         end
 
         STATE_VICTIM_HASH: begin
@@ -462,10 +467,8 @@ module seid_table
         STATE_CHILD: begin
           if (expansions == 11'(MAX_EXPANSIONS)) begin
             state <= STATE_STASH;
-          end else if (!skip_child) begin
-            state <= STATE_VICTIM_READ;
           end else begin
-            state <= STATE_NEXT;
+            state <= STATE_VICTIM_READ;
           end
         end
 
@@ -541,6 +544,15 @@ module seid_table
     end
   end
 
+  // Ways of the path entries at move_index and below, one cycle late.
+  // STATE_BACK and STATE_PARENT_HASH use these copies, which is safe because
+  // move_index and those entries never change in the cycle before either
+  // state.
+  always_ff @(posedge clk) begin
+    return_way <= current_position[9:8];
+    parent_way <= previous_position[9:8];
+  end
+
   // Datapath of the sequencer
   always_ff @(posedge clk) begin
     case (state)
@@ -613,18 +625,28 @@ module seid_table
         visited_count <= '0;
       end
 
-      STATE_VICTIM_READ,
+      // The child's skip test is registered in STATE_CHILD and acted on
+      // here, where a skipped child starts no read
+      STATE_VICTIM_READ: begin
+        if (!child_skipped) begin
+          move_index <= child_index;
+          at_root <= 1'b0;
+          child_write_index <= child_write_index + 5'd1;
+          hash_from_row <= 1'b1;
+        end
+      end
+
       STATE_PARENT_READ: begin
         hash_from_row <= 1'b1;
       end
 
       STATE_VICTIM_HASH: begin
         victim_rows <= hashed;
-        probe_way <= path_way;
+        probe_way <= child_position[9:8];
         probe_offset <= 2'd1;
         expansions <= expansions + 11'd1;
         if (visited_count != 6'(VISITED_ENTRIES)) begin
-          visited[visited_count[4:0]] <= current_position;
+          visited[visited_count[4:0]] <= child_position;
           visited_count <= visited_count + 6'd1;
         end
       end
@@ -645,11 +667,7 @@ module seid_table
       end
 
       STATE_CHILD: begin
-        if (!skip_child) begin
-          move_index <= child_index;
-          at_root <= 1'b0;
-          child_write_index <= child_write_index + 5'd1;
-        end
+        child_skipped <= skip_child;
       end
 
       STATE_NEXT: begin
@@ -666,14 +684,14 @@ module seid_table
           at_root <= 1'b1;
           victim_rows <= hash_rows;
           probe_way <= '0;
-          child_offset <= path_way;
+          child_offset <= return_way;
         end
       end
 
       STATE_PARENT_HASH: begin
         victim_rows <= hashed;
         probe_way <= parent_way;
-        child_offset <= path_way - parent_way;
+        child_offset <= return_way - parent_way;
         move_index <= move_index - 5'd1;
       end
 
