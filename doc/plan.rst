@@ -483,10 +483,10 @@ sessions of all matching entries. The front end samples the stash at the edge th
 ways, so a key that the engine moves between the stash and a way is seen in at least one of them.
 
 A node expansion takes four row reads of about 7 cycles each, and a return to the parent one
-more, so a search costs about 35 cycles a node. A search that fails takes about 35,000 cycles
-(35 us) unless it ends early in a closed group, and the N4 stream is held for that time. In the
-testbench's fill to 2,048 keys the 256 commits take about 700,000 cycles, of which the searches
-take roughly 300,000.
+more. With the child tests (two cycles each, three for a skipped child) a search costs about 41
+cycles a node. A search that fails takes about 42,000 cycles (42 us) unless it ends early in a
+closed group, and the N4 stream is held for that time. In the testbench's fill to 2,048 keys the
+256 commits take about 765,000 cycles, of which the searches take roughly 410,000.
 
 The figures below come from a model of random fills in Python, with the package's hashes, random
 keys (one UE address and seven TEIDs a session) or random SEIDs, and the search as built. The
