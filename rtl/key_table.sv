@@ -204,7 +204,9 @@ module key_table
   logic child_skipped;
   logic [1:0] return_way;
   logic return_slot;
-  logic [1:0] parent_way;
+  position_t parent_position;
+  logic first_move;
+  position_t move_source;
 
   // Outside a search the path ports are zero, so the engine can OR the two
   // tables' ports instead of muxing them
@@ -292,10 +294,10 @@ module key_table
   // Path writes: each child tested, then the free slot. A child is written
   // before its skip test is known, so the skip compares stay off the path
   // register's enables. A skipped child's entry lies beyond the path, and
-  // the next child tested overwrites it. The free slot is the row that the
-  // port has just probed.
+  // the next child tested overwrites it. Every probe is written the same
+  // way, and only a free one is taken into the path.
   always_comb begin
-    path_write = child_testing || (probe_checking && (!row_read[0].valid || !row_read[1].valid));
+    path_write = child_testing || probe_checking;
     path_write_index = searching ? child_write_index : '0;
     path_write_position = searching ? child_position : '0;
     if (probe_checking) begin
@@ -337,10 +339,13 @@ module key_table
         port_start = 1'b1;
         port_address = {probe_way + probe_offset, victim_rows[probe_way + probe_offset]};
       end
-      STATE_MOVE_READ,
+      STATE_MOVE_READ: begin
+        port_start = 1'b1;
+        port_address = {move_source.way, move_source.row};
+      end
       STATE_PARENT_READ: begin
         port_start = 1'b1;
-        port_address = {previous_position.way, previous_position.row};
+        port_address = {parent_position.way, parent_position.row};
       end
       default: begin
       end
@@ -499,7 +504,7 @@ module key_table
         end
 
         STATE_MOVE_NEXT: begin
-          if (move_index == 5'd1) begin
+          if (move_index == 5'd0) begin
             state <= STATE_MODIFY_READ;
             modify_resume <= STATE_FINISH;
           end else begin
@@ -527,15 +532,19 @@ module key_table
     end
   end
 
-  // Way and slot of the path entries at move_index and below, one cycle
-  // late. STATE_BACK and STATE_PARENT_HASH use these copies, which is safe
-  // because move_index and those entries never change in the cycle before
-  // either state.
+  // Path entries at move_index and the one below, one cycle late. The
+  // states that use these copies (STATE_BACK, STATE_PARENT_READ,
+  // STATE_PARENT_HASH and every STATE_MOVE_READ but the first) follow a cycle
+  // in which move_index and those entries did not change.
   always_ff @(posedge clk) begin
     return_way <= current_position.way;
     return_slot <= current_position.slot;
-    parent_way <= previous_position.way;
+    parent_position <= previous_position;
   end
+
+  // The first move takes the node being expanded, which is still the child
+  // position
+  assign move_source = first_move ? child_position : parent_position;
 
   // Datapath of the sequencer
   always_ff @(posedge clk) begin
@@ -600,7 +609,7 @@ module key_table
 
       STATE_PARENT_READ: begin
         hash_from_row <= 1'b1;
-        hash_slot <= previous_position.slot;
+        hash_slot <= parent_position.slot;
       end
 
       STATE_VICTIM_HASH: begin
@@ -619,6 +628,7 @@ module key_table
         if (!row_read[0].valid || !row_read[1].valid) begin
           move_index <= move_index + 5'd1;
           move_destination <= {key_way, key_row, row_read[0].valid};
+          first_move <= 1'b1;
         end
       end
 
@@ -656,8 +666,8 @@ module key_table
 
       STATE_PARENT_HASH: begin
         victim_rows <= hashed;
-        probe_way <= parent_way;
-        child_offset <= return_way - parent_way;
+        probe_way <= parent_position.way;
+        child_offset <= return_way - parent_position.way;
         child_slot <= return_slot;
         move_index <= move_index - 5'd1;
       end
@@ -665,18 +675,19 @@ module key_table
       // Each move's target is the slot read by the move before it, or the
       // free slot for the first, so the path register is not read here
       STATE_MOVE_READ: begin
-        move_slot <= previous_position.slot;
+        move_slot <= move_source.slot;
+        first_move <= 1'b0;
       end
 
       STATE_MOVE_WRITE: begin
         modify_position <= move_destination;
         modify_entry <= row_read[move_slot];
         move_destination <= {key_way, key_row, move_slot};
+        move_index <= move_index - 5'd1;
       end
 
       STATE_MOVE_NEXT: begin
-        move_index <= move_index - 5'd1;
-        if (move_index == 5'd1) begin
+        if (move_index == 5'd0) begin
           modify_position <= move_destination;
           modify_entry <= probe;
         end

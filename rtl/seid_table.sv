@@ -177,7 +177,9 @@ module seid_table
   logic [1:0] probe_way;
   logic [3:0][7:0] victim_rows;
   logic [1:0] return_way;
-  logic [1:0] parent_way;
+  logic [9:0] parent_position;
+  logic first_move;
+  logic [9:0] move_source;
   logic at_root;
   logic [1:0] child_offset;
   logic [1:0] next_offset;
@@ -266,10 +268,10 @@ module seid_table
   // Path writes: each child tested, then the free row. A child is written
   // before its skip test is known, so the skip compares stay off the path
   // register's enables. A skipped child's entry lies beyond the path, and
-  // the next child tested overwrites it. The free row is the one that the
-  // port has just probed.
+  // the next child tested overwrites it. Every probe is written the same
+  // way, and only a free one is taken into the path.
   always_comb begin
-    path_write = child_testing || (probe_checking && row_read.seid_session == session_t'(SESSION_EMPTY));
+    path_write = child_testing || probe_checking;
     path_write_index = searching ? child_write_index : '0;
     path_write_position = searching ? {child_position, 1'b0} : '0;
     if (probe_checking) begin
@@ -324,10 +326,13 @@ module seid_table
         port_start = 1'b1;
         port_address = {probe_way + probe_offset, victim_rows[probe_way + probe_offset]};
       end
-      STATE_MOVE_READ,
+      STATE_MOVE_READ: begin
+        port_start = 1'b1;
+        port_address = move_source;
+      end
       STATE_PARENT_READ: begin
         port_start = 1'b1;
-        port_address = previous_position;
+        port_address = parent_position;
       end
       default: begin
       end
@@ -511,7 +516,7 @@ module seid_table
         end
 
         STATE_MOVE_NEXT: begin
-          if (move_index == 5'd1) begin
+          if (move_index == 5'd0) begin
             state <= STATE_MODIFY_READ;
             modify_resume <= STATE_FINISH;
           end else begin
@@ -544,14 +549,18 @@ module seid_table
     end
   end
 
-  // Ways of the path entries at move_index and below, one cycle late.
-  // STATE_BACK and STATE_PARENT_HASH use these copies, which is safe because
-  // move_index and those entries never change in the cycle before either
-  // state.
+  // Path entries at move_index and the one below, one cycle late. The
+  // states that use these copies (STATE_BACK, STATE_PARENT_READ,
+  // STATE_PARENT_HASH and every STATE_MOVE_READ but the first) follow a cycle
+  // in which move_index and those entries did not change.
   always_ff @(posedge clk) begin
     return_way <= current_position[9:8];
-    parent_way <= previous_position[9:8];
+    parent_position <= previous_position;
   end
+
+  // The first move takes the node being expanded, which is still the child
+  // position
+  assign move_source = first_move ? child_position : parent_position;
 
   // Datapath of the sequencer
   always_ff @(posedge clk) begin
@@ -656,6 +665,7 @@ module seid_table
         if (row_read.seid_session == session_t'(SESSION_EMPTY)) begin
           move_index <= move_index + 5'd1;
           move_destination <= {ses_way, ses_row};
+          first_move <= 1'b1;
         end
       end
 
@@ -690,9 +700,13 @@ module seid_table
 
       STATE_PARENT_HASH: begin
         victim_rows <= hashed;
-        probe_way <= parent_way;
-        child_offset <= return_way - parent_way;
+        probe_way <= parent_position[9:8];
+        child_offset <= return_way - parent_position[9:8];
         move_index <= move_index - 5'd1;
+      end
+
+      STATE_MOVE_READ: begin
+        first_move <= 1'b0;
       end
 
       // Each move's target is the row read by the move before it, or the
@@ -703,11 +717,11 @@ module seid_table
         modify_seid <= row_read.seid;
         modify_session <= row_read.seid_session;
         move_destination <= {ses_way, ses_row};
+        move_index <= move_index - 5'd1;
       end
 
       STATE_MOVE_NEXT: begin
-        move_index <= move_index - 5'd1;
-        if (move_index == 5'd1) begin
+        if (move_index == 5'd0) begin
           modify_address <= move_destination;
           modify_seid <= seid;
           modify_session <= session;
