@@ -41,7 +41,6 @@ module key_table
   output logic [4:0]                       path_length,
   input  logic [10:0]                      path_current,
   input  logic [10:0]                      path_previous,
-  input  logic [10:0]                      path_first,
   input  logic                             path_loop,
 
   // Stash, searched by the lookup front end
@@ -89,6 +88,9 @@ module key_table
   state_t resume;
   state_t modify_resume;
   logic removing;
+  logic searching;
+  logic child_testing;
+  logic probe_checking;
 
   // Port
   logic port_start;
@@ -126,6 +128,8 @@ module key_table
   // Probe and its rows, and one hash shared with the relocation victims
   key_entry_t probe;
   logic [3:0][7:0] hash_rows;
+  logic hash_from_row;
+  logic hash_slot;
   logic hash_kind;
   logic [31:0] hash_key;
   logic [3:0][7:0] hashed;
@@ -167,7 +171,9 @@ module key_table
   // Relocation path, position 0 taken by the probe and the last one free.
   // Children of a path position are the other three rows of its key, both
   // slots each. The probe's own children are all eight of its slots.
+  /* verilator lint_off UNUSEDSIGNAL */
   position_t current_position;
+  /* verilator lint_on UNUSEDSIGNAL */
   position_t previous_position;
   logic [4:0] move_index;
   logic [1:0] probe_offset;
@@ -176,9 +182,15 @@ module key_table
   logic at_root;
   logic [1:0] child_offset;
   logic child_slot;
-  logic [1:0] child_way;
+  logic [1:0] next_offset;
+  logic next_slot;
+  logic [1:0] next_way;
+  logic [3:0][7:0] next_rows;
   position_t child_position;
   logic [4:0] child_index;
+  logic [4:0] child_write_index;
+  position_t move_destination;
+  logic move_slot;
   logic last_child;
   logic [10:0] expansions;
 
@@ -189,10 +201,18 @@ module key_table
   logic [5:0] visited_count;
   logic visited_hit;
   logic skip_child;
+  logic child_skipped;
+  logic [1:0] return_way;
+  logic return_slot;
+  position_t parent_position;
+  logic first_move;
+  position_t move_source;
 
-  assign path_index = move_index;
-  assign path_probe = child_position;
-  assign path_length = move_index;
+  // Outside a search the path ports are zero, so the engine can OR the two
+  // tables' ports instead of muxing them
+  assign path_index = searching ? move_index : '0;
+  assign path_probe = searching ? child_position : '0;
+  assign path_length = searching ? move_index : '0;
   assign current_position = position_t'(path_current);
   assign previous_position = position_t'(path_previous);
 
@@ -223,25 +243,40 @@ module key_table
     end
   end
 
+  // The hash input is picked by flops set when the row read starts, so that
+  // neither the state nor the path register's read mux sits in front of the
+  // parity trees.
   always_comb begin
     hash_kind = kind;
     hash_key = key;
-    if (state == STATE_VICTIM_HASH) begin
-      hash_kind = row_read[current_position.slot].kind;
-      hash_key = row_read[current_position.slot].key;
-    end
-    if (state == STATE_PARENT_HASH) begin
-      hash_kind = row_read[previous_position.slot].kind;
-      hash_key = row_read[previous_position.slot].key;
+    if (hash_from_row) begin
+      hash_kind = row_read[hash_slot].kind;
+      hash_key = row_read[hash_slot].key;
     end
     for (int w = 0; w < 4; w++) begin
       hashed[w] = key_hash(w, hash_kind, hash_key);
     end
   end
 
-  // Candidate child of the node at move_index, or of the probe at the root
-  assign child_way = probe_way + child_offset;
-  assign child_position = {child_way, victim_rows[child_way], child_slot};
+  // Candidate child of the node at move_index, or of the probe at the root.
+  // child_position is a flop loaded with the candidate that STATE_CHILD will
+  // test, so the skip compares start from a register.
+  always_comb begin
+    next_offset = child_offset + 2'(child_slot);
+    next_slot = !child_slot;
+    next_rows = victim_rows;
+    if (state == STATE_DECIDE) begin
+      next_offset = '0;
+      next_slot = 1'b0;
+      next_rows = hash_rows;
+    end
+    if (state == STATE_STEP) begin
+      next_offset = 2'd1;
+      next_slot = 1'b0;
+    end
+  end
+
+  assign next_way = (state == STATE_DECIDE ? 2'd0 : probe_way) + next_offset;
   assign child_index = at_root ? 5'd0 : move_index + 5'd1;
   assign last_child = child_offset == 2'd3 && child_slot;
 
@@ -256,23 +291,18 @@ module key_table
 
   assign skip_child = visited_hit || (!at_root && path_loop);
 
-  // Path writes: each child taken, then the free slot
+  // Path writes: each child tested, then the free slot. A child is written
+  // before its skip test is known, so the skip compares stay off the path
+  // register's enables. A skipped child's entry lies beyond the path, and
+  // the next child tested overwrites it. Every probe is written the same
+  // way, and only a free one is taken into the path.
   always_comb begin
-    path_write = 1'b0;
-    path_write_index = child_index;
-    path_write_position = child_position;
-    case (state)
-      STATE_CHILD: begin
-        path_write = !skip_child && expansions != 11'(MAX_EXPANSIONS);
-      end
-      STATE_PROBE_CHECK: begin
-        path_write = !row_read[0].valid || !row_read[1].valid;
-        path_write_index = move_index + 5'd1;
-        path_write_position = {probe_way + probe_offset, victim_rows[probe_way + probe_offset], row_read[0].valid};
-      end
-      default: begin
-      end
-    endcase
+    path_write = child_testing || probe_checking;
+    path_write_index = searching ? child_write_index : '0;
+    path_write_position = searching ? child_position : '0;
+    if (probe_checking) begin
+      path_write_position = {key_way, key_row, row_read[0].valid};
+    end
   end
 
   // Row data for the port
@@ -302,17 +332,20 @@ module key_table
         port_write = 1'b1;
       end
       STATE_VICTIM_READ: begin
-        port_start = 1'b1;
-        port_address = {current_position.way, current_position.row};
+        port_start = !child_skipped;
+        port_address = {child_position.way, child_position.row};
       end
       STATE_PROBE: begin
         port_start = 1'b1;
         port_address = {probe_way + probe_offset, victim_rows[probe_way + probe_offset]};
       end
-      STATE_MOVE_READ,
+      STATE_MOVE_READ: begin
+        port_start = 1'b1;
+        port_address = {move_source.way, move_source.row};
+      end
       STATE_PARENT_READ: begin
         port_start = 1'b1;
-        port_address = {previous_position.way, previous_position.row};
+        port_address = {parent_position.way, parent_position.row};
       end
       default: begin
       end
@@ -324,9 +357,14 @@ module key_table
     if (!rst_n) begin
       state <= STATE_IDLE;
       finished <= 1'b0;
+      searching <= 1'b0;
+      child_testing <= 1'b0;
+      probe_checking <= 1'b0;
       stash_valid <= '0;
     end else begin
       finished <= 1'b0;
+      child_testing <= 1'b0;
+      probe_checking <= 1'b0;
       case (state)
         STATE_IDLE: begin
           if (insert_start || remove_start) begin
@@ -353,6 +391,7 @@ module key_table
         STATE_WAIT: begin
           if (port_finished) begin
             state <= resume;
+            probe_checking <= resume == STATE_PROBE_CHECK;
           end
         end
 
@@ -366,6 +405,8 @@ module key_table
             state <= STATE_MODIFY_READ;
           end else begin
             state <= STATE_CHILD;
+            searching <= 1'b1;
+            child_testing <= 1'b1;
           end
         end
 
@@ -380,8 +421,12 @@ module key_table
         end
 
         STATE_VICTIM_READ: begin
-          state <= STATE_WAIT;
-          resume <= STATE_VICTIM_HASH;
+          if (child_skipped) begin
+            state <= STATE_NEXT;
+          end else begin
+            state <= STATE_WAIT;
+            resume <= STATE_VICTIM_HASH;
+          end
         end
 
         STATE_VICTIM_HASH: begin
@@ -406,6 +451,7 @@ module key_table
         STATE_STEP: begin
           if (move_index < 5'(MAX_MOVES - 1)) begin
             state <= STATE_CHILD;
+            child_testing <= 1'b1;
           end else begin
             state <= STATE_BACK;
           end
@@ -414,16 +460,15 @@ module key_table
         STATE_CHILD: begin
           if (expansions == 11'(MAX_EXPANSIONS)) begin
             state <= STATE_STASH;
-          end else if (!skip_child) begin
-            state <= STATE_VICTIM_READ;
           end else begin
-            state <= STATE_NEXT;
+            state <= STATE_VICTIM_READ;
           end
         end
 
         STATE_NEXT: begin
           if (!last_child) begin
             state <= STATE_CHILD;
+            child_testing <= 1'b1;
           end else if (at_root) begin
             state <= STATE_STASH;
           end else begin
@@ -459,7 +504,7 @@ module key_table
         end
 
         STATE_MOVE_NEXT: begin
-          if (move_index == 5'd1) begin
+          if (move_index == 5'd0) begin
             state <= STATE_MODIFY_READ;
             modify_resume <= STATE_FINISH;
           end else begin
@@ -481,16 +526,32 @@ module key_table
         default: begin
           state <= STATE_IDLE;
           finished <= 1'b1;
+          searching <= 1'b0;
         end
       endcase
     end
   end
+
+  // Path entries at move_index and the one below, one cycle late. The
+  // states that use these copies (STATE_BACK, STATE_PARENT_READ,
+  // STATE_PARENT_HASH and every STATE_MOVE_READ but the first) follow a cycle
+  // in which move_index and those entries did not change.
+  always_ff @(posedge clk) begin
+    return_way <= current_position.way;
+    return_slot <= current_position.slot;
+    parent_position <= previous_position;
+  end
+
+  // The first move takes the node being expanded, which is still the child
+  // position
+  assign move_source = first_move ? child_position : parent_position;
 
   // Datapath of the sequencer
   always_ff @(posedge clk) begin
     case (state)
       STATE_IDLE: begin
         if (insert_start || remove_start) begin
+          hash_from_row <= 1'b0;
           removing <= remove_start;
           scan_way <= '0;
           way_hit <= 1'b0;
@@ -528,17 +589,36 @@ module key_table
         probe_way <= '0;
         child_offset <= '0;
         child_slot <= 1'b0;
+        child_position <= {next_way, next_rows[next_way], next_slot};
+        child_write_index <= '0;
         expansions <= '0;
         visited_count <= '0;
       end
 
+      // The child's skip test is registered in STATE_CHILD and acted on
+      // here, where a skipped child starts no read
+      STATE_VICTIM_READ: begin
+        if (!child_skipped) begin
+          move_index <= child_index;
+          at_root <= 1'b0;
+          child_write_index <= child_write_index + 5'd1;
+          hash_from_row <= 1'b1;
+          hash_slot <= child_position.slot;
+        end
+      end
+
+      STATE_PARENT_READ: begin
+        hash_from_row <= 1'b1;
+        hash_slot <= parent_position.slot;
+      end
+
       STATE_VICTIM_HASH: begin
         victim_rows <= hashed;
-        probe_way <= current_position.way;
+        probe_way <= child_position.way;
         probe_offset <= 2'd1;
         expansions <= expansions + 11'd1;
         if (visited_count != 6'(VISITED_ENTRIES)) begin
-          visited[visited_count[4:0]] <= current_position;
+          visited[visited_count[4:0]] <= child_position;
           visited_count <= visited_count + 6'd1;
         end
       end
@@ -547,6 +627,8 @@ module key_table
         probe_offset <= probe_offset + 2'd1;
         if (!row_read[0].valid || !row_read[1].valid) begin
           move_index <= move_index + 5'd1;
+          move_destination <= {key_way, key_row, row_read[0].valid};
+          first_move <= 1'b1;
         end
       end
 
@@ -554,20 +636,19 @@ module key_table
       STATE_STEP: begin
         child_offset <= 2'd1;
         child_slot <= 1'b0;
+        child_position <= {next_way, next_rows[next_way], next_slot};
+        child_write_index <= child_index;
       end
 
       STATE_CHILD: begin
-        if (!skip_child) begin
-          move_index <= child_index;
-          at_root <= 1'b0;
-        end
+        child_skipped <= skip_child;
       end
 
       STATE_NEXT: begin
-        child_slot <= !child_slot;
-        if (child_slot) begin
-          child_offset <= child_offset + 2'd1;
-        end
+        child_offset <= next_offset;
+        child_slot <= next_slot;
+        child_position <= {next_way, next_rows[next_way], next_slot};
+        child_write_index <= child_index;
       end
 
       // With the node at move_index exhausted, go on with its next sibling.
@@ -578,28 +659,36 @@ module key_table
           at_root <= 1'b1;
           victim_rows <= hash_rows;
           probe_way <= '0;
-          child_offset <= current_position.way;
-          child_slot <= current_position.slot;
+          child_offset <= return_way;
+          child_slot <= return_slot;
         end
       end
 
       STATE_PARENT_HASH: begin
         victim_rows <= hashed;
-        probe_way <= previous_position.way;
-        child_offset <= current_position.way - previous_position.way;
-        child_slot <= current_position.slot;
+        probe_way <= parent_position.way;
+        child_offset <= return_way - parent_position.way;
+        child_slot <= return_slot;
         move_index <= move_index - 5'd1;
+      end
+
+      // Each move's target is the slot read by the move before it, or the
+      // free slot for the first, so the path register is not read here
+      STATE_MOVE_READ: begin
+        move_slot <= move_source.slot;
+        first_move <= 1'b0;
       end
 
       STATE_MOVE_WRITE: begin
-        modify_position <= current_position;
-        modify_entry <= row_read[previous_position.slot];
+        modify_position <= move_destination;
+        modify_entry <= row_read[move_slot];
+        move_destination <= {key_way, key_row, move_slot};
+        move_index <= move_index - 5'd1;
       end
 
       STATE_MOVE_NEXT: begin
-        move_index <= move_index - 5'd1;
-        if (move_index == 5'd1) begin
-          modify_position <= position_t'(path_first);
+        if (move_index == 5'd0) begin
+          modify_position <= move_destination;
           modify_entry <= probe;
         end
       end

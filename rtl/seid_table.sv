@@ -47,7 +47,6 @@ module seid_table
   /* verilator lint_off UNUSEDSIGNAL */
   input  logic [10:0]     path_current,
   input  logic [10:0]     path_previous,
-  input  logic [10:0]     path_first,
   /* verilator lint_on UNUSEDSIGNAL */
   input  logic            path_loop
 );
@@ -99,6 +98,9 @@ module seid_table
   state_t resume;
   state_t modify_resume;
   command_t command;
+  logic searching;
+  logic child_testing;
+  logic probe_checking;
 
   // Port
   logic port_start;
@@ -135,6 +137,7 @@ module seid_table
 
   // Rows of the probe, and one hash shared with the relocation victims
   logic [3:0][7:0] hash_rows;
+  logic hash_from_row;
   logic [63:0] hash_input;
   logic [3:0][7:0] hashed;
 
@@ -165,19 +168,27 @@ module seid_table
   // A position is way and row; the shared path's low bit is unused here.
   // Children of a path position are the other three rows of its SEID. The
   // probe's own children are all four of its rows.
+  /* verilator lint_off UNUSEDSIGNAL */
   logic [9:0] current_position;
+  /* verilator lint_on UNUSEDSIGNAL */
   logic [9:0] previous_position;
   logic [4:0] move_index;
   logic [1:0] probe_offset;
   logic [1:0] probe_way;
   logic [3:0][7:0] victim_rows;
-  logic [1:0] path_way;
-  logic [1:0] parent_way;
+  logic [1:0] return_way;
+  logic [9:0] parent_position;
+  logic first_move;
+  logic [9:0] move_source;
   logic at_root;
   logic [1:0] child_offset;
-  logic [1:0] child_way;
+  logic [1:0] next_offset;
+  logic [1:0] next_way;
+  logic [3:0][7:0] next_rows;
   logic [9:0] child_position;
   logic [4:0] child_index;
+  logic [4:0] child_write_index;
+  logic [9:0] move_destination;
   logic [10:0] expansions;
 
   // The first nodes expanded are remembered and never expanded again. This
@@ -187,14 +198,15 @@ module seid_table
   logic [5:0] visited_count;
   logic visited_hit;
   logic skip_child;
+  logic child_skipped;
 
-  assign path_index = move_index;
-  assign path_probe = {child_position, 1'b0};
-  assign path_length = move_index;
+  // Outside a search the path ports are zero, so the engine can OR the two
+  // tables' ports instead of muxing them
+  assign path_index = searching ? move_index : '0;
+  assign path_probe = searching ? {child_position, 1'b0} : '0;
+  assign path_length = searching ? move_index : '0;
   assign current_position = path_current[10:1];
   assign previous_position = path_previous[10:1];
-  assign path_way = current_position[9:8];
-  assign parent_way = previous_position[9:8];
 
   // Stash search
   always_comb begin
@@ -214,7 +226,9 @@ module seid_table
     end
   end
 
-  assign hash_input = state == STATE_VICTIM_HASH || state == STATE_PARENT_HASH ? row_read.seid : seid;
+  // A flop set when the row read starts picks the hash input, so the state
+  // decode stays out of the parity trees.
+  assign hash_input = hash_from_row ? row_read.seid : seid;
 
   always_comb begin
     for (int w = 0; w < 4; w++) begin
@@ -222,9 +236,22 @@ module seid_table
     end
   end
 
-  // Candidate child of the node at move_index, or of the probe at the root
-  assign child_way = probe_way + child_offset;
-  assign child_position = {child_way, victim_rows[child_way]};
+  // Candidate child of the node at move_index, or of the probe at the root.
+  // child_position is a flop loaded with the candidate that STATE_CHILD will
+  // test, so the skip compares start from a register.
+  always_comb begin
+    next_offset = child_offset + 2'd1;
+    next_rows = victim_rows;
+    if (state == STATE_DECIDE) begin
+      next_offset = '0;
+      next_rows = hash_rows;
+    end
+    if (state == STATE_STEP) begin
+      next_offset = 2'd1;
+    end
+  end
+
+  assign next_way = (state == STATE_DECIDE ? 2'd0 : probe_way) + next_offset;
   assign child_index = at_root ? 5'd0 : move_index + 5'd1;
 
   always_comb begin
@@ -238,23 +265,18 @@ module seid_table
 
   assign skip_child = visited_hit || (!at_root && path_loop);
 
-  // Path writes: each child taken, then the free row
+  // Path writes: each child tested, then the free row. A child is written
+  // before its skip test is known, so the skip compares stay off the path
+  // register's enables. A skipped child's entry lies beyond the path, and
+  // the next child tested overwrites it. Every probe is written the same
+  // way, and only a free one is taken into the path.
   always_comb begin
-    path_write = 1'b0;
-    path_write_index = child_index;
-    path_write_position = {child_position, 1'b0};
-    case (state)
-      STATE_CHILD: begin
-        path_write = !skip_child && expansions != 11'(MAX_EXPANSIONS);
-      end
-      STATE_PROBE_CHECK: begin
-        path_write = row_read.seid_session == session_t'(SESSION_EMPTY);
-        path_write_index = move_index + 5'd1;
-        path_write_position = {probe_way + probe_offset, victim_rows[probe_way + probe_offset], 1'b0};
-      end
-      default: begin
-      end
-    endcase
+    path_write = child_testing || probe_checking;
+    path_write_index = searching ? child_write_index : '0;
+    path_write_position = searching ? {child_position, 1'b0} : '0;
+    if (probe_checking) begin
+      path_write_position = {ses_way, ses_row, 1'b0};
+    end
   end
 
   // Row data for the port
@@ -297,17 +319,20 @@ module seid_table
         port_write = 1'b1;
       end
       STATE_VICTIM_READ: begin
-        port_start = 1'b1;
-        port_address = current_position;
+        port_start = !child_skipped;
+        port_address = child_position;
       end
       STATE_PROBE: begin
         port_start = 1'b1;
         port_address = {probe_way + probe_offset, victim_rows[probe_way + probe_offset]};
       end
-      STATE_MOVE_READ,
+      STATE_MOVE_READ: begin
+        port_start = 1'b1;
+        port_address = move_source;
+      end
       STATE_PARENT_READ: begin
         port_start = 1'b1;
-        port_address = previous_position;
+        port_address = parent_position;
       end
       default: begin
       end
@@ -321,9 +346,14 @@ module seid_table
     if (!rst_n) begin
       state <= STATE_IDLE;
       finished <= 1'b0;
+      searching <= 1'b0;
+      child_testing <= 1'b0;
+      probe_checking <= 1'b0;
       stash_valid <= '0;
     end else begin
       finished <= 1'b0;
+      child_testing <= 1'b0;
+      probe_checking <= 1'b0;
       case (state)
         STATE_IDLE: begin
           if (lookup_start || insert_start || remove_start) begin
@@ -355,6 +385,7 @@ module seid_table
         STATE_WAIT: begin
           if (port_finished) begin
             state <= resume;
+            probe_checking <= resume == STATE_PROBE_CHECK;
           end
         end
 
@@ -384,6 +415,8 @@ module seid_table
                 modify_resume <= STATE_FINISH;
               end else begin
                 state <= STATE_CHILD;
+                searching <= 1'b1;
+                child_testing <= 1'b1;
               end
             end
           endcase
@@ -400,8 +433,12 @@ module seid_table
         end
 
         STATE_VICTIM_READ: begin
-          state <= STATE_WAIT;
-          resume <= STATE_VICTIM_HASH;
+          if (child_skipped) begin
+            state <= STATE_NEXT;
+          end else begin
+            state <= STATE_WAIT;
+            resume <= STATE_VICTIM_HASH;
+          end
         end
 
         STATE_VICTIM_HASH: begin
@@ -426,6 +463,7 @@ module seid_table
         STATE_STEP: begin
           if (move_index < 5'(MAX_MOVES - 1)) begin
             state <= STATE_CHILD;
+            child_testing <= 1'b1;
           end else begin
             state <= STATE_BACK;
           end
@@ -434,16 +472,15 @@ module seid_table
         STATE_CHILD: begin
           if (expansions == 11'(MAX_EXPANSIONS)) begin
             state <= STATE_STASH;
-          end else if (!skip_child) begin
-            state <= STATE_VICTIM_READ;
           end else begin
-            state <= STATE_NEXT;
+            state <= STATE_VICTIM_READ;
           end
         end
 
         STATE_NEXT: begin
           if (child_offset != 2'd3) begin
             state <= STATE_CHILD;
+            child_testing <= 1'b1;
           end else if (at_root) begin
             state <= STATE_STASH;
           end else begin
@@ -479,7 +516,7 @@ module seid_table
         end
 
         STATE_MOVE_NEXT: begin
-          if (move_index == 5'd1) begin
+          if (move_index == 5'd0) begin
             state <= STATE_MODIFY_READ;
             modify_resume <= STATE_FINISH;
           end else begin
@@ -494,6 +531,7 @@ module seid_table
         default: begin
           state <= STATE_IDLE;
           finished <= 1'b1;
+          searching <= 1'b0;
         end
       endcase
 
@@ -511,11 +549,25 @@ module seid_table
     end
   end
 
+  // Path entries at move_index and the one below, one cycle late. The
+  // states that use these copies (STATE_BACK, STATE_PARENT_READ,
+  // STATE_PARENT_HASH and every STATE_MOVE_READ but the first) follow a cycle
+  // in which move_index and those entries did not change.
+  always_ff @(posedge clk) begin
+    return_way <= current_position[9:8];
+    parent_position <= previous_position;
+  end
+
+  // The first move takes the node being expanded, which is still the child
+  // position
+  assign move_source = first_move ? child_position : parent_position;
+
   // Datapath of the sequencer
   always_ff @(posedge clk) begin
     case (state)
       STATE_IDLE: begin
         if (lookup_start || insert_start || remove_start || record_read_start || record_write_start) begin
+          hash_from_row <= 1'b0;
           scan_way <= '0;
           way_hit <= 1'b0;
           way_empty <= 1'b0;
@@ -576,17 +628,34 @@ module seid_table
         victim_rows <= hash_rows;
         probe_way <= '0;
         child_offset <= '0;
+        child_position <= {next_way, next_rows[next_way]};
+        child_write_index <= '0;
         expansions <= '0;
         visited_count <= '0;
       end
 
+      // The child's skip test is registered in STATE_CHILD and acted on
+      // here, where a skipped child starts no read
+      STATE_VICTIM_READ: begin
+        if (!child_skipped) begin
+          move_index <= child_index;
+          at_root <= 1'b0;
+          child_write_index <= child_write_index + 5'd1;
+          hash_from_row <= 1'b1;
+        end
+      end
+
+      STATE_PARENT_READ: begin
+        hash_from_row <= 1'b1;
+      end
+
       STATE_VICTIM_HASH: begin
         victim_rows <= hashed;
-        probe_way <= path_way;
+        probe_way <= child_position[9:8];
         probe_offset <= 2'd1;
         expansions <= expansions + 11'd1;
         if (visited_count != 6'(VISITED_ENTRIES)) begin
-          visited[visited_count[4:0]] <= current_position;
+          visited[visited_count[4:0]] <= child_position;
           visited_count <= visited_count + 6'd1;
         end
       end
@@ -595,23 +664,26 @@ module seid_table
         probe_offset <= probe_offset + 2'd1;
         if (row_read.seid_session == session_t'(SESSION_EMPTY)) begin
           move_index <= move_index + 5'd1;
+          move_destination <= {ses_way, ses_row};
+          first_move <= 1'b1;
         end
       end
 
       // First child of the node just expanded
       STATE_STEP: begin
         child_offset <= 2'd1;
+        child_position <= {next_way, next_rows[next_way]};
+        child_write_index <= child_index;
       end
 
       STATE_CHILD: begin
-        if (!skip_child) begin
-          move_index <= child_index;
-          at_root <= 1'b0;
-        end
+        child_skipped <= skip_child;
       end
 
       STATE_NEXT: begin
-        child_offset <= child_offset + 2'd1;
+        child_offset <= next_offset;
+        child_position <= {next_way, next_rows[next_way]};
+        child_write_index <= child_index;
       end
 
       // With the node at move_index exhausted, go on with its next sibling.
@@ -622,28 +694,35 @@ module seid_table
           at_root <= 1'b1;
           victim_rows <= hash_rows;
           probe_way <= '0;
-          child_offset <= path_way;
+          child_offset <= return_way;
         end
       end
 
       STATE_PARENT_HASH: begin
         victim_rows <= hashed;
-        probe_way <= parent_way;
-        child_offset <= path_way - parent_way;
+        probe_way <= parent_position[9:8];
+        child_offset <= return_way - parent_position[9:8];
         move_index <= move_index - 5'd1;
       end
 
+      STATE_MOVE_READ: begin
+        first_move <= 1'b0;
+      end
+
+      // Each move's target is the row read by the move before it, or the
+      // free row for the first, so the path register is not read here
       STATE_MOVE_WRITE: begin
-        modify_address <= current_position;
+        modify_address <= move_destination;
         modify_change <= CHANGE_SET_ENTRY;
         modify_seid <= row_read.seid;
         modify_session <= row_read.seid_session;
+        move_destination <= {ses_way, ses_row};
+        move_index <= move_index - 5'd1;
       end
 
       STATE_MOVE_NEXT: begin
-        move_index <= move_index - 5'd1;
-        if (move_index == 5'd1) begin
-          modify_address <= path_first[10:1];
+        if (move_index == 5'd0) begin
+          modify_address <= move_destination;
           modify_seid <= seid;
           modify_session <= session;
         end
