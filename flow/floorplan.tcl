@@ -142,6 +142,21 @@ set sensor [lindex [macros_of thermal_droop_sensor *] 0]
 set sensor_size [expr {[[$sensor getMaster] getWidth] / double($dbu)}]
 set sensor_x [expr {round((($rule_west + $rule_east) / 2.0 - $sensor_size / 2.0) / 0.192) * 0.192}]
 set sensor_y [expr {round((($south_top + $far_y) / 2.0 - $sensor_size / 2.0) / 0.192) * 0.192}]
+
+# VDDA clear of the core's M8 and M9 pairs
+# The power grid draws the VDDA strap, 1.6 um wide, over the sensor's pin 10 um into it, and
+# it must keep 0.5 um from the VSS and VDD straps, which pdngen lays 5.2 to 9.2 um into every
+# 25 um of the core. So the sensor steps along by 0.192 um until the strap's centre lies 10.5
+# to 28.9 um into that pattern.
+proc vdda_clear {x} {
+  set offset [expr {fmod($x + 10.0 - $::core_lx, 25.0)}]
+  return [expr {$offset >= 10.5 || $offset <= 3.9}]
+}
+set centred_x $sensor_x
+for {set step 1} {![vdda_clear $sensor_x]} {incr step} {
+  set sign [expr {$step % 2 ? 1 : -1}]
+  set sensor_x [expr {$centred_x + $sign * (($step + 1) / 2) * 0.192}]
+}
 place_macro -macro_name [$sensor getName] -location [list $sensor_x $sensor_y] -orientation R0
 keep_out [expr {$sensor_x - $sensor_halo}] [expr {$sensor_y - $sensor_halo}] \
   [expr {$sensor_x + $sensor_size + $sensor_halo}] [expr {$sensor_y + $sensor_size + $sensor_halo}]
