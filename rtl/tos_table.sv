@@ -37,31 +37,12 @@ module tos_table
   logic compared;
   logic [7:0] probe_value;
   logic [7:0] probe_mask;
-  logic [TOS_CLASSES-1:0] match;
-  logic [TOS_CLASSES-1:0] unused;
 
-  // Match and free search
+  // Match and free search, registered with their encoders
   logic found;
   logic [3:0] found_class;
   logic has_free;
   logic [3:0] free_class;
-
-  always_comb begin
-    found = 1'b0;
-    found_class = '0;
-    has_free = 1'b0;
-    free_class = '0;
-    for (int c = TOS_CLASSES - 1; c >= 0; c--) begin
-      if (match[c]) begin
-        found = 1'b1;
-        found_class = 4'(c);
-      end
-      if (unused[c]) begin
-        has_free = 1'b1;
-        free_class = 4'(c);
-      end
-    end
-  end
 
   // A class with a release still listed keeps a nonzero count until it is applied
   always_ff @(posedge clk) begin
@@ -69,9 +50,19 @@ module tos_table
       probe_value <= value & mask;
       probe_mask <= mask;
     end
-    for (int c = 0; c < TOS_CLASSES; c++) begin
-      match[c] <= refcount[c] != 12'd0 && tos_value[c] == probe_value && tos_mask[c] == probe_mask;
-      unused[c] <= refcount[c] == 12'd0;
+    found <= 1'b0;
+    found_class <= '0;
+    has_free <= 1'b0;
+    free_class <= '0;
+    for (int c = TOS_CLASSES - 1; c >= 0; c--) begin
+      if (refcount[c] != 12'd0 && tos_value[c] == probe_value && tos_mask[c] == probe_mask) begin
+        found <= 1'b1;
+        found_class <= 4'(c);
+      end
+      if (refcount[c] == 12'd0) begin
+        has_free <= 1'b1;
+        free_class <= 4'(c);
+      end
     end
   end
 

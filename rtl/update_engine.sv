@@ -239,6 +239,7 @@ module update_engine
     STATE_ANALYZE,
     STATE_ANALYZE_FAR,
     STATE_ANALYZE_FAR_SET,
+    STATE_ANALYZE_RANK,
     STATE_ANALYZE_BIND,
     STATE_ANALYZE_KEY,
     STATE_ANALYZE_KEY_COMPARE,
@@ -807,19 +808,34 @@ module update_engine
     end
   end
 
-  // Compares against the working tables, one set each, registered. A rule
-  // is ahead of the cursor's rule by precedence, then by arrival.
+  // The FAR ID to look up is registered from the read data in the cycle
+  // that ends the read, so the compare starts from a flop. The field is
+  // chosen by analysis_read, set when the read is issued.
+  logic analysis_read;
   logic [31:0] far_probe;
 
-  assign far_probe = state == STATE_ANALYZE_FAR ? read_main.far_id : read_far_id;
+  always_ff @(posedge clk) begin
+    far_probe <= analysis_read ? read_main.far_id : read_far_id;
+  end
 
+  // The cursor's rule is registered before the rank compares, so a rank is
+  // ready two cycles after the cursor moves
+  logic [31:0] pivot_precedence;
+  logic [ENTRY_BITS:0] pivot_order;
+
+  always_ff @(posedge clk) begin
+    pivot_precedence <= list[cursor[ENTRY_BITS-1:0]].precedence;
+    pivot_order <= {!list[cursor[ENTRY_BITS-1:0]].has_old, list[cursor[ENTRY_BITS-1:0]].arrival};
+  end
+
+  // Compares against the working tables, one set each, registered. A rule
+  // is ahead of the cursor's rule by precedence, then by arrival.
   always_ff @(posedge clk) begin
     for (int i = 0; i < LIST_ENTRIES; i++) begin
       id_match[i] <= live[i] && list[i].pdr_id == read_pdr_id;
       ahead[i] <= live[i] &&
-                  (list[i].precedence < list[cursor[ENTRY_BITS-1:0]].precedence ||
-                   (list[i].precedence == list[cursor[ENTRY_BITS-1:0]].precedence &&
-                    {!list[i].has_old, list[i].arrival} < {!list[cursor[ENTRY_BITS-1:0]].has_old, list[cursor[ENTRY_BITS-1:0]].arrival}));
+                  (list[i].precedence < pivot_precedence ||
+                   (list[i].precedence == pivot_precedence && {!list[i].has_old, list[i].arrival} < pivot_order));
     end
     for (int j = 0; j < FAR_ENTRIES; j++) begin
       far_match[j] <= far_live[j] && fars[j].far_id == far_probe;
@@ -1149,11 +1165,12 @@ module update_engine
     end
   end
 
-  // One rule and one FAR of the working tables are written a cycle
+  // One rule of the working list is written a cycle. Every entry builds its
+  // own update, so the write needs no indexed read of the list.
   logic list_write;
   logic [ENTRY_BITS-1:0] list_target;
-  list_entry_t list_update;
-  logic update_fresh;
+  list_entry_t [LIST_ENTRIES-1:0] list_next;
+  logic [LIST_ENTRIES-1:0] fresh_next;
 
   always_comb begin
     list_write = 1'b0;
@@ -1167,194 +1184,232 @@ module update_engine
     end else if (state == STATE_ANALYZE_FAR_SET || state == STATE_ANALYZE_KEY) begin
       list_target = cursor[ENTRY_BITS-1:0];
     end
-    list_update = list[list_target];
-    update_fresh = list_fresh[list_target];
     case (state)
-      STATE_LOAD_ENTRY: begin
+      STATE_LOAD_ENTRY,
+      STATE_ANALYZE_FAR_SET,
+      STATE_ANALYZE_KEY: begin
         list_write = 1'b1;
-        list_update = '0;
-        update_fresh = 1'b0;
-        list_update.precedence = pdr_read_record.precedence;
-        list_update.pdr_id = pdr_read_record.pdr_id;
-        list_update.has_old = 1'b1;
-        list_update.old_index = walk_current;
-        list_update.has_teid = pdr_read_record.has_teid;
-        list_update.teid = pdr_read_record.teid;
-        list_update.has_ue = pdr_read_record.has_ue;
-        list_update.far_known = loaded_far_known;
-        list_update.far_index = loaded_far_index;
-        list_update.old_has_tos = pdr_read_record.has_tos;
-        list_update.old_tos_class = pdr_read_record.tos_class;
-        list_update.arrival = list_count[ENTRY_BITS-1:0];
       end
-
       STATE_OP_APPLY: begin
         case (operation_read.kind)
-          OP_PDR_MAIN: begin
-            if (!read_main.update) begin
-              list_write = !id_hit && list_room;
-              list_update = '0;
-              list_update.old_index = list[list_target].old_index;
-              list_update.arrival = created_order;
-              list_update.precedence = read_main.precedence;
-              list_update.pdr_id = read_main.pdr_id;
-            end else begin
-              list_write = id_hit;
-              if (read_main.has_precedence) begin
-                list_update.precedence = read_main.precedence;
-              end
-            end
-            list_update.has_main = 1'b1;
-            list_update.main_op = walk_current;
-            // A new FAR ID is bound in the analysis
-            if (read_main.has_far_id) begin
-              list_update.far_known = 1'b0;
-            end
-            update_fresh = 1'b1;
-          end
-          OP_PDR_MATCH: begin
-            list_write = current_valid;
-            list_update.has_match = 1'b1;
-            list_update.match_op = walk_current;
-            update_fresh = 1'b1;
-            list_update.has_teid = read_match.has_teid && !read_match.choose_teid;
-            list_update.teid = read_match.teid;
-            list_update.teid_owed = read_match.has_teid && read_match.choose_teid;
-            list_update.has_ue = 1'b0;
-            list_update.second_ue = 1'b0;
-            list_update.ue_owed = read_match.has_ue && read_match.choose_ue;
-            list_update.ue_given = read_match.has_ue && !read_match.choose_ue;
-            list_update.ue_old = read_match.ue_ipv4 == old_ue;
-            list_update.ue_first = !first_ue_valid || read_match.ue_ipv4 == first_ue;
-          end
-          OP_REMOVE_PDR: begin
-            list_write = id_hit;
-            list_update.removed = 1'b1;
-          end
+          OP_PDR_MAIN: list_write = read_main.update ? id_hit : !id_hit && list_room;
+          OP_PDR_MATCH: list_write = current_valid;
+          OP_REMOVE_PDR: list_write = id_hit;
           default: begin
           end
         endcase
       end
-
       STATE_CREATED_APPLY: begin
         list_write = id_hit;
-        update_fresh = 1'b1;
-        if (read_created.has_teid) begin
-          list_update.has_teid = 1'b1;
-          list_update.teid = read_created.teid;
-          list_update.teid_owed = 1'b0;
-        end
-        if (read_created.has_ue && list[list_target].ue_owed) begin
-          list_update.ue_owed = 1'b0;
-          list_update.ue_given = 1'b1;
-          list_update.ue_old = read_created.ue_ipv4 == old_ue;
-          list_update.ue_first = !first_ue_valid || read_created.ue_ipv4 == first_ue;
-        end
       end
-
-      STATE_ANALYZE_FAR_SET: begin
-        list_write = 1'b1;
-        list_update.far_known = far_hit || far_room;
-        list_update.far_index = far_hit ? far_hit_index : far_free;
-      end
-
-      STATE_ANALYZE_KEY: begin
-        list_write = 1'b1;
-        list_update.rank = ahead_count[ENTRY_BITS-1:0];
-        if (list[list_target].has_match) begin
-          list_update.has_ue = list[list_target].ue_given && (keep_ue ? list[list_target].ue_old : list[list_target].ue_first);
-          list_update.second_ue = list[list_target].ue_given && !list_update.has_ue;
-        end
-      end
-
       default: begin
       end
     endcase
-  end
 
-  logic far_entry_write;
-  logic [FAR_BITS-1:0] far_target;
-  far_entry_t far_update;
+    for (int i = 0; i < LIST_ENTRIES; i++) begin
+      list_next[i] = list[i];
+      fresh_next[i] = list_fresh[i];
+      case (state)
+        STATE_LOAD_ENTRY: begin
+          list_next[i] = '0;
+          fresh_next[i] = 1'b0;
+          list_next[i].precedence = pdr_read_record.precedence;
+          list_next[i].pdr_id = pdr_read_record.pdr_id;
+          list_next[i].has_old = 1'b1;
+          list_next[i].old_index = walk_current;
+          list_next[i].has_teid = pdr_read_record.has_teid;
+          list_next[i].teid = pdr_read_record.teid;
+          list_next[i].has_ue = pdr_read_record.has_ue;
+          list_next[i].far_known = loaded_far_known;
+          list_next[i].far_index = loaded_far_index;
+          list_next[i].old_has_tos = pdr_read_record.has_tos;
+          list_next[i].old_tos_class = pdr_read_record.tos_class;
+          list_next[i].arrival = list_count[ENTRY_BITS-1:0];
+        end
 
-  always_comb begin
-    far_entry_write = 1'b0;
-    far_target = far_hit_index;
-    if (state == STATE_SCAN_CHECK) begin
-      far_target = far_count[FAR_BITS-1:0];
-    end else if (state == STATE_OP_APPLY && operation_read.kind == OP_FAR && !read_far.update && !far_hit) begin
-      far_target = far_free;
-    end else if (state == STATE_ANALYZE_FAR_SET && !far_hit) begin
-      far_target = far_free;
-    end else if (state == STATE_FAR_TAKEN) begin
-      far_target = cursor[FAR_BITS-1:0];
-    end
-    far_update = fars[far_target];
-    case (state)
-      STATE_SCAN_CHECK: begin
-        far_entry_write = far_read_record.valid && far_read_record.session == commit_session && far_count != 5'(FAR_ENTRIES);
-        far_update = '0;
-        far_update.far_id = far_read_record.far_id;
-        far_update.has_old = 1'b1;
-        far_update.old_slot = scan_slot;
-        far_update.slot = scan_slot;
-        far_update.removed = commit_procedure == PROCEDURE_DELETION;
-        far_update.absent = far_read_record.absent;
-      end
+        STATE_OP_APPLY: begin
+          case (operation_read.kind)
+            OP_PDR_MAIN: begin
+              if (!read_main.update) begin
+                list_next[i] = '0;
+                list_next[i].old_index = list[i].old_index;
+                list_next[i].arrival = created_order;
+                list_next[i].precedence = read_main.precedence;
+                list_next[i].pdr_id = read_main.pdr_id;
+              end else begin
+                if (read_main.has_precedence) begin
+                  list_next[i].precedence = read_main.precedence;
+                end
+              end
+              list_next[i].has_main = 1'b1;
+              list_next[i].main_op = walk_current;
+              // A new FAR ID is bound in the analysis
+              if (read_main.has_far_id) begin
+                list_next[i].far_known = 1'b0;
+              end
+              fresh_next[i] = 1'b1;
+            end
+            OP_PDR_MATCH: begin
+              list_next[i].has_match = 1'b1;
+              list_next[i].match_op = walk_current;
+              fresh_next[i] = 1'b1;
+              list_next[i].has_teid = read_match.has_teid && !read_match.choose_teid;
+              list_next[i].teid = read_match.teid;
+              list_next[i].teid_owed = read_match.has_teid && read_match.choose_teid;
+              list_next[i].has_ue = 1'b0;
+              list_next[i].second_ue = 1'b0;
+              list_next[i].ue_owed = read_match.has_ue && read_match.choose_ue;
+              list_next[i].ue_given = read_match.has_ue && !read_match.choose_ue;
+              list_next[i].ue_old = read_match.ue_ipv4 == old_ue;
+              list_next[i].ue_first = !first_ue_valid || read_match.ue_ipv4 == first_ue;
+            end
+            OP_REMOVE_PDR: begin
+              list_next[i].removed = 1'b1;
+            end
+            default: begin
+            end
+          endcase
+        end
 
-      STATE_OP_APPLY: begin
-        if (operation_read.kind == OP_FAR && !read_far.update && far_hit) begin
-          far_entry_write = fars[far_target].absent;
-          far_update.absent = 1'b0;
-          far_update.rebind = 1'b1;
-          far_update.has_op = 1'b1;
-          far_update.op_index = walk_current;
-        end else if (operation_read.kind == OP_FAR && !read_far.update) begin
-          far_entry_write = far_room;
-          far_update = '0;
-          far_update.old_slot = fars[far_target].old_slot;
-          far_update.release_old = 5'(far_target) < far_count &&
-                                   ((fars[far_target].has_old && fars[far_target].removed) || fars[far_target].release_old);
-          far_update.far_id = read_far.far_id;
-          far_update.has_op = 1'b1;
-          far_update.op_index = walk_current;
-        end else if (operation_read.kind == OP_FAR) begin
-          far_entry_write = far_hit && !fars[far_target].absent;
-          far_update.has_op = 1'b1;
-          far_update.op_index = walk_current;
-        end else if (operation_read.kind == OP_REMOVE_FAR) begin
-          // A FAR that rules still name stays as an absent row
-          far_entry_write = far_hit && !fars[far_target].absent;
-          if (referenced[far_target]) begin
-            far_update.absent = 1'b1;
-            far_update.rebind = 1'b1;
-            far_update.has_op = 1'b1;
-            far_update.op_index = walk_current;
-          end else begin
-            far_update.removed = 1'b1;
+        STATE_CREATED_APPLY: begin
+          fresh_next[i] = 1'b1;
+          if (read_created.has_teid) begin
+            list_next[i].has_teid = 1'b1;
+            list_next[i].teid = read_created.teid;
+            list_next[i].teid_owed = 1'b0;
+          end
+          if (read_created.has_ue && list[i].ue_owed) begin
+            list_next[i].ue_owed = 1'b0;
+            list_next[i].ue_given = 1'b1;
+            list_next[i].ue_old = read_created.ue_ipv4 == old_ue;
+            list_next[i].ue_first = !first_ue_valid || read_created.ue_ipv4 == first_ue;
           end
         end
+
+        STATE_ANALYZE_FAR_SET: begin
+          list_next[i].far_known = far_hit || far_room;
+          list_next[i].far_index = far_hit ? far_hit_index : far_free;
+        end
+
+        STATE_ANALYZE_KEY: begin
+          list_next[i].rank = ahead_count[ENTRY_BITS-1:0];
+          if (list[i].has_match) begin
+            list_next[i].has_ue = list[i].ue_given && (keep_ue ? list[i].ue_old : list[i].ue_first);
+            list_next[i].second_ue = list[i].ue_given && !list_next[i].has_ue;
+          end
+        end
+
+        default: begin
+        end
+      endcase
+    end
+  end
+
+  // FAR table writes. Each entry is picked by a one-hot select and builds
+  // its update from its own fields, so no indexed read of the table sits in
+  // front of the write. The lowest match and the lowest free entry are taken.
+  logic [FAR_ENTRIES-1:0] far_hit_select;
+  logic [FAR_ENTRIES-1:0] far_free_select;
+  logic [FAR_ENTRIES-1:0] far_absent;
+
+  always_comb begin
+    for (int j = 0; j < FAR_ENTRIES; j++) begin
+      far_hit_select[j] = far_match[j];
+      far_free_select[j] = !far_live[j];
+      for (int k = 0; k < j; k++) begin
+        far_hit_select[j] = far_hit_select[j] && !far_match[k];
+        far_free_select[j] = far_free_select[j] && far_live[k];
+      end
+      far_absent[j] = fars[j].absent;
+    end
+  end
+
+  // Write cases, at most one a cycle
+  logic far_scan_take;
+  logic far_create;
+  logic far_modify;
+  logic far_remove;
+  logic far_absent_set;
+  logic far_slot_take;
+  logic far_absent_drop;
+  far_entry_t far_scanned;
+  far_entry_t far_fresh;
+
+  always_comb begin
+    far_scan_take = state == STATE_SCAN_CHECK && far_read_record.valid && far_read_record.session == commit_session &&
+                    far_count != 5'(FAR_ENTRIES);
+    far_create = state == STATE_OP_APPLY && operation_read.kind == OP_FAR && !read_far.update;
+    far_modify = state == STATE_OP_APPLY && operation_read.kind == OP_FAR && read_far.update;
+    far_remove = state == STATE_OP_APPLY && operation_read.kind == OP_REMOVE_FAR;
+    far_absent_set = state == STATE_ANALYZE_FAR_SET && !far_hit;
+    far_slot_take = state == STATE_FAR_TAKEN;
+    far_absent_drop = state == STATE_CREATED && walk_remaining == 12'd0;
+
+    far_scanned = '0;
+    far_scanned.far_id = far_read_record.far_id;
+    far_scanned.has_old = 1'b1;
+    far_scanned.old_slot = scan_slot;
+    far_scanned.slot = scan_slot;
+    far_scanned.removed = commit_procedure == PROCEDURE_DELETION;
+    far_scanned.absent = far_read_record.absent;
+
+    // A Create FAR, or an absent FAR named by a rule of the analysis
+    far_fresh = '0;
+    far_fresh.far_id = analysis_read ? read_main.far_id : read_far.far_id;
+    far_fresh.has_op = 1'b1;
+    far_fresh.op_index = analysis_read ? list[cursor[ENTRY_BITS-1:0]].main_op : walk_current;
+    far_fresh.absent = analysis_read;
+  end
+
+  always_ff @(posedge clk) begin
+    for (int j = 0; j < FAR_ENTRIES; j++) begin
+      if (far_scan_take && far_count[FAR_BITS-1:0] == FAR_BITS'(j)) begin
+        fars[j] <= far_scanned;
       end
 
-      STATE_ANALYZE_FAR_SET: begin
-        far_entry_write = !far_hit && far_room;
-        far_update = '0;
-        far_update.old_slot = fars[far_target].old_slot;
-        far_update.release_old = 5'(far_target) < far_count &&
-                                 ((fars[far_target].has_old && fars[far_target].removed) || fars[far_target].release_old);
-        far_update.far_id = read_main.far_id;
-        far_update.has_op = 1'b1;
-        far_update.op_index = list[cursor[ENTRY_BITS-1:0]].main_op;
-        far_update.absent = 1'b1;
+      // A new entry may reuse a removed one, whose old slot is still owed
+      if (((far_create && !far_hit) || far_absent_set) && far_free_select[j]) begin
+        fars[j] <= far_fresh;
+        fars[j].old_slot <= fars[j].old_slot;
+        fars[j].release_old <= j < int'(far_count) && ((fars[j].has_old && fars[j].removed) || fars[j].release_old);
       end
 
-      STATE_FAR_TAKEN: begin
-        far_entry_write = 1'b1;
-        far_update.slot = free_far_head;
+      // A Create FAR of an absent ID makes it held
+      if (far_create && far_hit_select[j] && fars[j].absent) begin
+        fars[j].absent <= 1'b0;
+        fars[j].rebind <= 1'b1;
+        fars[j].has_op <= 1'b1;
+        fars[j].op_index <= walk_current;
       end
 
-      default: begin
+      if (far_modify && far_hit_select[j] && !fars[j].absent) begin
+        fars[j].has_op <= 1'b1;
+        fars[j].op_index <= walk_current;
       end
-    endcase
+
+      // A FAR that rules still name stays as an absent row
+      if (far_remove && far_hit_select[j] && !fars[j].absent) begin
+        if (referenced[j]) begin
+          fars[j].absent <= 1'b1;
+          fars[j].rebind <= 1'b1;
+          fars[j].has_op <= 1'b1;
+          fars[j].op_index <= walk_current;
+        end else begin
+          fars[j].removed <= 1'b1;
+        end
+      end
+
+      if (far_slot_take && cursor[FAR_BITS-1:0] == FAR_BITS'(j)) begin
+        fars[j].slot <= free_far_head;
+      end
+
+      // Absent FARs that no rule names are dropped before the analysis looks
+      // up the rules' FAR IDs, so the absent entries never outnumber the rules
+      // and the table has room for each one that the analysis adds.
+      if (far_absent_drop && far_live[j] && fars[j].absent && !referenced[j]) begin
+        fars[j].removed <= 1'b1;
+      end
+    end
   end
 
   // Rules to copy because their FAR moves, or their successor changes
@@ -1372,13 +1427,15 @@ module update_engine
   logic far_drop;
   logic arrival_drop;
 
-  assign far_drop = state == STATE_OP_APPLY && operation_read.kind == OP_REMOVE_FAR && far_hit && !fars[far_hit_index].absent;
+  assign far_drop = far_remove && |(far_hit_select & ~far_absent);
   assign arrival_drop = state == STATE_OP_APPLY && operation_read.kind == OP_REMOVE_PDR && id_hit && !list[id_index].has_old;
 
   always_ff @(posedge clk) begin
-    if (list_write) begin
-      list[list_target] <= list_update;
-      list_fresh[list_target] <= update_fresh;
+    for (int i = 0; i < LIST_ENTRIES; i++) begin
+      if (list_write && list_target == ENTRY_BITS'(i)) begin
+        list[i] <= list_next[i];
+        list_fresh[i] <= fresh_next[i];
+      end
     end
     for (int i = 0; i < LIST_ENTRIES; i++) begin
       if (far_drop && list[i].far_known && list[i].far_index == far_hit_index) begin
@@ -1390,19 +1447,6 @@ module update_engine
     end
     if (state == STATE_ANALYZE_FRESH) begin
       list_fresh <= list_fresh | copy_marks;
-    end
-    if (far_entry_write) begin
-      fars[far_target] <= far_update;
-    end
-    // Absent FARs that no rule names are dropped before the analysis looks
-    // up the rules' FAR IDs, so the absent entries never outnumber the rules
-    // and the table has room for each one that the analysis adds.
-    if (state == STATE_CREATED && walk_remaining == 12'd0) begin
-      for (int j = 0; j < FAR_ENTRIES; j++) begin
-        if (far_live[j] && fars[j].absent && !referenced[j]) begin
-          fars[j].removed <= 1'b1;
-        end
-      end
     end
   end
 
@@ -2135,6 +2179,7 @@ module update_engine
             pdr_write <= 1'b0;
             pdr_address <= walk_index;
             walk_current <= walk_index;
+            analysis_read <= 1'b0;
             resume <= STATE_OP_COMPARE;
             state <= STATE_PDR_WAIT;
           end else if (removal_pass) begin
@@ -2219,7 +2264,7 @@ module update_engine
             OP_FAR: begin
               current_valid <= 1'b0;
               if (!read_far.update) begin
-                if (far_hit && !fars[far_hit_index].absent) begin
+                if (|(far_hit_select & ~far_absent)) begin
                   count[COUNT_RETRANSMISSIONS] <= 1'b1;
                   emit_kind <= EVENT_RETRANSMISSION;
                   emit_detail <= read_far.far_id[15:0];
@@ -2281,11 +2326,16 @@ module update_engine
             pdr_start <= 1'b1;
             pdr_write <= 1'b0;
             pdr_address <= list[cursor[ENTRY_BITS-1:0]].main_op;
+            analysis_read <= 1'b1;
             resume <= STATE_ANALYZE_FAR;
             state <= STATE_PDR_WAIT;
           end else begin
-            state <= STATE_ANALYZE_KEY;
+            state <= STATE_ANALYZE_RANK;
           end
+        end
+
+        STATE_ANALYZE_RANK: begin
+          state <= STATE_ANALYZE_KEY;
         end
 
         STATE_ANALYZE_FAR: begin
