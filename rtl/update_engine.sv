@@ -199,6 +199,7 @@ module update_engine
     STATE_REQUEST_CHECK,
     STATE_REQUEST_RECORD,
     STATE_REQUEST_MEMORY,
+    STATE_REQUEST_REPEATED,
     STATE_REQUEST_STORE,
     STATE_STORE_WRITE,
     STATE_RESPONSE_SEARCHED,
@@ -724,7 +725,10 @@ module update_engine
   assign remembered = {remembered_high, memory_low};
   assign remembered_lag = newest_sequence - remembered;
   assign remembered_lead = remembered - message_sequence;
-  assign repeated = remembered_lag[23:22] == 2'b00 && !remembered_lead[23];
+  // Registered, and read a cycle after the spare record arrives
+  always_ff @(posedge clk) begin
+    repeated <= remembered_lag[23:22] == 2'b00 && !remembered_lead[23];
+  end
   assign newest_lead = message.sequence_number - newest_sequence;
 
   // No record left for the request being staged
@@ -826,6 +830,19 @@ module update_engine
   always_ff @(posedge clk) begin
     pivot_precedence <= list[cursor[ENTRY_BITS-1:0]].precedence;
     pivot_order <= {!list[cursor[ENTRY_BITS-1:0]].has_old, list[cursor[ENTRY_BITS-1:0]].arrival};
+  end
+
+  // UE address compares of the read data, registered the same way
+  logic match_ue_old;
+  logic match_ue_first;
+  logic created_ue_old;
+  logic created_ue_first;
+
+  always_ff @(posedge clk) begin
+    match_ue_old <= read_match.ue_ipv4 == old_ue;
+    match_ue_first <= read_match.ue_ipv4 == first_ue;
+    created_ue_old <= read_created.ue_ipv4 == old_ue;
+    created_ue_first <= read_created.ue_ipv4 == first_ue;
   end
 
   // Compares against the working tables, one set each, registered. A rule
@@ -1165,6 +1182,47 @@ module update_engine
     end
   end
 
+  // Registered decodes of the states that write the working tables. Each is
+  // set on the transition into its state, so the wide table writes don't hang
+  // on the decode of the state register. The assertions hold them to the state.
+  logic other_pass;
+  logic scan_checking;
+  logic loading;
+  logic applying;
+  logic created_applying;
+  logic far_setting;
+  logic ranking;
+
+  assign other_pass = commit_procedure == PROCEDURE_MODIFICATION &&
+                      (operation_read.kind == OP_REMOVE_PDR || operation_read.kind == OP_REMOVE_FAR) != removal_pass;
+
+  always_ff @(posedge clk) begin
+    scan_checking <= rst_n && state == STATE_FAR_WAIT && far_finished && resume == STATE_SCAN_CHECK;
+    loading <= rst_n && state == STATE_PDR_WAIT && pdr_finished && resume == STATE_LOAD_ENTRY;
+    applying <= rst_n && state == STATE_OP_COMPARE && !other_pass;
+    created_applying <= rst_n && state == STATE_CREATED_COMPARE;
+    far_setting <= rst_n && state == STATE_ANALYZE_FAR && read_main.has_far_id;
+    ranking <= rst_n && ((state == STATE_ANALYZE_FAR && !read_main.has_far_id) || state == STATE_ANALYZE_FAR_SET ||
+                         state == STATE_ANALYZE_RANK);
+  end
+
+  // Checked from the first reset on, since a power-up state is arbitrary
+  logic decodes_checked = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      decodes_checked <= 1'b1;
+    end
+    if (rst_n && decodes_checked) begin
+      assert (scan_checking == (state == STATE_SCAN_CHECK));
+      assert (loading == (state == STATE_LOAD_ENTRY));
+      assert (applying == (state == STATE_OP_APPLY));
+      assert (created_applying == (state == STATE_CREATED_APPLY));
+      assert (far_setting == (state == STATE_ANALYZE_FAR_SET));
+      assert (ranking == (state == STATE_ANALYZE_KEY));
+    end
+  end
+
   // One rule of the working list is written a cycle. Every entry builds its
   // own update, so the write needs no indexed read of the list.
   logic list_write;
@@ -1175,22 +1233,22 @@ module update_engine
   always_comb begin
     list_write = 1'b0;
     list_target = id_index;
-    if (state == STATE_LOAD_ENTRY) begin
+    if (loading) begin
       list_target = list_count[ENTRY_BITS-1:0];
-    end else if (state == STATE_OP_APPLY && operation_read.kind == OP_PDR_MAIN && !read_main.update) begin
+    end else if (applying && operation_read.kind == OP_PDR_MAIN && !read_main.update) begin
       list_target = list_free;
-    end else if (state == STATE_OP_APPLY && operation_read.kind == OP_PDR_MATCH) begin
+    end else if (applying && operation_read.kind == OP_PDR_MATCH) begin
       list_target = current_index;
-    end else if (state == STATE_ANALYZE_FAR_SET || state == STATE_ANALYZE_KEY) begin
+    end else if (far_setting || ranking) begin
       list_target = cursor[ENTRY_BITS-1:0];
     end
-    case (state)
-      STATE_LOAD_ENTRY,
-      STATE_ANALYZE_FAR_SET,
-      STATE_ANALYZE_KEY: begin
+    case (1'b1)
+      loading,
+      far_setting,
+      ranking: begin
         list_write = 1'b1;
       end
-      STATE_OP_APPLY: begin
+      applying: begin
         case (operation_read.kind)
           OP_PDR_MAIN: list_write = read_main.update ? id_hit : !id_hit && list_room;
           OP_PDR_MATCH: list_write = current_valid;
@@ -1199,7 +1257,7 @@ module update_engine
           end
         endcase
       end
-      STATE_CREATED_APPLY: begin
+      created_applying: begin
         list_write = id_hit;
       end
       default: begin
@@ -1209,8 +1267,8 @@ module update_engine
     for (int i = 0; i < LIST_ENTRIES; i++) begin
       list_next[i] = list[i];
       fresh_next[i] = list_fresh[i];
-      case (state)
-        STATE_LOAD_ENTRY: begin
+      case (1'b1)
+        loading: begin
           list_next[i] = '0;
           fresh_next[i] = 1'b0;
           list_next[i].precedence = pdr_read_record.precedence;
@@ -1227,7 +1285,7 @@ module update_engine
           list_next[i].arrival = list_count[ENTRY_BITS-1:0];
         end
 
-        STATE_OP_APPLY: begin
+        applying: begin
           case (operation_read.kind)
             OP_PDR_MAIN: begin
               if (!read_main.update) begin
@@ -1260,8 +1318,8 @@ module update_engine
               list_next[i].second_ue = 1'b0;
               list_next[i].ue_owed = read_match.has_ue && read_match.choose_ue;
               list_next[i].ue_given = read_match.has_ue && !read_match.choose_ue;
-              list_next[i].ue_old = read_match.ue_ipv4 == old_ue;
-              list_next[i].ue_first = !first_ue_valid || read_match.ue_ipv4 == first_ue;
+              list_next[i].ue_old = match_ue_old;
+              list_next[i].ue_first = !first_ue_valid || match_ue_first;
             end
             OP_REMOVE_PDR: begin
               list_next[i].removed = 1'b1;
@@ -1271,7 +1329,7 @@ module update_engine
           endcase
         end
 
-        STATE_CREATED_APPLY: begin
+        created_applying: begin
           fresh_next[i] = 1'b1;
           if (read_created.has_teid) begin
             list_next[i].has_teid = 1'b1;
@@ -1281,17 +1339,17 @@ module update_engine
           if (read_created.has_ue && list[i].ue_owed) begin
             list_next[i].ue_owed = 1'b0;
             list_next[i].ue_given = 1'b1;
-            list_next[i].ue_old = read_created.ue_ipv4 == old_ue;
-            list_next[i].ue_first = !first_ue_valid || read_created.ue_ipv4 == first_ue;
+            list_next[i].ue_old = created_ue_old;
+            list_next[i].ue_first = !first_ue_valid || created_ue_first;
           end
         end
 
-        STATE_ANALYZE_FAR_SET: begin
+        far_setting: begin
           list_next[i].far_known = far_hit || far_room;
           list_next[i].far_index = far_hit ? far_hit_index : far_free;
         end
 
-        STATE_ANALYZE_KEY: begin
+        ranking: begin
           list_next[i].rank = ahead_count[ENTRY_BITS-1:0];
           if (list[i].has_match) begin
             list_next[i].has_ue = list[i].ue_given && (keep_ue ? list[i].ue_old : list[i].ue_first);
@@ -1336,12 +1394,12 @@ module update_engine
   far_entry_t far_fresh;
 
   always_comb begin
-    far_scan_take = state == STATE_SCAN_CHECK && far_read_record.valid && far_read_record.session == commit_session &&
+    far_scan_take = scan_checking && far_read_record.valid && far_read_record.session == commit_session &&
                     far_count != 5'(FAR_ENTRIES);
-    far_create = state == STATE_OP_APPLY && operation_read.kind == OP_FAR && !read_far.update;
-    far_modify = state == STATE_OP_APPLY && operation_read.kind == OP_FAR && read_far.update;
-    far_remove = state == STATE_OP_APPLY && operation_read.kind == OP_REMOVE_FAR;
-    far_absent_set = state == STATE_ANALYZE_FAR_SET && !far_hit;
+    far_create = applying && operation_read.kind == OP_FAR && !read_far.update;
+    far_modify = applying && operation_read.kind == OP_FAR && read_far.update;
+    far_remove = applying && operation_read.kind == OP_REMOVE_FAR;
+    far_absent_set = far_setting && !far_hit;
     far_slot_take = state == STATE_FAR_TAKEN;
     far_absent_drop = state == STATE_CREATED && walk_remaining == 12'd0;
 
@@ -1428,7 +1486,7 @@ module update_engine
   logic arrival_drop;
 
   assign far_drop = far_remove && |(far_hit_select & ~far_absent);
-  assign arrival_drop = state == STATE_OP_APPLY && operation_read.kind == OP_REMOVE_PDR && id_hit && !list[id_index].has_old;
+  assign arrival_drop = applying && operation_read.kind == OP_REMOVE_PDR && id_hit && !list[id_index].has_old;
 
   always_ff @(posedge clk) begin
     for (int i = 0; i < LIST_ENTRIES; i++) begin
@@ -1770,6 +1828,10 @@ module update_engine
         end
 
         STATE_REQUEST_MEMORY: begin
+          state <= STATE_REQUEST_REPEATED;
+        end
+
+        STATE_REQUEST_REPEATED: begin
           state <= STATE_REQUEST_STORE;
           if (repeated) begin
             count[COUNT_RETRANSMISSIONS] <= 1'b1;
@@ -2197,8 +2259,7 @@ module update_engine
           walk_index <= operation_read.next;
           walk_remaining <= walk_remaining - 12'd1;
           state <= STATE_OP_APPLY;
-          if (commit_procedure == PROCEDURE_MODIFICATION &&
-              (operation_read.kind == OP_REMOVE_PDR || operation_read.kind == OP_REMOVE_FAR) != removal_pass) begin
+          if (other_pass) begin
             current_valid <= 1'b0;
             state <= STATE_OPS;
           end
