@@ -641,8 +641,10 @@ module update_engine
   logic [KEY_ENTRIES-1:0] key_match;
   logic [FAR_ENTRIES-1:0] far_replaced;
 
-  // Cursors and build registers
+  // Cursors and build registers. The FAR passes keep a cursor of their own,
+  // which takes the FAR table's selects off the rule cursor's fan-out.
   logic [4:0] cursor;
+  logic [4:0] far_cursor;
   logic [9:0] scan_slot;
   logic current_valid;
   logic [ENTRY_BITS-1:0] current_index;
@@ -1150,12 +1152,12 @@ module update_engine
 
   always_comb begin
     far_build.valid = 1'b1;
-    far_build.absent = fars[cursor[FAR_BITS-1:0]].absent;
+    far_build.absent = fars[far_cursor[FAR_BITS-1:0]].absent;
     far_build.session = commit_session;
-    far_build.far_id = fars[cursor[FAR_BITS-1:0]].far_id;
+    far_build.far_id = fars[far_cursor[FAR_BITS-1:0]].far_id;
     far_build.apply_action = '0;
     far_build.dest_if = '0;
-    if (fars[cursor[FAR_BITS-1:0]].has_old) begin
+    if (fars[far_cursor[FAR_BITS-1:0]].has_old) begin
       far_build.apply_action = far_read_record.apply_action;
       far_build.dest_if = far_read_record.dest_if;
     end
@@ -1165,7 +1167,7 @@ module update_engine
     if (read_far.has_dest) begin
       far_build.dest_if = read_far.dest_if;
     end
-    if (fars[cursor[FAR_BITS-1:0]].absent) begin
+    if (fars[far_cursor[FAR_BITS-1:0]].absent) begin
       far_build.apply_action = '0;
       far_build.dest_if = '0;
     end
@@ -1457,7 +1459,7 @@ module update_engine
         end
       end
 
-      if (far_slot_take && cursor[FAR_BITS-1:0] == FAR_BITS'(j)) begin
+      if (far_slot_take && far_cursor[FAR_BITS-1:0] == FAR_BITS'(j)) begin
         fars[j].slot <= free_far_head;
       end
 
@@ -1719,16 +1721,18 @@ module update_engine
               response_has_fseid <= 1'b1;
             end
 
+            // The request of a commit is loaded whether or not one starts,
+            // because no commit is running here
             OP_END: begin
               mode <= MODE_NONE;
+              request_head <= found_head;
+              request_tail <= found_trailer;
+              request_records <= found_records;
               if (mode == MODE_REQUEST && operation.payload[3:0] == END_OK) begin
                 state <= STATE_TRAILER;
               end else if (mode == MODE_RESPONSE && operation.payload[3:0] == END_OK) begin
                 commit_sequence <= search_sequence;
                 commit_procedure <= search_procedure;
-                request_head <= found_head;
-                request_tail <= found_trailer;
-                request_records <= found_records;
                 response_head <= message_first;
                 response_tail <= message_tail;
                 response_records <= message_records;
@@ -2008,14 +2012,14 @@ module update_engine
 
         STATE_EXPIRE_DECIDE: begin
           state <= STATE_IDLE;
+          request_head <= trailer_read.head;
+          request_tail <= chain_first;
+          request_records <= trailer_read.records;
           if (txn_timeout != 12'd0 && expire_age >= 16'(txn_timeout)) begin
             chain_first <= trailer_read.link;
             if (chain_first == chain_last) begin
               chain_valid <= 1'b0;
             end
-            request_head <= trailer_read.head;
-            request_tail <= chain_first;
-            request_records <= trailer_read.records;
             emit_detail <= trailer_read.sequence_number[15:0];
             response_records <= '0;
             committing <= 1'b1;
@@ -2486,6 +2490,7 @@ module update_engine
 
         STATE_ADMIT: begin
           cursor <= '0;
+          far_cursor <= '0;
           successor_valid <= shared_found;
           successor <= list[shared_position].old_index;
           ahead_valid <= tail_valid;
@@ -2518,11 +2523,11 @@ module update_engine
 
         // New FAR rows, or in-place updates for a FAR-only message
         STATE_FARS: begin
-          if (cursor == far_count) begin
+          if (far_cursor == far_count) begin
             cursor <= fresh_count;
             state <= STATE_LIST;
-          end else if (fars[cursor[FAR_BITS-1:0]].has_op && !fars[cursor[FAR_BITS-1:0]].removed) begin
-            if (!fars[cursor[FAR_BITS-1:0]].has_old || far_pdr_mode) begin
+          end else if (fars[far_cursor[FAR_BITS-1:0]].has_op && !fars[far_cursor[FAR_BITS-1:0]].removed) begin
+            if (!fars[far_cursor[FAR_BITS-1:0]].has_old || far_pdr_mode) begin
               far_start <= 1'b1;
               far_write <= 1'b0;
               far_address <= free_far_head;
@@ -2532,7 +2537,7 @@ module update_engine
               state <= STATE_FAR_OLD_READ;
             end
           end else begin
-            cursor <= cursor + 5'd1;
+            far_cursor <= far_cursor + 5'd1;
           end
         end
 
@@ -2545,10 +2550,10 @@ module update_engine
         // An update keeps the old row's fields that it does not carry
         STATE_FAR_OLD_READ: begin
           state <= STATE_FAR_OP_READ;
-          if (fars[cursor[FAR_BITS-1:0]].has_old) begin
+          if (fars[far_cursor[FAR_BITS-1:0]].has_old) begin
             far_start <= 1'b1;
             far_write <= 1'b0;
-            far_address <= fars[cursor[FAR_BITS-1:0]].old_slot;
+            far_address <= fars[far_cursor[FAR_BITS-1:0]].old_slot;
             resume <= STATE_FAR_OP_READ;
             state <= STATE_FAR_WAIT;
           end
@@ -2557,20 +2562,20 @@ module update_engine
         STATE_FAR_OP_READ: begin
           pdr_start <= 1'b1;
           pdr_write <= 1'b0;
-          pdr_address <= fars[cursor[FAR_BITS-1:0]].op_index;
+          pdr_address <= fars[far_cursor[FAR_BITS-1:0]].op_index;
           resume <= STATE_FAR_WRITE;
           state <= STATE_PDR_WAIT;
         end
 
         STATE_FAR_WRITTEN: begin
-          cursor <= cursor + 5'd1;
+          far_cursor <= far_cursor + 5'd1;
           state <= STATE_FARS;
         end
 
         STATE_FAR_WRITE: begin
           far_start <= 1'b1;
           far_write <= 1'b1;
-          far_address <= fars[cursor[FAR_BITS-1:0]].slot;
+          far_address <= fars[far_cursor[FAR_BITS-1:0]].slot;
           far_freeing <= 1'b0;
           resume <= STATE_FAR_WRITTEN;
           state <= STATE_FAR_WAIT;
@@ -2881,7 +2886,7 @@ module update_engine
           committed <= 1'b1;
           committed_pdr <= committed_pdr + 11'(live_count) - 11'(old_count);
           committed_far <= committed_far + 10'(far_created) - 10'(far_removed);
-          cursor <= '0;
+          far_cursor <= '0;
           push_head <= list[0].old_index;
           push_tail <= list[prefix_records[ENTRY_BITS-1:0] - ENTRY_BITS'(1)].old_index;
           push_records <= 12'(prefix_records);
@@ -2890,25 +2895,25 @@ module update_engine
         end
 
         STATE_FREE_FARS: begin
-          if (cursor == far_count) begin
+          if (far_cursor == far_count) begin
             state <= STATE_FREE_REQUEST;
-          end else if ((fars[cursor[FAR_BITS-1:0]].has_old && (fars[cursor[FAR_BITS-1:0]].removed || far_replaced[cursor[FAR_BITS-1:0]])) ||
-                       fars[cursor[FAR_BITS-1:0]].release_old) begin
+          end else if ((fars[far_cursor[FAR_BITS-1:0]].has_old && (fars[far_cursor[FAR_BITS-1:0]].removed || far_replaced[far_cursor[FAR_BITS-1:0]])) ||
+                       fars[far_cursor[FAR_BITS-1:0]].release_old) begin
             far_start <= 1'b1;
             far_write <= 1'b1;
-            far_address <= fars[cursor[FAR_BITS-1:0]].old_slot;
+            far_address <= fars[far_cursor[FAR_BITS-1:0]].old_slot;
             far_freeing <= 1'b1;
             resume <= STATE_FREE_FAR_WRITTEN;
             state <= STATE_FAR_WAIT;
           end else begin
-            cursor <= cursor + 5'd1;
+            far_cursor <= far_cursor + 5'd1;
           end
         end
 
         STATE_FREE_FAR_WRITTEN: begin
-          free_far_head <= fars[cursor[FAR_BITS-1:0]].old_slot;
+          free_far_head <= fars[far_cursor[FAR_BITS-1:0]].old_slot;
           free_far <= free_far + 11'd1;
-          cursor <= cursor + 5'd1;
+          far_cursor <= far_cursor + 5'd1;
           state <= STATE_FREE_FARS;
         end
 
