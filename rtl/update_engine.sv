@@ -834,6 +834,28 @@ module update_engine
     pivot_order <= {!list[cursor[ENTRY_BITS-1:0]].has_old, list[cursor[ENTRY_BITS-1:0]].arrival};
   end
 
+  // Kind of the operation record just read, registered the same way
+  logic read_is_main;
+  logic read_is_match;
+  logic read_is_far;
+  logic read_is_remove_pdr;
+  logic read_is_remove_far;
+
+  always_ff @(posedge clk) begin
+    read_is_main <= operation_read.kind == OP_PDR_MAIN;
+    read_is_match <= operation_read.kind == OP_PDR_MATCH;
+    read_is_far <= operation_read.kind == OP_FAR;
+    read_is_remove_pdr <= operation_read.kind == OP_REMOVE_PDR;
+    read_is_remove_far <= operation_read.kind == OP_REMOVE_FAR;
+  end
+
+  // The scanned FAR row belongs to the session, registered the same way
+  logic scan_hit;
+
+  always_ff @(posedge clk) begin
+    scan_hit <= far_read_record.valid && far_read_record.session == commit_session;
+  end
+
   // UE address compares of the read data, registered the same way
   logic match_ue_old;
   logic match_ue_first;
@@ -1237,9 +1259,9 @@ module update_engine
     list_target = id_index;
     if (loading) begin
       list_target = list_count[ENTRY_BITS-1:0];
-    end else if (applying && operation_read.kind == OP_PDR_MAIN && !read_main.update) begin
+    end else if (applying && read_is_main && !read_main.update) begin
       list_target = list_free;
-    end else if (applying && operation_read.kind == OP_PDR_MATCH) begin
+    end else if (applying && read_is_match) begin
       list_target = current_index;
     end else if (far_setting || ranking) begin
       list_target = cursor[ENTRY_BITS-1:0];
@@ -1251,10 +1273,10 @@ module update_engine
         list_write = 1'b1;
       end
       applying: begin
-        case (operation_read.kind)
-          OP_PDR_MAIN: list_write = read_main.update ? id_hit : !id_hit && list_room;
-          OP_PDR_MATCH: list_write = current_valid;
-          OP_REMOVE_PDR: list_write = id_hit;
+        case (1'b1)
+          read_is_main: list_write = read_main.update ? id_hit : !id_hit && list_room;
+          read_is_match: list_write = current_valid;
+          read_is_remove_pdr: list_write = id_hit;
           default: begin
           end
         endcase
@@ -1288,8 +1310,8 @@ module update_engine
         end
 
         applying: begin
-          case (operation_read.kind)
-            OP_PDR_MAIN: begin
+          case (1'b1)
+            read_is_main: begin
               if (!read_main.update) begin
                 list_next[i] = '0;
                 list_next[i].old_index = list[i].old_index;
@@ -1309,7 +1331,7 @@ module update_engine
               end
               fresh_next[i] = 1'b1;
             end
-            OP_PDR_MATCH: begin
+            read_is_match: begin
               list_next[i].has_match = 1'b1;
               list_next[i].match_op = walk_current;
               fresh_next[i] = 1'b1;
@@ -1323,7 +1345,7 @@ module update_engine
               list_next[i].ue_old = match_ue_old;
               list_next[i].ue_first = !first_ue_valid || match_ue_first;
             end
-            OP_REMOVE_PDR: begin
+            read_is_remove_pdr: begin
               list_next[i].removed = 1'b1;
             end
             default: begin
@@ -1396,11 +1418,11 @@ module update_engine
   far_entry_t far_fresh;
 
   always_comb begin
-    far_scan_take = scan_checking && far_read_record.valid && far_read_record.session == commit_session &&
+    far_scan_take = scan_checking && scan_hit &&
                     far_count != 5'(FAR_ENTRIES);
-    far_create = applying && operation_read.kind == OP_FAR && !read_far.update;
-    far_modify = applying && operation_read.kind == OP_FAR && read_far.update;
-    far_remove = applying && operation_read.kind == OP_REMOVE_FAR;
+    far_create = applying && read_is_far && !read_far.update;
+    far_modify = applying && read_is_far && read_far.update;
+    far_remove = applying && read_is_remove_far;
     far_absent_set = far_setting && !far_hit;
     far_slot_take = state == STATE_FAR_TAKEN;
     far_absent_drop = state == STATE_CREATED && walk_remaining == 12'd0;
@@ -1488,7 +1510,7 @@ module update_engine
   logic arrival_drop;
 
   assign far_drop = far_remove && |(far_hit_select & ~far_absent);
-  assign arrival_drop = applying && operation_read.kind == OP_REMOVE_PDR && id_hit && !list[id_index].has_old;
+  assign arrival_drop = applying && read_is_remove_pdr && id_hit && !list[id_index].has_old;
 
   always_ff @(posedge clk) begin
     for (int i = 0; i < LIST_ENTRIES; i++) begin
@@ -2010,17 +2032,18 @@ module update_engine
           state <= STATE_EXPIRE_DECIDE;
         end
 
+        // Loaded either way, as no commit or event is pending here
         STATE_EXPIRE_DECIDE: begin
           state <= STATE_IDLE;
           request_head <= trailer_read.head;
           request_tail <= chain_first;
           request_records <= trailer_read.records;
+          emit_detail <= trailer_read.sequence_number[15:0];
           if (txn_timeout != 12'd0 && expire_age >= 16'(txn_timeout)) begin
             chain_first <= trailer_read.link;
             if (chain_first == chain_last) begin
               chain_valid <= 1'b0;
             end
-            emit_detail <= trailer_read.sequence_number[15:0];
             response_records <= '0;
             committing <= 1'b1;
             committed <= 1'b0;
@@ -2184,7 +2207,7 @@ module update_engine
         end
 
         STATE_SCAN_CHECK: begin
-          if (far_read_record.valid && far_read_record.session == commit_session) begin
+          if (scan_hit) begin
             if (far_count == 5'(FAR_ENTRIES)) begin
               overflow <= 1'b1;
             end else begin
