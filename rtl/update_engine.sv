@@ -199,6 +199,7 @@ module update_engine
     STATE_REQUEST_CHECK,
     STATE_REQUEST_RECORD,
     STATE_REQUEST_MEMORY,
+    STATE_REQUEST_REPEATED,
     STATE_REQUEST_STORE,
     STATE_STORE_WRITE,
     STATE_RESPONSE_SEARCHED,
@@ -239,6 +240,7 @@ module update_engine
     STATE_ANALYZE,
     STATE_ANALYZE_FAR,
     STATE_ANALYZE_FAR_SET,
+    STATE_ANALYZE_RANK,
     STATE_ANALYZE_BIND,
     STATE_ANALYZE_KEY,
     STATE_ANALYZE_KEY_COMPARE,
@@ -626,8 +628,10 @@ module update_engine
   logic [KEY_ENTRIES-1:0] key_match;
   logic [FAR_ENTRIES-1:0] far_replaced;
 
-  // Cursors and build registers
+  // Cursors and build registers. The FAR passes keep a cursor of their own,
+  // which takes the FAR table's selects off the rule cursor's fan-out.
   logic [4:0] cursor;
+  logic [4:0] far_cursor;
   logic [9:0] scan_slot;
   logic current_valid;
   logic [ENTRY_BITS-1:0] current_index;
@@ -710,7 +714,10 @@ module update_engine
   assign remembered = {remembered_high, memory_low};
   assign remembered_lag = newest_sequence - remembered;
   assign remembered_lead = remembered - message_sequence;
-  assign repeated = remembered_lag[23:22] == 2'b00 && !remembered_lead[23];
+  // Registered, and read a cycle after the spare record arrives
+  always_ff @(posedge clk) begin
+    repeated <= remembered_lag[23:22] == 2'b00 && !remembered_lead[23];
+  end
   assign newest_lead = message.sequence_number - newest_sequence;
 
   // No record left for the request being staged
@@ -794,19 +801,69 @@ module update_engine
     end
   end
 
-  // Compares against the working tables, one set each, registered. A rule
-  // is ahead of the cursor's rule by precedence, then by arrival.
+  // The FAR ID to look up is registered from the read data in the cycle
+  // that ends the read, so the compare starts from a flop. The field is
+  // chosen by analysis_read, set when the read is issued.
+  logic analysis_read;
   logic [31:0] far_probe;
 
-  assign far_probe = state == STATE_ANALYZE_FAR ? read_main.far_id : read_far_id;
+  always_ff @(posedge clk) begin
+    far_probe <= analysis_read ? read_main.far_id : read_far_id;
+  end
 
+  // The cursor's rule is registered before the rank compares, so a rank is
+  // ready two cycles after the cursor moves
+  logic [31:0] pivot_precedence;
+  logic [ENTRY_BITS:0] pivot_order;
+
+  always_ff @(posedge clk) begin
+    pivot_precedence <= list[cursor[ENTRY_BITS-1:0]].precedence;
+    pivot_order <= {!list[cursor[ENTRY_BITS-1:0]].has_old, list[cursor[ENTRY_BITS-1:0]].arrival};
+  end
+
+  // Kind of the operation record just read, registered the same way
+  logic read_is_main;
+  logic read_is_match;
+  logic read_is_far;
+  logic read_is_remove_pdr;
+  logic read_is_remove_far;
+
+  always_ff @(posedge clk) begin
+    read_is_main <= operation_read.kind == OP_PDR_MAIN;
+    read_is_match <= operation_read.kind == OP_PDR_MATCH;
+    read_is_far <= operation_read.kind == OP_FAR;
+    read_is_remove_pdr <= operation_read.kind == OP_REMOVE_PDR;
+    read_is_remove_far <= operation_read.kind == OP_REMOVE_FAR;
+  end
+
+  // The scanned FAR row belongs to the session, registered the same way
+  logic scan_hit;
+
+  always_ff @(posedge clk) begin
+    scan_hit <= far_read_record.valid && far_read_record.session == commit_session;
+  end
+
+  // UE address compares of the read data, registered the same way
+  logic match_ue_old;
+  logic match_ue_first;
+  logic created_ue_old;
+  logic created_ue_first;
+
+  always_ff @(posedge clk) begin
+    match_ue_old <= read_match.ue_ipv4 == old_ue;
+    match_ue_first <= read_match.ue_ipv4 == first_ue;
+    created_ue_old <= read_created.ue_ipv4 == old_ue;
+    created_ue_first <= read_created.ue_ipv4 == first_ue;
+  end
+
+  // Compares against the working tables, one set each, registered. A rule
+  // is ahead of the cursor's rule by precedence, then by arrival.
   always_ff @(posedge clk) begin
     for (int i = 0; i < LIST_ENTRIES; i++) begin
       id_match[i] <= live[i] && list[i].pdr_id == read_pdr_id;
       ahead[i] <= live[i] &&
-                  (list[i].precedence < list[cursor[ENTRY_BITS-1:0]].precedence ||
-                   (list[i].precedence == list[cursor[ENTRY_BITS-1:0]].precedence &&
-                    {!list[i].has_old, list[i].arrival} < {!list[cursor[ENTRY_BITS-1:0]].has_old, list[cursor[ENTRY_BITS-1:0]].arrival}));
+                  (list[i].precedence < pivot_precedence ||
+                   (list[i].precedence == pivot_precedence && {!list[i].has_old, list[i].arrival} < pivot_order));
     end
     for (int j = 0; j < FAR_ENTRIES; j++) begin
       far_match[j] <= far_live[j] && fars[j].far_id == far_probe;
@@ -1104,12 +1161,12 @@ module update_engine
 
   always_comb begin
     far_build.valid = 1'b1;
-    far_build.absent = fars[cursor[FAR_BITS-1:0]].absent;
+    far_build.absent = fars[far_cursor[FAR_BITS-1:0]].absent;
     far_build.session = commit_session;
-    far_build.far_id = fars[cursor[FAR_BITS-1:0]].far_id;
+    far_build.far_id = fars[far_cursor[FAR_BITS-1:0]].far_id;
     far_build.apply_action = '0;
     far_build.dest_if = '0;
-    if (fars[cursor[FAR_BITS-1:0]].has_old) begin
+    if (fars[far_cursor[FAR_BITS-1:0]].has_old) begin
       far_build.apply_action = far_read_record.apply_action;
       far_build.dest_if = far_read_record.dest_if;
     end
@@ -1119,7 +1176,7 @@ module update_engine
     if (read_far.has_dest) begin
       far_build.dest_if = read_far.dest_if;
     end
-    if (fars[cursor[FAR_BITS-1:0]].absent) begin
+    if (fars[far_cursor[FAR_BITS-1:0]].absent) begin
       far_build.apply_action = '0;
       far_build.dest_if = '0;
     end
@@ -1136,212 +1193,292 @@ module update_engine
     end
   end
 
-  // One rule and one FAR of the working tables are written a cycle
+  // Registered decodes of the states that write the working tables. Each is
+  // set on the transition into its state, so the wide table writes don't hang
+  // on the decode of the state register. The assertions hold them to the state.
+  logic other_pass;
+  logic scan_checking;
+  logic loading;
+  logic applying;
+  logic created_applying;
+  logic far_setting;
+  logic ranking;
+
+  assign other_pass = commit_procedure == PROCEDURE_MODIFICATION &&
+                      (operation_read.kind == OP_REMOVE_PDR || operation_read.kind == OP_REMOVE_FAR) != removal_pass;
+
+  always_ff @(posedge clk) begin
+    scan_checking <= rst_n && state == STATE_FAR_WAIT && far_finished && resume == STATE_SCAN_CHECK;
+    loading <= rst_n && state == STATE_PDR_WAIT && pdr_finished && resume == STATE_LOAD_ENTRY;
+    applying <= rst_n && state == STATE_OP_COMPARE && !other_pass;
+    created_applying <= rst_n && state == STATE_CREATED_COMPARE;
+    far_setting <= rst_n && state == STATE_ANALYZE_FAR && read_main.has_far_id;
+    ranking <= rst_n && ((state == STATE_ANALYZE_FAR && !read_main.has_far_id) || state == STATE_ANALYZE_FAR_SET ||
+                         state == STATE_ANALYZE_RANK);
+  end
+
+  // Checked from the first reset on, since a power-up state is arbitrary
+  logic decodes_checked = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      decodes_checked <= 1'b1;
+    end
+    if (rst_n && decodes_checked) begin
+      assert (scan_checking == (state == STATE_SCAN_CHECK));
+      assert (loading == (state == STATE_LOAD_ENTRY));
+      assert (applying == (state == STATE_OP_APPLY));
+      assert (created_applying == (state == STATE_CREATED_APPLY));
+      assert (far_setting == (state == STATE_ANALYZE_FAR_SET));
+      assert (ranking == (state == STATE_ANALYZE_KEY));
+    end
+  end
+
+  // One rule of the working list is written a cycle. Every entry builds its
+  // own update, so the write needs no indexed read of the list.
   logic list_write;
   logic [ENTRY_BITS-1:0] list_target;
-  list_entry_t list_update;
-  logic update_fresh;
+  list_entry_t [LIST_ENTRIES-1:0] list_next;
+  logic [LIST_ENTRIES-1:0] fresh_next;
 
   always_comb begin
     list_write = 1'b0;
     list_target = id_index;
-    if (state == STATE_LOAD_ENTRY) begin
+    if (loading) begin
       list_target = list_count[ENTRY_BITS-1:0];
-    end else if (state == STATE_OP_APPLY && operation_read.kind == OP_PDR_MAIN && !read_main.update) begin
+    end else if (applying && read_is_main && !read_main.update) begin
       list_target = list_free;
-    end else if (state == STATE_OP_APPLY && operation_read.kind == OP_PDR_MATCH) begin
+    end else if (applying && read_is_match) begin
       list_target = current_index;
-    end else if (state == STATE_ANALYZE_FAR_SET || state == STATE_ANALYZE_KEY) begin
+    end else if (far_setting || ranking) begin
       list_target = cursor[ENTRY_BITS-1:0];
     end
-    list_update = list[list_target];
-    update_fresh = list_fresh[list_target];
-    case (state)
-      STATE_LOAD_ENTRY: begin
+    case (1'b1)
+      loading,
+      far_setting,
+      ranking: begin
         list_write = 1'b1;
-        list_update = '0;
-        update_fresh = 1'b0;
-        list_update.precedence = pdr_read_record.precedence;
-        list_update.pdr_id = pdr_read_record.pdr_id;
-        list_update.has_old = 1'b1;
-        list_update.old_index = walk_current;
-        list_update.has_teid = pdr_read_record.has_teid;
-        list_update.teid = pdr_read_record.teid;
-        list_update.has_ue = pdr_read_record.has_ue;
-        list_update.far_known = loaded_far_known;
-        list_update.far_index = loaded_far_index;
-        list_update.old_has_tos = pdr_read_record.has_tos;
-        list_update.old_tos_class = pdr_read_record.tos_class;
-        list_update.arrival = list_count[ENTRY_BITS-1:0];
       end
-
-      STATE_OP_APPLY: begin
-        case (operation_read.kind)
-          OP_PDR_MAIN: begin
-            if (!read_main.update) begin
-              list_write = !id_hit && list_room;
-              list_update = '0;
-              list_update.old_index = list[list_target].old_index;
-              list_update.arrival = created_order;
-              list_update.precedence = read_main.precedence;
-              list_update.pdr_id = read_main.pdr_id;
-            end else begin
-              list_write = id_hit;
-              if (read_main.has_precedence) begin
-                list_update.precedence = read_main.precedence;
-              end
-            end
-            list_update.has_main = 1'b1;
-            list_update.main_op = walk_current;
-            // A new FAR ID is bound in the analysis
-            if (read_main.has_far_id) begin
-              list_update.far_known = 1'b0;
-            end
-            update_fresh = 1'b1;
-          end
-          OP_PDR_MATCH: begin
-            list_write = current_valid;
-            list_update.has_match = 1'b1;
-            list_update.match_op = walk_current;
-            update_fresh = 1'b1;
-            list_update.has_teid = read_match.has_teid && !read_match.choose_teid;
-            list_update.teid = read_match.teid;
-            list_update.teid_owed = read_match.has_teid && read_match.choose_teid;
-            list_update.has_ue = 1'b0;
-            list_update.second_ue = 1'b0;
-            list_update.ue_owed = read_match.has_ue && read_match.choose_ue;
-            list_update.ue_given = read_match.has_ue && !read_match.choose_ue;
-            list_update.ue_old = read_match.ue_ipv4 == old_ue;
-            list_update.ue_first = !first_ue_valid || read_match.ue_ipv4 == first_ue;
-          end
-          OP_REMOVE_PDR: begin
-            list_write = id_hit;
-            list_update.removed = 1'b1;
-          end
+      applying: begin
+        case (1'b1)
+          read_is_main: list_write = read_main.update ? id_hit : !id_hit && list_room;
+          read_is_match: list_write = current_valid;
+          read_is_remove_pdr: list_write = id_hit;
           default: begin
           end
         endcase
       end
-
-      STATE_CREATED_APPLY: begin
+      created_applying: begin
         list_write = id_hit;
-        update_fresh = 1'b1;
-        if (read_created.has_teid) begin
-          list_update.has_teid = 1'b1;
-          list_update.teid = read_created.teid;
-          list_update.teid_owed = 1'b0;
-        end
-        if (read_created.has_ue && list[list_target].ue_owed) begin
-          list_update.ue_owed = 1'b0;
-          list_update.ue_given = 1'b1;
-          list_update.ue_old = read_created.ue_ipv4 == old_ue;
-          list_update.ue_first = !first_ue_valid || read_created.ue_ipv4 == first_ue;
-        end
       end
-
-      STATE_ANALYZE_FAR_SET: begin
-        list_write = 1'b1;
-        list_update.far_known = far_hit || far_room;
-        list_update.far_index = far_hit ? far_hit_index : far_free;
-      end
-
-      STATE_ANALYZE_KEY: begin
-        list_write = 1'b1;
-        list_update.rank = ahead_count[ENTRY_BITS-1:0];
-        if (list[list_target].has_match) begin
-          list_update.has_ue = list[list_target].ue_given && (keep_ue ? list[list_target].ue_old : list[list_target].ue_first);
-          list_update.second_ue = list[list_target].ue_given && !list_update.has_ue;
-        end
-      end
-
       default: begin
       end
     endcase
-  end
 
-  logic far_entry_write;
-  logic [FAR_BITS-1:0] far_target;
-  far_entry_t far_update;
+    for (int i = 0; i < LIST_ENTRIES; i++) begin
+      list_next[i] = list[i];
+      fresh_next[i] = list_fresh[i];
+      case (1'b1)
+        loading: begin
+          list_next[i] = '0;
+          fresh_next[i] = 1'b0;
+          list_next[i].precedence = pdr_read_record.precedence;
+          list_next[i].pdr_id = pdr_read_record.pdr_id;
+          list_next[i].has_old = 1'b1;
+          list_next[i].old_index = walk_current;
+          list_next[i].has_teid = pdr_read_record.has_teid;
+          list_next[i].teid = pdr_read_record.teid;
+          list_next[i].has_ue = pdr_read_record.has_ue;
+          list_next[i].far_known = loaded_far_known;
+          list_next[i].far_index = loaded_far_index;
+          list_next[i].old_has_tos = pdr_read_record.has_tos;
+          list_next[i].old_tos_class = pdr_read_record.tos_class;
+          list_next[i].arrival = list_count[ENTRY_BITS-1:0];
+        end
 
-  always_comb begin
-    far_entry_write = 1'b0;
-    far_target = far_hit_index;
-    if (state == STATE_SCAN_CHECK) begin
-      far_target = far_count[FAR_BITS-1:0];
-    end else if (state == STATE_OP_APPLY && operation_read.kind == OP_FAR && !read_far.update && !far_hit) begin
-      far_target = far_free;
-    end else if (state == STATE_ANALYZE_FAR_SET && !far_hit) begin
-      far_target = far_free;
-    end else if (state == STATE_FAR_TAKEN) begin
-      far_target = cursor[FAR_BITS-1:0];
-    end
-    far_update = fars[far_target];
-    case (state)
-      STATE_SCAN_CHECK: begin
-        far_entry_write = far_read_record.valid && far_read_record.session == commit_session && far_count != 5'(FAR_ENTRIES);
-        far_update = '0;
-        far_update.far_id = far_read_record.far_id;
-        far_update.has_old = 1'b1;
-        far_update.old_slot = scan_slot;
-        far_update.slot = scan_slot;
-        far_update.removed = commit_procedure == PROCEDURE_DELETION;
-        far_update.absent = far_read_record.absent;
-      end
+        applying: begin
+          case (1'b1)
+            read_is_main: begin
+              if (!read_main.update) begin
+                list_next[i] = '0;
+                list_next[i].old_index = list[i].old_index;
+                list_next[i].arrival = created_order;
+                list_next[i].precedence = read_main.precedence;
+                list_next[i].pdr_id = read_main.pdr_id;
+              end else begin
+                if (read_main.has_precedence) begin
+                  list_next[i].precedence = read_main.precedence;
+                end
+              end
+              list_next[i].has_main = 1'b1;
+              list_next[i].main_op = walk_current;
+              // A new FAR ID is bound in the analysis
+              if (read_main.has_far_id) begin
+                list_next[i].far_known = 1'b0;
+              end
+              fresh_next[i] = 1'b1;
+            end
+            read_is_match: begin
+              list_next[i].has_match = 1'b1;
+              list_next[i].match_op = walk_current;
+              fresh_next[i] = 1'b1;
+              list_next[i].has_teid = read_match.has_teid && !read_match.choose_teid;
+              list_next[i].teid = read_match.teid;
+              list_next[i].teid_owed = read_match.has_teid && read_match.choose_teid;
+              list_next[i].has_ue = 1'b0;
+              list_next[i].second_ue = 1'b0;
+              list_next[i].ue_owed = read_match.has_ue && read_match.choose_ue;
+              list_next[i].ue_given = read_match.has_ue && !read_match.choose_ue;
+              list_next[i].ue_old = match_ue_old;
+              list_next[i].ue_first = !first_ue_valid || match_ue_first;
+            end
+            read_is_remove_pdr: begin
+              list_next[i].removed = 1'b1;
+            end
+            default: begin
+            end
+          endcase
+        end
 
-      STATE_OP_APPLY: begin
-        if (operation_read.kind == OP_FAR && !read_far.update && far_hit) begin
-          far_entry_write = fars[far_target].absent;
-          far_update.absent = 1'b0;
-          far_update.rebind = 1'b1;
-          far_update.has_op = 1'b1;
-          far_update.op_index = walk_current;
-        end else if (operation_read.kind == OP_FAR && !read_far.update) begin
-          far_entry_write = far_room;
-          far_update = '0;
-          far_update.old_slot = fars[far_target].old_slot;
-          far_update.release_old = 5'(far_target) < far_count &&
-                                   ((fars[far_target].has_old && fars[far_target].removed) || fars[far_target].release_old);
-          far_update.far_id = read_far.far_id;
-          far_update.has_op = 1'b1;
-          far_update.op_index = walk_current;
-        end else if (operation_read.kind == OP_FAR) begin
-          far_entry_write = far_hit && !fars[far_target].absent;
-          far_update.has_op = 1'b1;
-          far_update.op_index = walk_current;
-        end else if (operation_read.kind == OP_REMOVE_FAR) begin
-          // A FAR that rules still name stays as an absent row
-          far_entry_write = far_hit && !fars[far_target].absent;
-          if (referenced[far_target]) begin
-            far_update.absent = 1'b1;
-            far_update.rebind = 1'b1;
-            far_update.has_op = 1'b1;
-            far_update.op_index = walk_current;
-          end else begin
-            far_update.removed = 1'b1;
+        created_applying: begin
+          fresh_next[i] = 1'b1;
+          if (read_created.has_teid) begin
+            list_next[i].has_teid = 1'b1;
+            list_next[i].teid = read_created.teid;
+            list_next[i].teid_owed = 1'b0;
+          end
+          if (read_created.has_ue && list[i].ue_owed) begin
+            list_next[i].ue_owed = 1'b0;
+            list_next[i].ue_given = 1'b1;
+            list_next[i].ue_old = created_ue_old;
+            list_next[i].ue_first = !first_ue_valid || created_ue_first;
           end
         end
+
+        far_setting: begin
+          list_next[i].far_known = far_hit || far_room;
+          list_next[i].far_index = far_hit ? far_hit_index : far_free;
+        end
+
+        ranking: begin
+          list_next[i].rank = ahead_count[ENTRY_BITS-1:0];
+          if (list[i].has_match) begin
+            list_next[i].has_ue = list[i].ue_given && (keep_ue ? list[i].ue_old : list[i].ue_first);
+            list_next[i].second_ue = list[i].ue_given && !list_next[i].has_ue;
+          end
+        end
+
+        default: begin
+        end
+      endcase
+    end
+  end
+
+  // FAR table writes. Each entry is picked by a one-hot select and builds
+  // its update from its own fields, so no indexed read of the table sits in
+  // front of the write. The lowest match and the lowest free entry are taken.
+  logic [FAR_ENTRIES-1:0] far_hit_select;
+  logic [FAR_ENTRIES-1:0] far_free_select;
+  logic [FAR_ENTRIES-1:0] far_absent;
+
+  always_comb begin
+    for (int j = 0; j < FAR_ENTRIES; j++) begin
+      far_hit_select[j] = far_match[j];
+      far_free_select[j] = !far_live[j];
+      for (int k = 0; k < j; k++) begin
+        far_hit_select[j] = far_hit_select[j] && !far_match[k];
+        far_free_select[j] = far_free_select[j] && far_live[k];
+      end
+      far_absent[j] = fars[j].absent;
+    end
+  end
+
+  // Write cases, at most one a cycle
+  logic far_scan_take;
+  logic far_create;
+  logic far_modify;
+  logic far_remove;
+  logic far_absent_set;
+  logic far_slot_take;
+  logic far_absent_drop;
+  far_entry_t far_scanned;
+  far_entry_t far_fresh;
+
+  always_comb begin
+    far_scan_take = scan_checking && scan_hit &&
+                    far_count != 5'(FAR_ENTRIES);
+    far_create = applying && read_is_far && !read_far.update;
+    far_modify = applying && read_is_far && read_far.update;
+    far_remove = applying && read_is_remove_far;
+    far_absent_set = far_setting && !far_hit;
+    far_slot_take = state == STATE_FAR_TAKEN;
+    far_absent_drop = state == STATE_CREATED && walk_remaining == 12'd0;
+
+    far_scanned = '0;
+    far_scanned.far_id = far_read_record.far_id;
+    far_scanned.has_old = 1'b1;
+    far_scanned.old_slot = scan_slot;
+    far_scanned.slot = scan_slot;
+    far_scanned.removed = commit_procedure == PROCEDURE_DELETION;
+    far_scanned.absent = far_read_record.absent;
+
+    // A Create FAR, or an absent FAR named by a rule of the analysis
+    far_fresh = '0;
+    far_fresh.far_id = analysis_read ? read_main.far_id : read_far.far_id;
+    far_fresh.has_op = 1'b1;
+    far_fresh.op_index = analysis_read ? list[cursor[ENTRY_BITS-1:0]].main_op : walk_current;
+    far_fresh.absent = analysis_read;
+  end
+
+  always_ff @(posedge clk) begin
+    for (int j = 0; j < FAR_ENTRIES; j++) begin
+      if (far_scan_take && far_count[FAR_BITS-1:0] == FAR_BITS'(j)) begin
+        fars[j] <= far_scanned;
       end
 
-      STATE_ANALYZE_FAR_SET: begin
-        far_entry_write = !far_hit && far_room;
-        far_update = '0;
-        far_update.old_slot = fars[far_target].old_slot;
-        far_update.release_old = 5'(far_target) < far_count &&
-                                 ((fars[far_target].has_old && fars[far_target].removed) || fars[far_target].release_old);
-        far_update.far_id = read_main.far_id;
-        far_update.has_op = 1'b1;
-        far_update.op_index = list[cursor[ENTRY_BITS-1:0]].main_op;
-        far_update.absent = 1'b1;
+      // A new entry may reuse a removed one, whose old slot is still owed
+      if (((far_create && !far_hit) || far_absent_set) && far_free_select[j]) begin
+        fars[j] <= far_fresh;
+        fars[j].old_slot <= fars[j].old_slot;
+        fars[j].release_old <= j < int'(far_count) && ((fars[j].has_old && fars[j].removed) || fars[j].release_old);
       end
 
-      STATE_FAR_TAKEN: begin
-        far_entry_write = 1'b1;
-        far_update.slot = free_far_head;
+      // A Create FAR of an absent ID makes it held
+      if (far_create && far_hit_select[j] && fars[j].absent) begin
+        fars[j].absent <= 1'b0;
+        fars[j].rebind <= 1'b1;
+        fars[j].has_op <= 1'b1;
+        fars[j].op_index <= walk_current;
       end
 
-      default: begin
+      if (far_modify && far_hit_select[j] && !fars[j].absent) begin
+        fars[j].has_op <= 1'b1;
+        fars[j].op_index <= walk_current;
       end
-    endcase
+
+      // A FAR that rules still name stays as an absent row
+      if (far_remove && far_hit_select[j] && !fars[j].absent) begin
+        if (referenced[j]) begin
+          fars[j].absent <= 1'b1;
+          fars[j].rebind <= 1'b1;
+          fars[j].has_op <= 1'b1;
+          fars[j].op_index <= walk_current;
+        end else begin
+          fars[j].removed <= 1'b1;
+        end
+      end
+
+      if (far_slot_take && far_cursor[FAR_BITS-1:0] == FAR_BITS'(j)) begin
+        fars[j].slot <= free_far_head;
+      end
+
+      // Absent FARs that no rule names are dropped before the analysis looks
+      // up the rules' FAR IDs, so the absent entries never outnumber the rules
+      // and the table has room for each one that the analysis adds.
+      if (far_absent_drop && far_live[j] && fars[j].absent && !referenced[j]) begin
+        fars[j].removed <= 1'b1;
+      end
+    end
   end
 
   // Rules to copy because their FAR moves, or their successor changes
@@ -1359,13 +1496,15 @@ module update_engine
   logic far_drop;
   logic arrival_drop;
 
-  assign far_drop = state == STATE_OP_APPLY && operation_read.kind == OP_REMOVE_FAR && far_hit && !fars[far_hit_index].absent;
-  assign arrival_drop = state == STATE_OP_APPLY && operation_read.kind == OP_REMOVE_PDR && id_hit && !list[id_index].has_old;
+  assign far_drop = far_remove && |(far_hit_select & ~far_absent);
+  assign arrival_drop = applying && read_is_remove_pdr && id_hit && !list[id_index].has_old;
 
   always_ff @(posedge clk) begin
-    if (list_write) begin
-      list[list_target] <= list_update;
-      list_fresh[list_target] <= update_fresh;
+    for (int i = 0; i < LIST_ENTRIES; i++) begin
+      if (list_write && list_target == ENTRY_BITS'(i)) begin
+        list[i] <= list_next[i];
+        list_fresh[i] <= fresh_next[i];
+      end
     end
     for (int i = 0; i < LIST_ENTRIES; i++) begin
       if (far_drop && list[i].far_known && list[i].far_index == far_hit_index) begin
@@ -1377,19 +1516,6 @@ module update_engine
     end
     if (state == STATE_ANALYZE_FRESH) begin
       list_fresh <= list_fresh | copy_marks;
-    end
-    if (far_entry_write) begin
-      fars[far_target] <= far_update;
-    end
-    // Absent FARs that no rule names are dropped before the analysis looks
-    // up the rules' FAR IDs, so the absent entries never outnumber the rules
-    // and the table has room for each one that the analysis adds.
-    if (state == STATE_CREATED && walk_remaining == 12'd0) begin
-      for (int j = 0; j < FAR_ENTRIES; j++) begin
-        if (far_live[j] && fars[j].absent && !referenced[j]) begin
-          fars[j].removed <= 1'b1;
-        end
-      end
     end
   end
 
@@ -1604,16 +1730,18 @@ module update_engine
               response_has_fseid <= 1'b1;
             end
 
+            // The request of a commit is loaded whether or not one starts,
+            // because no commit is running here
             OP_END: begin
               mode <= MODE_NONE;
+              request_head <= found_head;
+              request_tail <= found_trailer;
+              request_records <= found_records;
               if (mode == MODE_REQUEST && operation.payload[3:0] == END_OK) begin
                 state <= STATE_TRAILER;
               end else if (mode == MODE_RESPONSE && operation.payload[3:0] == END_OK) begin
                 commit_sequence <= search_sequence;
                 commit_procedure <= search_procedure;
-                request_head <= found_head;
-                request_tail <= found_trailer;
-                request_records <= found_records;
                 response_head <= message_first;
                 response_tail <= message_tail;
                 response_records <= message_records;
@@ -1713,6 +1841,10 @@ module update_engine
         end
 
         STATE_REQUEST_MEMORY: begin
+          state <= STATE_REQUEST_REPEATED;
+        end
+
+        STATE_REQUEST_REPEATED: begin
           state <= STATE_REQUEST_STORE;
           if (repeated) begin
             count[COUNT_RETRANSMISSIONS] <= 1'b1;
@@ -1887,17 +2019,18 @@ module update_engine
           state <= STATE_EXPIRE_DECIDE;
         end
 
+        // Loaded either way, as no commit or event is pending here
         STATE_EXPIRE_DECIDE: begin
           state <= STATE_IDLE;
+          request_head <= trailer_read.head;
+          request_tail <= chain_first;
+          request_records <= trailer_read.records;
+          emit_detail <= trailer_read.sequence_number[15:0];
           if (txn_timeout != 12'd0 && expire_age >= 16'(txn_timeout)) begin
             chain_first <= trailer_read.link;
             if (chain_first == chain_last) begin
               chain_valid <= 1'b0;
             end
-            request_head <= trailer_read.head;
-            request_tail <= chain_first;
-            request_records <= trailer_read.records;
-            emit_detail <= trailer_read.sequence_number[15:0];
             response_records <= '0;
             committing <= 1'b1;
             committed <= 1'b0;
@@ -2061,7 +2194,7 @@ module update_engine
         end
 
         STATE_SCAN_CHECK: begin
-          if (far_read_record.valid && far_read_record.session == commit_session) begin
+          if (scan_hit) begin
             if (far_count == 5'(FAR_ENTRIES)) begin
               overflow <= 1'b1;
             end else begin
@@ -2122,6 +2255,7 @@ module update_engine
             pdr_write <= 1'b0;
             pdr_address <= walk_index;
             walk_current <= walk_index;
+            analysis_read <= 1'b0;
             resume <= STATE_OP_COMPARE;
             state <= STATE_PDR_WAIT;
           end else if (removal_pass) begin
@@ -2139,8 +2273,7 @@ module update_engine
           walk_index <= operation_read.next;
           walk_remaining <= walk_remaining - 12'd1;
           state <= STATE_OP_APPLY;
-          if (commit_procedure == PROCEDURE_MODIFICATION &&
-              (operation_read.kind == OP_REMOVE_PDR || operation_read.kind == OP_REMOVE_FAR) != removal_pass) begin
+          if (other_pass) begin
             current_valid <= 1'b0;
             state <= STATE_OPS;
           end
@@ -2206,7 +2339,7 @@ module update_engine
             OP_FAR: begin
               current_valid <= 1'b0;
               if (!read_far.update) begin
-                if (far_hit && !fars[far_hit_index].absent) begin
+                if (|(far_hit_select & ~far_absent)) begin
                   count[COUNT_RETRANSMISSIONS] <= 1'b1;
                   emit_kind <= EVENT_RETRANSMISSION;
                   emit_detail <= read_far.far_id[15:0];
@@ -2268,11 +2401,16 @@ module update_engine
             pdr_start <= 1'b1;
             pdr_write <= 1'b0;
             pdr_address <= list[cursor[ENTRY_BITS-1:0]].main_op;
+            analysis_read <= 1'b1;
             resume <= STATE_ANALYZE_FAR;
             state <= STATE_PDR_WAIT;
           end else begin
-            state <= STATE_ANALYZE_KEY;
+            state <= STATE_ANALYZE_RANK;
           end
+        end
+
+        STATE_ANALYZE_RANK: begin
+          state <= STATE_ANALYZE_KEY;
         end
 
         STATE_ANALYZE_FAR: begin
@@ -2362,6 +2500,7 @@ module update_engine
 
         STATE_ADMIT: begin
           cursor <= '0;
+          far_cursor <= '0;
           successor_valid <= shared_found;
           successor <= list[shared_position].old_index;
           ahead_valid <= tail_valid;
@@ -2394,11 +2533,11 @@ module update_engine
 
         // New FAR rows, or in-place updates for a FAR-only message
         STATE_FARS: begin
-          if (cursor == far_count) begin
+          if (far_cursor == far_count) begin
             cursor <= fresh_count;
             state <= STATE_LIST;
-          end else if (fars[cursor[FAR_BITS-1:0]].has_op && !fars[cursor[FAR_BITS-1:0]].removed) begin
-            if (!fars[cursor[FAR_BITS-1:0]].has_old || far_pdr_mode) begin
+          end else if (fars[far_cursor[FAR_BITS-1:0]].has_op && !fars[far_cursor[FAR_BITS-1:0]].removed) begin
+            if (!fars[far_cursor[FAR_BITS-1:0]].has_old || far_pdr_mode) begin
               far_start <= 1'b1;
               far_write <= 1'b0;
               far_address <= free_far_head;
@@ -2408,7 +2547,7 @@ module update_engine
               state <= STATE_FAR_OLD_READ;
             end
           end else begin
-            cursor <= cursor + 5'd1;
+            far_cursor <= far_cursor + 5'd1;
           end
         end
 
@@ -2421,10 +2560,10 @@ module update_engine
         // An update keeps the old row's fields that it does not carry
         STATE_FAR_OLD_READ: begin
           state <= STATE_FAR_OP_READ;
-          if (fars[cursor[FAR_BITS-1:0]].has_old) begin
+          if (fars[far_cursor[FAR_BITS-1:0]].has_old) begin
             far_start <= 1'b1;
             far_write <= 1'b0;
-            far_address <= fars[cursor[FAR_BITS-1:0]].old_slot;
+            far_address <= fars[far_cursor[FAR_BITS-1:0]].old_slot;
             resume <= STATE_FAR_OP_READ;
             state <= STATE_FAR_WAIT;
           end
@@ -2433,20 +2572,20 @@ module update_engine
         STATE_FAR_OP_READ: begin
           pdr_start <= 1'b1;
           pdr_write <= 1'b0;
-          pdr_address <= fars[cursor[FAR_BITS-1:0]].op_index;
+          pdr_address <= fars[far_cursor[FAR_BITS-1:0]].op_index;
           resume <= STATE_FAR_WRITE;
           state <= STATE_PDR_WAIT;
         end
 
         STATE_FAR_WRITTEN: begin
-          cursor <= cursor + 5'd1;
+          far_cursor <= far_cursor + 5'd1;
           state <= STATE_FARS;
         end
 
         STATE_FAR_WRITE: begin
           far_start <= 1'b1;
           far_write <= 1'b1;
-          far_address <= fars[cursor[FAR_BITS-1:0]].slot;
+          far_address <= fars[far_cursor[FAR_BITS-1:0]].slot;
           far_freeing <= 1'b0;
           resume <= STATE_FAR_WRITTEN;
           state <= STATE_FAR_WAIT;
@@ -2759,7 +2898,7 @@ module update_engine
           committed <= 1'b1;
           committed_pdr <= committed_pdr + 11'(live_count) - 11'(old_count);
           committed_far <= committed_far + 10'(far_created) - 10'(far_removed);
-          cursor <= '0;
+          far_cursor <= '0;
           push_head <= list[0].old_index;
           push_tail <= list[prefix_records[ENTRY_BITS-1:0] - ENTRY_BITS'(1)].old_index;
           push_records <= 12'(prefix_records);
@@ -2768,25 +2907,25 @@ module update_engine
         end
 
         STATE_FREE_FARS: begin
-          if (cursor == far_count) begin
+          if (far_cursor == far_count) begin
             state <= STATE_FREE_REQUEST;
-          end else if ((fars[cursor[FAR_BITS-1:0]].has_old && (fars[cursor[FAR_BITS-1:0]].removed || far_replaced[cursor[FAR_BITS-1:0]])) ||
-                       fars[cursor[FAR_BITS-1:0]].release_old) begin
+          end else if ((fars[far_cursor[FAR_BITS-1:0]].has_old && (fars[far_cursor[FAR_BITS-1:0]].removed || far_replaced[far_cursor[FAR_BITS-1:0]])) ||
+                       fars[far_cursor[FAR_BITS-1:0]].release_old) begin
             far_start <= 1'b1;
             far_write <= 1'b1;
-            far_address <= fars[cursor[FAR_BITS-1:0]].old_slot;
+            far_address <= fars[far_cursor[FAR_BITS-1:0]].old_slot;
             far_freeing <= 1'b1;
             resume <= STATE_FREE_FAR_WRITTEN;
             state <= STATE_FAR_WAIT;
           end else begin
-            cursor <= cursor + 5'd1;
+            far_cursor <= far_cursor + 5'd1;
           end
         end
 
         STATE_FREE_FAR_WRITTEN: begin
-          free_far_head <= fars[cursor[FAR_BITS-1:0]].old_slot;
+          free_far_head <= fars[far_cursor[FAR_BITS-1:0]].old_slot;
           free_far <= free_far + 11'd1;
-          cursor <= cursor + 5'd1;
+          far_cursor <= far_cursor + 5'd1;
           state <= STATE_FREE_FARS;
         end
 
