@@ -492,9 +492,9 @@ cycles a node. A search that fails takes about 42,000 cycles (42 us) unless it e
 closed group, and the N4 stream is held for that time. In the testbench's fill to 2,048 keys the
 256 commits take about 765,000 cycles, of which the searches take roughly 410,000.
 
-The figures below come from a model of random fills in Python, with the package's hashes, random
-keys (one UE address and seven TEIDs a session) or random SEIDs, and the search as built. The
-model is not kept in the repository. Its breadth-first search has no node limit and places every
+The figures below come from ``model/hash_fill.py``, which fills the tables at random with the
+package's hashes, random keys (one UE address and seven TEIDs a session) or random SEIDs, and the
+search as built, 200 fills a row. Its breadth-first search has no node limit and places every
 key for which a path of up to 16 moves exists, so it shows about the least that any search can
 leave unplaced.
 
@@ -519,19 +519,19 @@ leave unplaced.
      - 0 of 200
    * - 2,048 keys
      - depth first, as built
-     - 4.1
+     - 4.2
      - 10
-     - 6 of 200
+     - 7 of 200
    * - 2,048 keys
      - breadth first, no node limit
      - 3.5
      - 10
      - 5 of 200
 
-At 2,048 keys about one random fill in 35 leaves more than eight keys unplaced whatever the
-search, so the stated key capacity holds for random keys in about 34 fills out of 35, and not for
+At 2,048 keys about one random fill in 30 to 40 leaves more than eight keys unplaced whatever
+the search, so the stated key capacity holds for random keys in about 97% of fills, and not for
 every set of keys. The table fills up steeply near that point. At 2,000 keys the same model left
-no key unplaced in 200 fills, and no search expanded more than 116 nodes.
+no key unplaced in 200 fills, and no search expanded more than 183 nodes.
 
 Update protocol
 ===============
