@@ -453,7 +453,7 @@ The reserve no longer guarantees these cases:
    * - Keys
      - 2,048
      - 0
-     - 2,048, plus an 8-entry stash
+     - 2,048 with the 8-entry stash, in about 97% of random fills (see Hash tables)
 
 Note that an ordinary PDU session has two FARs, so 960 usable FAR slots bind at about 480 such
 sessions, well before 768 (see Open points).
