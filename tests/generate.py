@@ -222,6 +222,27 @@ def case_basic():
     case.check(uplink(chosen.teid_of(1), chosen_ue), (HIT, 1))
     case.check(downlink(chosen_ue), (HIT, 2))
     case.end_phase()
+
+    # Every ToS class in use: three sessions of five or four class rules and a default, whose
+    # traffic, back to back so that every lane takes some, matches no class and must reach the
+    # default
+    classed = []
+    for base, count in ((0x04, 5), (0x40, 5), (0x60, 4)):
+        ue = numbers.ue()
+        rules = [PdrSpec(k, 10 * k, IF_CORE, 1, ue=ue, tos=(base + 4 * k, 0xFC)) for k in range(1, count + 1)]
+        rules.append(PdrSpec(6, 100, IF_CORE, 1, ue=ue))
+        session = Session(numbers, rules, [FarSpec(1, FORW, IF_ACCESS)], ue=ue)
+        establish(case, peers, session)
+        classed.append(session)
+    case.end_phase()
+    for _ in range(8):
+        for session in classed:
+            case.check(downlink(session.ue, tos=0x00), (HIT, 6))
+            case.check(downlink(session.ue, tos=0xFC), (HIT, 6))
+        for session in plain:
+            for descriptor, pdr_id in template_traffic(session):
+                case.check(descriptor, (HIT, pdr_id))
+    case.end_phase()
     return case
 
 
