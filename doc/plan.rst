@@ -956,8 +956,9 @@ with 40 Establishments and four Deletions, then establishes a session of four ac
 TEID and one FAR, and sends 2,000 descriptors back to back that all match rule 4. At three lanes,
 the built count, the sign-off bench runs it (``+test=workload``). ``make lane-rate`` builds the same
 bench with another LANES in a copy of the top (6 unless ``LANE_RATE_LANES`` says otherwise) and
-fails when cycles per descriptor times LANES pass 16. The testbench's uncontended run measured 13
-cycles for the first rule and 3 for each further one.
+fails when cycles per descriptor times LANES pass 16. The last column comes from those two on the
+RTL that run29 placed (commit c3bb6b4), with ``LANE_RATE_LANES`` at 4 and 5 for the middle rows.
+The testbench's uncontended run measured 13 cycles for the first rule and 3 for each further one.
 
 The requirement is 100GbE at 64-byte frames, which with preamble and gap is 84 bytes on the wire
 or 148.8 Mpps. At four lanes the lanes issue 4/3 rule reads a cycle over eight banks (a sixth of

@@ -66,6 +66,10 @@ run28     make signoff from a       95,910;            +10.7 ps     0           
           one ECO round, the whole
           sign-off run, --release
           and make handoff
+run29     placement of the RTL      104,817;           -4.1 ps      -23.3 ps    +15.4 ps    2          not run   40,177
+          repaired after release    111,794 placed
+          1.0, early, floorplan
+          check
 ========  ========================  =================  ===========  ==========  ==========  =========  ========  =================
 
 Cells are the synthesized count unless marked placed. Hold is at SS with ideal clocks, except
@@ -120,4 +124,7 @@ run27.rst     the clock tree split and centred, nets of at most 16 sinks before
 run28.rst     the same flow at 451ab03 from a clean clone: SIGNOFF PASS, own checks,
               --release and make handoff; release 1.0; detailed routing does not
               repeat at 10 threads
+run29.rst     placement of the RTL repaired after release 1.0: the new logic's paths
+              registered, the sensor stepped clear of the M9 pairs; its outline
+              passes 71,000 um2 at 54%
 ============  ========================================================================
