@@ -8,11 +8,11 @@ LANE_RATE_BAD_COMMIT := 451ab03
 .PHONY: lane-rate lane-rate-bad
 
 lane-rate:
-	scripts/lane_rate.sh $(LANE_RATE_LANES) rtl $(LANE_RATE_BUILD)/lanes$(LANE_RATE_LANES)
+	FLOW_HOME=$(FLOW_HOME) scripts/lane_rate.sh $(LANE_RATE_LANES) rtl $(LANE_RATE_BUILD)/lanes$(LANE_RATE_LANES)
 
 lane-rate-bad:
 	rm -rf $(LANE_RATE_BUILD)/bad
 	mkdir -p $(LANE_RATE_BUILD)/bad
 	git archive $(LANE_RATE_BAD_COMMIT) rtl | tar -x -C $(LANE_RATE_BUILD)/bad
-	! scripts/lane_rate.sh 6 $(LANE_RATE_BUILD)/bad/rtl $(LANE_RATE_BUILD)/bad/lanes6 > $(LANE_RATE_BUILD)/bad/check.log
+	! FLOW_HOME=$(FLOW_HOME) scripts/lane_rate.sh 6 $(LANE_RATE_BUILD)/bad/rtl $(LANE_RATE_BUILD)/bad/lanes6 > $(LANE_RATE_BUILD)/bad/check.log
 	grep "^lane rate: 6 lanes, .* bench PASS: FAIL" $(LANE_RATE_BUILD)/bad/check.log
