@@ -1297,10 +1297,10 @@ Ports and droop
 Each interface's budget applies to both directions (``n4_tready`` has the N4 budget,
 ``desc_ready`` the descriptor budget, ``res_ready`` the result budget). Every port is registered
 at the pin, and ``n4_tready`` and ``desc_ready`` are also ANDed with the core reset, so that they
-fall as soon as it asserts. This leaves 0.47 ns inside the block on N4 (0.5 ns external), 0.57 ns on descriptors
-(0.4 ns) and 0.52 ns on results (0.45 ns), before derate. APB and ``irq`` have 4 ns of the 10 ns
-pclk period. The droop path has 0.92 - 0.09 = 0.83 ns from the sensor pin to the lanes' issue
-flops, against about 100 ps of logic and at most 130 um of wire.
+fall as soon as it asserts. This leaves 0.47 ns inside the block on N4 (0.5 ns external), 0.57 ns
+on descriptors (0.4 ns) and 0.52 ns on results (0.45 ns), before derate. APB and ``irq`` have 4 ns
+of the 10 ns pclk period. The droop path has 0.92 - 0.09 = 0.83 ns from the sensor pin to the
+lanes' issue flops, against about 100 ps of logic and at most 130 um of wire.
 
 Power and IR drop
 -----------------
