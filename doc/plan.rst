@@ -1170,7 +1170,9 @@ cell area, which puts the core at 396.4 x 198.5 um (53.98% at the floorplan, tap
 100,000 cells, and 81,107 of the cells are in the update engine, so the outline will move again
 as the engine shrinks. SLVT cells were 26.2% of the count, against a limit of 32%. With three
 lanes and the engine's mapping settled, run13 gave 95,601 cells and a die of 375.0 x 188.7 um at
-54.0% utilization.
+54.0% utilization. The RTL repaired after release 1.0 gives 104,817 cells (run29), and at 54% a
+die of 380.9 x 191.7 um, 73,022 um2, over the 71,000 um2 limit, which the next layout has to
+meet with about 55.5% or a smaller netlist.
 
 The first placement (run5) had the sessions at the west end of the row, as first planned, and
 its worst register path ran from a session macro's read register to a lane about 250 um
