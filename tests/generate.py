@@ -971,6 +971,36 @@ def case_protocol():
     case.check(downlink(next_ue), (HIT, 3, 0))
     case.check(downlink(gone_ue), NO_SESSION)
     case.end_phase()
+
+    # FARs changed together with another rule move to fresh rows, and the rules that use them
+    # follow although the message leaves those rules and their links alone. With eight FARs and
+    # absent ones beside them, the commit's FAR table holds nine or ten entries.
+    for absent_ids in ((None,) * 7 + (20,), (21,) + (None,) * 7, (None,) * 6 + (22, 23)):
+        teids = [numbers.teid() for _ in range(8)]
+        rules = [PdrSpec(k, 100 * k, IF_ACCESS, absent_ids[k - 1] or k, teid=teids[k - 1]) for k in range(1, 9)]
+        spread = Session(numbers, rules, [FarSpec(k, FORW, IF_CORE) for k in range(1, 9)])
+        establish(case, peers, spread)
+        case.end_phase()
+        changed = 2 if absent_ids[0] else 1
+        modify(case, peers, spread, update_fars=[FarSpec(k, BUFF | NOCP, IF_SGI_LAN) for k in range(1, 9)],
+               update_pdrs=[dict(pdr_id=changed, precedence=100 * changed + 50)])
+        case.end_phase()
+        for k in range(1, 9):
+            case.check(uplink(teids[k - 1], 0), (HIT, k, int(absent_ids[k - 1] is not None)))
+        case.end_phase()
+
+        # Then the FARs alone, written in place, and a new session whose FARs take the rows at
+        # the head of the free chain: the first session's rows must not be among them
+        modify(case, peers, spread, update_fars=[FarSpec(k, FORW | DUPL, IF_CORE) for k in range(1, 9)])
+        taker_teid = numbers.teid()
+        taker = Session(numbers, [PdrSpec(1, 10, IF_ACCESS, 1, teid=taker_teid)],
+                        [FarSpec(k, DROP, IF_ACCESS) for k in range(1, 9)])
+        establish(case, peers, taker)
+        case.end_phase()
+        for k in range(1, 9):
+            case.check(uplink(teids[k - 1], 0), (HIT, k, int(absent_ids[k - 1] is not None)))
+        case.check(uplink(taker_teid, 0), (HIT, 1, 0))
+        case.end_phase()
     return case
 
 
