@@ -60,10 +60,13 @@ reason = "scan flops are swapped in and stitched after synthesis"
 # that every state loading them shares), or equals count[COUNT_COMMITTED] (tos_apply).
 [[retimed]]
 registers = ["parser_event[18]", "parser_event[19]", "parser_event[20]", "parser_event[21]",
-  "parser_event[22]", "parser_event[23]", "parser_event[24]", "parser_event[25]", "parser_event[26]",
-  "parser_event[27]", "u_update_engine.push_resume[1]", "u_update_engine.push_resume[4]",
-  "u_update_engine.push_resume[6]", "u_update_engine.search_resume[2]", "u_update_engine.tos_apply",
-  "u_update_engine.u_key_table.modify_resume[0]", "u_update_engine.u_seid_table.modify_resume[4]"]
+  "parser_event[22]", "parser_event[23]", "parser_event[24]", "parser_event[25]",
+  "parser_event[26]", "parser_event[27]", "u_update_engine.push_resume[1]",
+  "u_update_engine.push_resume[3]", "u_update_engine.push_resume[4]",
+  "u_update_engine.push_resume[6]", "u_update_engine.search_resume[2]",
+  "u_update_engine.tos_apply", "u_update_engine.u_key_table.modify_resume[2]",
+  "u_update_engine.u_key_table.modify_resume[4]", "u_update_engine.u_seid_table.modify_resume[0]",
+  "u_update_engine.u_seid_table.modify_resume[2]", "u_update_engine.u_seid_table.modify_resume[4]"]
 reason = "synthesis replaces each by a constant or by an equal register, since it is only ever loaded with one value or equals count[COUNT_COMMITTED]"
 
 # Clock-domain crossings between core_clk and pclk
