@@ -126,5 +126,5 @@ run28.rst     the same flow at 451ab03 from a clean clone: SIGNOFF PASS, own che
               repeat at 10 threads
 run29.rst     placement of the RTL repaired after release 1.0: the new logic's paths
               registered, the sensor stepped clear of the M9 pairs; its outline
-              passes 71,000 um2 at 54%
+              at 54% is 73,022 um2, over the 71,000 um2 limit
 ============  ========================================================================
