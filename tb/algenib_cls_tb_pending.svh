@@ -851,6 +851,57 @@ task automatic far_update_case();
   drain_events(4'd0, 10'd0, 16'd0, "FAR update");
 endtask
 
+// Every rule removed: the session keeps its FAR and index but no record, and its UE key goes.
+// A rule created afterwards must be the session's only one, so a descriptor that it doesn't
+// match answers NO_RULE.
+localparam logic [31:0] UE_EMPTIED = 32'h0A31_0001;
+localparam logic [63:0] CP_EMPTIED = 64'h0000_0000_0000_1001;
+localparam logic [63:0] UP_EMPTIED = 64'h5EED_0000_0006_1000;
+
+task automatic emptied_case();
+  octets_t message;
+  octets_t body;
+
+  restart_core();
+  message.delete();
+  put_single_establishment(message, CP_EMPTIED, UE_EMPTIED, 24'd600, ACTION_FORW);
+  send_request_and_response(MSG_ESTABLISHMENT_RESPONSE, CP_EMPTIED, UP_EMPTIED, 24'd600, message);
+  wait_engine_idle();
+  check_free_counts(SESSIONS - 1, PDR_RECORDS - 1, FAR_SLOTS - 1);
+
+  body.delete();
+  message.delete();
+  put_remove_pdr(body, 16'd1);
+  put_message(message, MSG_MODIFICATION_REQUEST, UP_EMPTIED, 24'd601, body);
+  send_request_and_response(MSG_MODIFICATION_RESPONSE, CP_EMPTIED, 64'd0, 24'd601, message);
+  wait_engine_idle();
+  $display("emptied: the only rule removed");
+  check_free_counts(SESSIONS - 1, PDR_RECORDS, FAR_SLOTS - 1);
+  push_expected(downlink_descriptor(UE_EMPTIED, 5), make_result(STATUS_NO_SESSION, 10'd0, 16'd0, 16'd0, 4'd0));
+  wait_results(2000);
+
+  body.delete();
+  message.delete();
+  put_create_pdr(body, downlink_rule(2, 200, UE_EMPTIED, 1'b1, 5, 1));
+  put_message(message, MSG_MODIFICATION_REQUEST, UP_EMPTIED, 24'd602, body);
+  send_request_and_response(MSG_MODIFICATION_RESPONSE, CP_EMPTIED, 64'd0, 24'd602, message);
+  wait_engine_idle();
+  $display("emptied: a new rule on the empty list");
+  check_free_counts(SESSIONS - 1, PDR_RECORDS - 1, FAR_SLOTS - 1);
+  expect_downlink_hit(UE_EMPTIED, 5, 10'd0, 2, ACTION_FORW);
+  expect_downlink_no_rule(UE_EMPTIED, 6, 10'd0);
+  wait_results(2000);
+
+  body.delete();
+  message.delete();
+  put_message(message, MSG_DELETION_REQUEST, UP_EMPTIED, 24'd603, body);
+  send_request_and_response(MSG_DELETION_RESPONSE, CP_EMPTIED, 64'd0, 24'd603, message);
+  wait_engine_idle();
+  check_free_counts(SESSIONS, PDR_RECORDS, FAR_SLOTS);
+  read_expect(REG_COUNT_BASE + 12'(4 * COUNT_COMMITTED), 32'd4, '1, "commit counter after the emptied list");
+  drain_events(4'd0, 10'd0, 16'd0, "emptied");
+endtask
+
 task automatic run_pending();
   string only;
   #(1.3ns);
@@ -887,5 +938,8 @@ task automatic run_pending();
   end
   if (only == "all" || only == "far_update") begin
     far_update_case();
+  end
+  if (only == "all" || only == "emptied") begin
+    emptied_case();
   end
 endtask
