@@ -1,4 +1,4 @@
-# Issue rate of the workload case at the largest lane count, and its failing-input demonstration
+# Issue rate of the workload case at the largest lane count, idle and beside commits, and its failing-input demonstration
 LANE_RATE_BUILD := build/lane_rate
 LANE_RATE_LANES ?= 6
 

@@ -39,16 +39,38 @@ make -s -C "$work/obj" -f Vbench.mk -j 3 OPT_FAST=-O0 OPT_GLOBAL=-O0 > "$work/ma
 cd "$root"
 "$work/obj/bench" +verilator+seed+1 +test=workload +period_ns=1 > "$work/workload.log" 2>&1 || true
 grep -E "^(workload|FIGURE|BENCH)" "$work/workload.log"
+"$work/obj/bench" +verilator+seed+1 +test=workload +period_ns=1 +workload_commits=1 > "$work/commits.log" 2>&1 || true
+grep -E "^(workload|FIGURE|BENCH)" "$work/commits.log"
 
-# One descriptor every 16/LANES cycles, with every result right
-cycles=$(awk '$1 == "FIGURE" && $2 == "descriptor_cycles" {print $3}' "$work/workload.log")
-reported=$(awk '$1 == "FIGURE" && $2 == "lanes" {print $3}' "$work/workload.log")
-python3 - "$lanes" "${cycles:-0}" "${reported:-0}" "$work/workload.log" <<'EOF'
+# One descriptor every 16/LANES cycles with the engine idle, with every result right. The figure
+# with another session's commits is a measurement without a limit, but its run must pass.
+python3 - "$lanes" "$work/workload.log" "$work/commits.log" <<'EOF'
 import sys
-lanes, cycles, reported, log = int(sys.argv[1]), float(sys.argv[2]), int(sys.argv[3]), sys.argv[4]
-passed = open(log).read().count("\nBENCH PASS\n") == 1
+
+def run(log):
+    text = open(log).read()
+    figures = {}
+    for line in text.splitlines():
+        words = line.split()
+        if len(words) == 3 and words[0] == "FIGURE":
+            figures[words[1]] = float(words[2])
+    return text.count("\nBENCH PASS\n") == 1, figures
+
+lanes = int(sys.argv[1])
+passed, figures = run(sys.argv[2])
+cycles = figures.get("descriptor_cycles", 0.0)
+reported = int(figures.get("lanes", 0))
 met = passed and reported == lanes and 0 < cycles * lanes <= 16
 print("lane rate: %d lanes, %.3f cycles per descriptor, %.2f against 16, bench %s: %s" % (
     reported, cycles, cycles * reported, "PASS" if passed else "FAIL", "PASS" if met else "FAIL"))
-sys.exit(0 if met else 1)
+
+passed, figures = run(sys.argv[3])
+cycles = figures.get("commit_descriptor_cycles", 0.0)
+commits = int(figures.get("stream_commits", 0))
+reported = int(figures.get("lanes", 0))
+measured = passed and reported == lanes and cycles > 0
+print("lane rate with commits: %d lanes, %.3f cycles per descriptor, %.2f x lanes, %d commits during the stream, "
+      "bench %s: %s" % (reported, cycles, cycles * reported, commits, "PASS" if passed else "FAIL",
+                        "MEASURED" if measured else "FAIL"))
+sys.exit(0 if met and measured else 1)
 EOF

@@ -99,6 +99,140 @@ task automatic apply_case_registers(input string name);
   fatal($sformatf("case %s: registers.hex has no end marker", name));
 endtask
 
+// Another session's Modifications while the workload streams (+workload_commits=1). Session B gets
+// a second core-side rule, and each Modification moves that rule ahead of rule 0x0201 or back
+// behind it, so every commit copies records and the last one shows in the probe's PDR ID.
+bit workload_commits = 1'b0;
+int stream_commits = 0;
+int commit_requests = 0;
+logic [31:0] start_commit_count;
+logic [31:0] start_free_records;
+logic [31:0] start_no_records;
+logic [31:0] start_retransmissions;
+logic [23:0] commit_sequence = 24'h100000;
+
+function automatic pdr_spec_t moving_rule(input int version);
+  pdr_spec_t pdr;
+  pdr = rule_b();
+  pdr.pdr_id = 16'h0202;
+  pdr.precedence = version % 2 == 1 ? 32'd50 : 32'd200;
+  return pdr;
+endfunction
+
+function automatic void push_moving_modification();
+  octets_t body;
+  octets_t message;
+  commit_requests++;
+  put_update_pdr(body, moving_rule(commit_requests));
+  put_message(message, MSG_MODIFICATION_REQUEST, up_seid(SESSION_B), commit_sequence, body);
+  push_message(message);
+  message.delete();
+  modification_response(SESSION_B, commit_sequence, message);
+  push_message(message);
+  commit_sequence++;
+endfunction
+
+// Commit 1 runs alone to give the commit time. The stream then starts so that commit 2 ends
+// halfway through it at the rate of 16/LANES cycles, and commit 3 starts in it. The loss depends
+// on the phase of the engine's FAR reads against the lanes, so +commit_lead=N can start the
+// stream N cycles into commit 2 instead.
+task automatic start_commits(input int descriptors);
+  octets_t body;
+  octets_t message;
+  logic [31:0] capability;
+  longint unsigned started;
+  longint unsigned commit_cycles;
+  longint unsigned lead;
+  int chosen_lead;
+  put_node_id(body, CP_NODE_IPV4);
+  put_f_seid(body, cp_seid(SESSION_B), CP_NODE_IPV4);
+  put_create_far(body, far_of(SESSION_B, 1));
+  put_create_pdr(body, rule_b());
+  put_create_pdr(body, moving_rule(0));
+  put_message(message, MSG_ESTABLISHMENT_REQUEST, 64'd0, commit_sequence, body);
+  push_message(message);
+  message.delete();
+  establishment_response(SESSION_B, commit_sequence, message);
+  push_message(message);
+  commit_sequence++;
+  wait_engine_idle();
+
+  read_value(REG_FREE_PDR, start_free_records);
+  read_value(REG_COUNT_BASE + 12'(4 * COUNT_NO_RECORDS), start_no_records);
+  read_value(REG_COUNT_BASE + 12'(4 * COUNT_RETRANSMISSIONS), start_retransmissions);
+  read_value(REG_COUNT_BASE + 12'(4 * COUNT_COMMITTED), start_commit_count);
+  read_value(REG_CAPABILITY, capability);
+
+  push_moving_modification();
+  wait_n4_sent(200000);
+  started = cycle;
+  push_moving_modification();
+  wait_counter(COUNT_COMMITTED, start_commit_count + 32'd1, 2000, "commit counter after the first Modification");
+  commit_cycles = cycle - started;
+  wait_n4_sent(200000);
+  started = cycle;
+  push_moving_modification();
+  lead = longint'(descriptors) * 8 / longint'(capability[3:0]);
+  lead = commit_cycles > lead ? commit_cycles - lead : 0;
+  if ($value$plusargs("commit_lead=%d", chosen_lead)) begin
+    lead = longint'(chosen_lead);
+  end
+  $display("workload: a Modification commits in %0d cycles alone, the stream starts %0d cycles into the next",
+           commit_cycles, lead);
+  wait_core_cycles(int'(lead));
+endtask
+
+// One Modification always waits behind the running commit until the last descriptor is taken
+task automatic feed_commits();
+  logic [31:0] first;
+  logic [31:0] last;
+  logic [31:0] commits;
+  read_value(REG_COUNT_BASE + 12'(4 * COUNT_COMMITTED), first);
+  last = first;
+  while (desc_queue.size() > 0 || desc_valid) begin
+    if (n4_queue.size() == 0) begin
+      push_moving_modification();
+    end
+    read_value(REG_COUNT_BASE + 12'(4 * COUNT_COMMITTED), commits);
+    if (commits != last) begin
+      $display("workload: commit %0d ended by cycle %0d, %0d descriptors taken", commits - start_commit_count, cycle,
+               measure_accepted);
+      last = commits;
+    end
+  end
+  stream_commits = int'(last - first);
+endtask
+
+task automatic check_commits();
+  desc_item_t probe;
+  result_t mask;
+  wait_engine_idle();
+  read_expect(REG_COUNT_BASE + 12'(4 * COUNT_COMMITTED), start_commit_count + 32'(commit_requests), '1,
+              "commit counter after the Modifications");
+  read_expect(REG_COUNT_BASE + 12'(4 * COUNT_NO_RECORDS), start_no_records, '1,
+              "no-records counter after the Modifications");
+  read_expect(REG_COUNT_BASE + 12'(4 * COUNT_RETRANSMISSIONS), start_retransmissions, '1,
+              "retransmission counter after the Modifications");
+  read_expect(REG_FREE_PDR, start_free_records, '1, "FREE_PDR after the Modifications");
+  if (stream_commits < 1) begin
+    fail("no commit ended during the stream");
+  end
+
+  // Session B's index follows from the case's Deletions, so it is not compared
+  mask = '1;
+  mask.session = '0;
+  probe = '0;
+  probe.descriptor = probe_descriptor(PROBE_B);
+  probe.result = make_result(STATUS_HIT, 10'd0, moving_rule(commit_requests).precedence < rule_b().precedence ?
+                             16'h0202 : rule_b().pdr_id, far_of(SESSION_B, 1).apply_action, far_of(SESSION_B, 1).dest_if);
+  probe.alternative = probe.result;
+  probe.result_mask = mask;
+  probe.alternative_mask = mask;
+  probe.index = case_descriptor_count;
+  desc_queue.push_back(probe);
+  wait_results(4000);
+endtask
+
 // Phases in order: beats, then (unless race) an idle engine, then descriptors, then every result
 task automatic play_case(input string name, input bit measure);
   int beat;
@@ -155,9 +289,15 @@ task automatic play_case(input string name, input bit measure);
     if (phase_beats > 0) begin
       wait_engine_idle();
     end
+    if (measure && workload_commits && plain_list.size() > 0) begin
+      start_commits(plain_list.size());
+    end
     measure_enable = measure;
     foreach (plain_list[i]) begin
       desc_queue.push_back(case_item(plain_list[i]));
+    end
+    if (measure && workload_commits && plain_list.size() > 0) begin
+      feed_commits();
     end
     wait_results(200000);
     measure_enable = 1'b0;
@@ -220,9 +360,13 @@ endtask
 task automatic run_workload();
   logic [31:0] capability;
   real per_descriptor;
+  workload_commits = $test$plusargs("workload_commits=1");
   start_design();
   read_value(REG_CAPABILITY, capability);
   play_case("workload", 1'b1);
+  if (workload_commits) begin
+    check_commits();
+  end
   if (measure_accepted == 0) begin
     fail("workload accepted no descriptor");
     per_descriptor = 0.0;
@@ -230,6 +374,12 @@ task automatic run_workload();
     per_descriptor = real'(measure_valid_cycles) / real'(measure_accepted);
   end
   $display("workload: %0d descriptors in %0d offered cycles", measure_accepted, measure_valid_cycles);
-  $display("FIGURE descriptor_cycles %0.3f", per_descriptor);
+  if (workload_commits) begin
+    $display("workload: %0d commits of another session during the stream", stream_commits);
+    $display("FIGURE commit_descriptor_cycles %0.3f", per_descriptor);
+    $display("FIGURE stream_commits %0d", stream_commits);
+  end else begin
+    $display("FIGURE descriptor_cycles %0.3f", per_descriptor);
+  end
   $display("FIGURE lanes %0d", capability[3:0]);
 endtask
