@@ -103,6 +103,7 @@ endtask
 // a second core-side rule, and each Modification moves that rule ahead of rule 0x0201 or back
 // behind it, so every commit copies records and the last one shows in the probe's PDR ID.
 bit workload_commits = 1'b0;
+bit lead_chosen = 1'b0;
 int stream_commits = 0;
 int commit_requests = 0;
 logic [31:0] start_commit_count;
@@ -133,9 +134,9 @@ function automatic void push_moving_modification();
 endfunction
 
 // Commit 1 runs alone to give the commit time. The stream then starts so that commit 2 ends
-// halfway through it at the rate of 16/LANES cycles, and commit 3 starts in it. The loss depends
-// on the phase of the engine's FAR reads against the lanes, so +commit_lead=N can start the
-// stream N cycles into commit 2 instead.
+// halfway through it at the rate of 16/LANES cycles, and commit 3 starts in it. At six lanes the
+// loss depends on the cycle in which the stream starts, so +commit_lead=N can start it N cycles
+// into commit 2 instead.
 task automatic start_commits(input int descriptors);
   octets_t body;
   octets_t message;
@@ -174,7 +175,8 @@ task automatic start_commits(input int descriptors);
   push_moving_modification();
   lead = longint'(descriptors) * 8 / longint'(capability[3:0]);
   lead = commit_cycles > lead ? commit_cycles - lead : 0;
-  if ($value$plusargs("commit_lead=%d", chosen_lead)) begin
+  lead_chosen = $value$plusargs("commit_lead=%d", chosen_lead);
+  if (lead_chosen) begin
     lead = longint'(chosen_lead);
   end
   $display("workload: a Modification commits in %0d cycles alone, the stream starts %0d cycles into the next",
@@ -214,7 +216,8 @@ task automatic check_commits();
   read_expect(REG_COUNT_BASE + 12'(4 * COUNT_RETRANSMISSIONS), start_retransmissions, '1,
               "retransmission counter after the Modifications");
   read_expect(REG_FREE_PDR, start_free_records, '1, "FREE_PDR after the Modifications");
-  if (stream_commits < 1) begin
+  // A chosen start can put the whole stream inside one commit
+  if (stream_commits < 1 && !lead_chosen) begin
     fail("no commit ended during the stream");
   end
 
