@@ -923,42 +923,49 @@ entry is reused at the earliest in cycle 8, so it is never the limit at six lane
 
 .. list-table::
    :header-rows: 1
-   :widths: 14 22 18 22 24
+   :widths: 10 18 14 18 20 20
 
    * - LANES
      - Cycles per descriptor
      - Rate
      - Margin over 148.8 Mpps
      - Workload case
+     - With commits
    * - 3
      - 5.33
      - 187.5 M/s
      - 1.26
      - 4.660
+     - 4.705
    * - 4
      - 4
      - 250 M/s
      - 1.68
      - 3.741
+     - 3.767
    * - 5
      - 3.2
      - 312.5 M/s
      - 2.10
      - 2.997
+     - 3.014
    * - 6
      - 2.67
      - 375 M/s
      - 2.52
      - 2.662
+     - 2.698
 
-The last column is measured on the whole block. The testbench's workload case mixes the free chain
-with 40 Establishments and four Deletions, then establishes a session of four access rules on one
-TEID and one FAR, and sends 2,000 descriptors back to back that all match rule 4. At three lanes,
-the built count, the sign-off bench runs it (``+test=workload``). ``make lane-rate`` builds the same
-bench with another LANES in a copy of the top (6 unless ``LANE_RATE_LANES`` says otherwise) and
-fails when cycles per descriptor times LANES pass 16. The last column comes from those two on the
-RTL that run29 placed (commit c3bb6b4), with ``LANE_RATE_LANES`` at 4 and 5 for the middle rows.
-The testbench's uncontended run measured 13 cycles for the first rule and 3 for each further one.
+The last two columns are measured on the whole block. The testbench's workload case mixes the free
+chain with 40 Establishments and four Deletions, then establishes a session of four access rules on
+one TEID and one FAR, and sends 2,000 descriptors back to back that all match rule 4. At three
+lanes, the built count, the sign-off bench runs it (``+test=workload``). ``make lane-rate`` builds
+the same bench with another LANES in a copy of the top (6 unless ``LANE_RATE_LANES`` says
+otherwise) and fails when cycles per descriptor times LANES pass 16. It then runs the case with
+commits (below) and prints that figure without a limit. The workload column comes from those two on
+the RTL that run29 placed (commit c3bb6b4), with ``LANE_RATE_LANES`` at 4 and 5 for the middle
+rows, and the column with commits from ``make lane-rate`` on the same RTL at each LANES. The
+testbench's uncontended run measured 13 cycles for the first rule and 3 for each further one.
 
 The requirement is 100GbE at 64-byte frames, which with preamble and gap is 84 bytes on the wire
 or 148.8 Mpps. At four lanes the lanes issue 4/3 rule reads a cycle over eight banks (a sixth of
@@ -980,7 +987,30 @@ speculative FAR read, so each descriptor of the workload case reads the session'
 four times, and the hit's read waits whenever other lanes' speculative reads come first. A job
 takes 14 cycles at three lanes, 15 at four and five, and 16 at six, where that macro is asked 1.5
 times a cycle. Six lanes therefore meet the rate exactly (2.662 cycles per descriptor against
-2.67), with no margin for other reads of that macro, such as the FAR scan of a commit.
+2.67) with the engine idle, which is how the rate above is derived and checked. They have no
+margin for other reads of that macro, such as the FAR scan of a commit.
+
+The column with commits is the workload case run with ``+workload_commits=1``. After the workload's
+session, the testbench establishes a second session of two core-side rules on one UE address and
+then sends it one Modification after another, each an Update PDR that moves rule 0x0202 ahead of
+rule 0x0201 or back behind it, with its response accepted. Each of these commits scans the FAR
+table and copies records (see Commit order). The first runs before the stream and takes about 8,600
+cycles. The stream then starts so that the second commit ends about halfway through it at 16/LANES
+cycles per descriptor and the third begins, and exactly one commit ended during the stream at every
+LANES. Every result is checked as in the idle run. The run also checks that the commit counter grew
+by the number of Modifications sent, that none was dropped, that FREE_PDR came back to its value
+before the first one, and that a probe of the second session hits the rule that the last
+Modification put first.
+
+The figure with commits is a measurement and has no limit. At three to five lanes a commit costs 1%
+or less (at most 15.08 against 16, at five lanes), and the cycle in which the stream starts doesn't
+change it. At six lanes the figure is 2.698 (16.19 against 16), so six lanes can miss the rate
+while another session commits, and there the start matters. ``+commit_lead=N`` starts the stream N
+cycles into the second commit. With N from 0 to 31, where the whole stream lies within one commit,
+six lanes ran at 2.662 for 22 values of N and at 2.743 or 2.744 (16.46 against 16) for the other
+10. With N from 0 to 8,800 in steps of 200, every odd multiple of 200 gave 2.662 and the even ones
+2.662 to 2.744, the highest for N up to 2,800, where no commit ends in the stream. At three to five
+lanes N from 0 to 31 gave 4.704 or 4.705, 3.768, and 3.014 or 3.015.
 
 Droop stall
 -----------
