@@ -61,8 +61,9 @@ Units
 
 SRAMs, clock gates, clock muxes and synchronizers sit behind the wrappers ``sram_256x128``,
 ``sram_256x64``, ``clock_gate``, ``clock_mux``, ``sync_2ff`` and ``reset_sync``. LANES is the
-sizing parameter. It is 4 as planned and may be set from 3 to 6 after the first synthesis, to
-bring the cell count nearest 50,000.
+sizing parameter. It is 4 as planned and may be set from 3 to 5 after the first synthesis, to
+bring the cell count nearest 50,000. Six lanes elaborate too, but they miss the issue rate while
+another session commits (see Throughput), so six is not offered.
 
 Memories and records
 ====================
@@ -949,7 +950,7 @@ entry is reused at the earliest in cycle 8, so it is never the limit at six lane
      - 2.10
      - 2.997
      - 3.014
-   * - 6
+   * - 6 (not offered)
      - 2.67
      - 375 M/s
      - 2.52
@@ -960,12 +961,11 @@ The last two columns are measured on the whole block. The testbench's workload c
 chain with 40 Establishments and four Deletions, then establishes a session of four access rules on
 one TEID and one FAR, and sends 2,000 descriptors back to back that all match rule 4. At three
 lanes, the built count, the sign-off bench runs it (``+test=workload``). ``make lane-rate`` builds
-the same bench with another LANES in a copy of the top (6 unless ``LANE_RATE_LANES`` says
-otherwise) and fails when cycles per descriptor times LANES pass 16. It then runs the case with
-commits (below) and prints that figure without a limit. The workload column comes from those two on
-the RTL that run29 placed (commit c3bb6b4), with ``LANE_RATE_LANES`` at 4 and 5 for the middle
-rows, and the column with commits from ``make lane-rate`` on the same RTL at each LANES. The
-testbench's uncontended run measured 13 cycles for the first rule and 3 for each further one.
+the same bench with another LANES in a copy of the top (5 unless ``LANE_RATE_LANES`` says
+otherwise), runs the case idle and with commits (below), and fails when either figure times LANES
+passes 16. Both columns come from ``make lane-rate`` at each LANES on the RTL that run29 placed
+(commit c3bb6b4), and the bench gives the same idle figure at three lanes. The testbench's
+uncontended run measured 13 cycles for the first rule and 3 for each further one.
 
 The requirement is 100GbE at 64-byte frames, which with preamble and gap is 84 bytes on the wire
 or 148.8 Mpps. At four lanes the lanes issue 4/3 rule reads a cycle over eight banks (a sixth of
@@ -986,31 +986,19 @@ The spare cycles go instead to the FAR macro that holds the session's FAR. Every
 speculative FAR read, so each descriptor of the workload case reads the session's one FAR slot
 four times, and the hit's read waits whenever other lanes' speculative reads come first. A job
 takes 14 cycles at three lanes, 15 at four and five, and 16 at six, where that macro is asked 1.5
-times a cycle. Six lanes therefore meet the rate exactly (2.662 cycles per descriptor against
-2.67) with the engine idle, which is how the rate above is derived and checked. They have no
-margin for other reads of that macro, such as the FAR scan of a commit.
+times a cycle. With the engine idle, six lanes meet the rate exactly (2.662 cycles per
+descriptor against 2.67), but they have no margin left for the engine's own reads of that macro.
 
-The column with commits is the workload case run with ``+workload_commits=1``. After the workload's
-session, the testbench establishes a second session of two core-side rules on one UE address and
-then sends it one Modification after another, each an Update PDR that moves rule 0x0202 ahead of
-rule 0x0201 or back behind it, with its response accepted. Each of these commits scans the FAR
-table and copies records (see Commit order). The first runs before the stream and takes about 8,600
-cycles. The stream then starts so that the second commit ends about halfway through it at 16/LANES
-cycles per descriptor and the third begins, and exactly one commit ended during the stream at every
-LANES. Every result is checked as in the idle run. The run also checks that the commit counter grew
-by the number of Modifications sent, that none was dropped, that FREE_PDR came back to its value
-before the first one, and that a probe of the second session hits the rule that the last
-Modification put first.
-
-The figure with commits is a measurement and has no limit. At three to five lanes a commit costs 1%
-or less (at most 15.08 against 16, at five lanes), and the cycle in which the stream starts doesn't
-change it. At six lanes the figure is 2.698 (16.19 against 16), so six lanes can miss the rate
-while another session commits, and there the start matters. ``+commit_lead=N`` starts the stream N
-cycles into the second commit. With N from 0 to 31, where the whole stream lies within one commit,
-six lanes ran at 2.662 for 22 values of N and at 2.743 or 2.744 (16.46 against 16) for the other
-10. With N from 0 to 8,800 in steps of 200, every odd multiple of 200 gave 2.662 and the even ones
-2.662 to 2.744, the highest for N up to 2,800, where no commit ends in the stream. At three to five
-lanes N from 0 to 31 gave 4.704 or 4.705, 3.768, and 3.014 or 3.015.
+In the case with commits (``+workload_commits=1``) a second session of two core-side rules gets
+one Modification after another while the descriptors stream, each an Update PDR that swaps the
+order of its two rules, with the response accepted. A commit takes about 8,600 cycles and scans
+the FAR table, and one commit ends during the stream at every LANES. The run checks every result,
+the commit counter, that no Modification was dropped, that FREE_PDR returns to its value before
+the first one, and that the second session hits the rule that the last Modification put first.
+Up to five lanes a commit costs 1% or less (15.07 against 16 at five lanes), whatever cycle the
+stream starts in. Six lanes run at 2.698 cycles per descriptor (16.19 against 16), and from 2.662
+to 2.744 (16.46) as the stream's start moves against the commit (``+commit_lead=N``, N cycles into
+the second commit), so six lanes are not offered.
 
 Droop stall
 -----------

@@ -42,8 +42,8 @@ grep -E "^(workload|FIGURE|BENCH)" "$work/workload.log"
 "$work/obj/bench" +verilator+seed+1 +test=workload +period_ns=1 +workload_commits=1 > "$work/commits.log" 2>&1 || true
 grep -E "^(workload|FIGURE|BENCH)" "$work/commits.log"
 
-# One descriptor every 16/LANES cycles with the engine idle, with every result right. The figure
-# with another session's commits is a measurement without a limit, but its run must pass.
+# One descriptor every 16/LANES cycles, with the engine idle and while another session commits,
+# with every result right
 python3 - "$lanes" "$work/workload.log" "$work/commits.log" <<'EOF'
 import sys
 
@@ -68,9 +68,9 @@ passed, figures = run(sys.argv[3])
 cycles = figures.get("commit_descriptor_cycles", 0.0)
 commits = int(figures.get("stream_commits", 0))
 reported = int(figures.get("lanes", 0))
-measured = passed and reported == lanes and cycles > 0
-print("lane rate with commits: %d lanes, %.3f cycles per descriptor, %.2f x lanes, %d commits during the stream, "
+met_commits = passed and reported == lanes and 0 < cycles * lanes <= 16
+print("lane rate with commits: %d lanes, %.3f cycles per descriptor, %.2f against 16, %d commits during the stream, "
       "bench %s: %s" % (reported, cycles, cycles * reported, commits, "PASS" if passed else "FAIL",
-                        "MEASURED" if measured else "FAIL"))
-sys.exit(0 if met and measured else 1)
+                        "PASS" if met_commits else "FAIL"))
+sys.exit(0 if met and met_commits else 1)
 EOF
