@@ -84,8 +84,17 @@ foreach {orient back pin_side} {R0 9.0 3.0 MY 0.6 12.8} {
 set sensor [lindex [lmap inst [$block getInsts] {
   expr {[[$inst getMaster] getName] eq "thermal_droop_sensor" ? $inst : [continue]}
 }] 0]
+# Its south and north halo edges are drawn back to the middle of a row. An edge just above a
+# rail drops that rail's via stacks under the sensor (run30: 32 um of a VDD rail fed from its
+# ends, 2.67% of drop).
+set sensor_box [$sensor getBBox]
+set core_y [expr {[[$block getCoreArea] yMin] / double($dbu)}]
+set south_offset [expr {fmod([$sensor_box yMin] / double($dbu) - 4.0 - $core_y, 0.27)}]
+set north_offset [expr {fmod([$sensor_box yMax] / double($dbu) + 4.0 - $core_y, 0.27)}]
+set south_halo [expr {4.0 - fmod(0.135 - $south_offset + 0.27, 0.27)}]
+set north_halo [expr {4.0 - fmod($north_offset - 0.135 + 0.27, 0.27)}]
 define_pdn_grid -name sensor -voltage_domains CORE -macro -cells thermal_droop_sensor \
-  -halo {4.0 4.0 4.0 4.0} -grid_over_boundary
+  -halo [list 4.0 $south_halo 4.0 $north_halo] -grid_over_boundary
 add_pdn_stripe -grid sensor -layer M8 -width 0.8 -spacing 0.4 -pitch 4.8 -offset 1.0
 add_pdn_connect -grid sensor -layers {M7 M8}
 add_pdn_connect -grid sensor -layers {M8 M9} -cut_pitch 0.114
@@ -124,7 +133,6 @@ set m9 [$tech findLayer M9]
 set via78 [$tech findVia VIA78]
 set via89 [$tech findVia VIA89]
 
-set sensor_box [$sensor getBBox]
 set pin_rect [[$sensor findITerm VDDA] getBBox]
 set pin_center [expr {([$pin_rect xMin] + [$pin_rect xMax]) / 2}]
 
