@@ -22,7 +22,7 @@ bench:
 # by side; the checks of the placed database and the six-lane issue rate follow.
 ci:
 	$(MAKE) -j3 --output-sync=target check-vectors bench coverage place
-	$(MAKE) -j3 --output-sync=target early floorplan-check lane-rate
+	$(MAKE) -j3 --output-sync=target early floorplan-check lane-rate rail-feed
 
 # Every result from a clean checkout to GDS, the sign-off command, then the project's own
 # checks on the final netlist and database. The committed hand-off views are built first,
@@ -37,7 +37,7 @@ signoff: finish
 	  done; \
 	  $(MAKE) -k own-checks || status=1; exit $$status
 
-own-checks: scan-sim four-state vt-share layout-check clock-slew lane-rate
+own-checks: scan-sim four-state vt-share layout-check clock-slew lane-rate rail-feed
 
 clean:
 	rm -rf build/*

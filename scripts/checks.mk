@@ -49,12 +49,35 @@ $(CLOCK_RUNS): clock-slew-%:
 	  > $(CHECKS_BUILD)/clock_slew/$(subst -,_,$*).log 2>&1; status=$$?; \
 	  grep '^clock slew\|^pins:' $(CHECKS_BUILD)/clock_slew/$(subst -,_,$*).log || tail -5 $(CHECKS_BUILD)/clock_slew/$(subst -,_,$*).log; exit $$status
 
+# Every M1 rail fed by a via stack at least every 10.8 um strap pitch, and a rail end within
+# half of that; the limit counts an end double, with room for the core's east margin
+RAIL_DB ?= $(FLOW_BUILD)/2_3_pdn.odb
+RAIL_LIMIT := 20
+RAIL_BAD_COMMIT := 713213d
+.PHONY: rail-feed rail-feed-bad
+
+rail-feed:
+	@mkdir -p $(CHECKS_BUILD)
+	@RAIL_DB=$(RAIL_DB) RAIL_LIMIT=$(RAIL_LIMIT) openroad -exit -no_init scripts/rail_feed.tcl > $(CHECKS_BUILD)/rail_feed.log 2>&1; \
+	  status=$$?; grep '^rail feed' $(CHECKS_BUILD)/rail_feed.log || tail -5 $(CHECKS_BUILD)/rail_feed.log; exit $$status
+
+# The grid of run30, whose sensor halo cut the vias of two VDD rails
+rail-feed-bad: $(FLOW_BUILD)/2_2_scan.odb
+	rm -rf $(CHECKS_BUILD)/rail_bad
+	mkdir -p $(CHECKS_BUILD)/rail_bad
+	git show $(RAIL_BAD_COMMIT):flow/pdn.tcl > $(CHECKS_BUILD)/rail_bad/pdn.tcl
+	cp $(FLOW_BUILD)/2_2_scan.odb $(CHECKS_BUILD)/rail_bad/
+	FLOW_BUILD=$(CHECKS_BUILD)/rail_bad openroad -exit -no_init $(CHECKS_BUILD)/rail_bad/pdn.tcl > $(CHECKS_BUILD)/rail_bad/pdn.log 2>&1
+	! RAIL_DB=$(CHECKS_BUILD)/rail_bad/2_3_pdn.odb RAIL_LIMIT=$(RAIL_LIMIT) openroad -exit -no_init scripts/rail_feed.tcl \
+	  > $(CHECKS_BUILD)/rail_bad/check.log 2>&1
+	grep '^rail feed: .*: FAIL' $(CHECKS_BUILD)/rail_bad/check.log
+
 # Line and branch coverage of the benches on the RTL
 coverage:
 	signoff run $(SIGNOFF_CONFIG) -j $(NUM_CORES) --only coverage --out build/signoff-coverage
 
 # Failing inputs: each target succeeds only when its check fails for the planted fault
-checks-bad: four-state-bad vt-share-bad layout-check-bad clock-slew-bad
+checks-bad: four-state-bad vt-share-bad layout-check-bad clock-slew-bad rail-feed-bad
 
 # res_valid's flop with the reset term of its next-state logic tied inactive
 define reset_cut_tcl
