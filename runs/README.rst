@@ -70,16 +70,22 @@ run29     placement of the RTL      104,817;           -4.1 ps      -23.3 ps    
           repaired after release    111,794 placed
           1.0, early, floorplan
           check
+run30     make signoff of the       104,817;           +18.0 ps     0           +10.2 ps    0          0 router  40,984
+          repaired RTL from a       117,656 placed     (sign-off)               (sign-off)             0 deck
+          clean clone: synthesis
+          to GDS, two ECO rounds,
+          the whole sign-off run
 ========  ========================  =================  ===========  ==========  ==========  =========  ========  =================
 
 Cells are the synthesized count unless marked placed. Hold is at SS with ideal clocks, except
 from run14 on, where it is func hold at FF (after the clock tree, or at sign-off where marked) and
-WNS and TNS are func setup at SS. The DRC column of run15, run20, run23 to run26 gives the detailed router's
+WNS and TNS are func setup at SS. The DRC column of run15, run20, run23 to run26 and run30 gives the detailed router's
 markers and the kit deck's markers in the sampled windows. run20's area is the sign-off's cells
 (14,298.2 um2) and macros (25,680.6 um2). run21 and run22 kept 10 and 12 undriven nets from
 removing the scan_out ports' buffers (runs/run23.rst), so their slack is only a guide. run23's
 area is the sign-off's cells (14,889.1 um2) and macros, and run24's to run26's likewise
-(14,625.0, 14,638.7 and 14,655.1 um2). run25 and run26 reran no full global route, so they
+(14,625.0, 14,638.7 and 14,655.1 um2). run30's area is likewise the sign-off's cells (15,303.3 um2) and
+macros. run25 and run26 reran no full global route, so they
 have no overflow figure.
 run14's DRC count is the detailed router's after its first pass. Overflow is
 the total of a global route with two rip-up rounds (flow/congestion.tcl), without the clock
@@ -127,4 +133,7 @@ run28.rst     the same flow at 451ab03 from a clean clone: SIGNOFF PASS, own che
 run29.rst     placement of the RTL repaired after release 1.0: the new logic's paths
               registered, the sensor stepped clear of the M9 pairs; its outline
               at 54% is 73,022 um2, over the 71,000 um2 limit
+run30.rst     make signoff of the repaired RTL: timing met in both modes after two
+              ECO rounds; missed the VDD drop under the sensor (a halo edge cut a
+              rail's vias), the die area goal and the own clock slew check
 ============  ========================================================================
