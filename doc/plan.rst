@@ -1188,9 +1188,10 @@ cell area, which puts the core at 396.4 x 198.5 um (53.98% at the floorplan, tap
 100,000 cells, and 81,107 of the cells are in the update engine, so the outline will move again
 as the engine shrinks. SLVT cells were 26.2% of the count, against a limit of 32%. With three
 lanes and the engine's mapping settled, run13 gave 95,601 cells and a die of 375.0 x 188.7 um at
-54.0% utilization. The RTL repaired after release 1.0 gives 104,817 cells (run29), and at 54% a
-die of 380.9 x 191.7 um, 73,022 um2, over the 71,000 um2 limit, which the next layout has to
-meet with about 55.5% or a smaller netlist.
+54.0% utilization. The RTL repaired after release 1.0 gives 104,817 cells, and at 54% a die of
+380.916 x 191.700 um, 73,022 um2 (run29 and run30). That is over the 71,000 um2 limit, which is
+the outline that 54% gave on release 1.0's netlist; meeting it would take about 1,060 um2 less
+cell area than the repairs need.
 
 The first placement (run5) had the sessions at the west end of the row, as first planned, and
 its worst register path ran from a session macro's read register to a lane about 250 um
@@ -1350,7 +1351,10 @@ that end, so a pair of M5 straps runs just outside the halo wherever rows end th
 strap of the M6 pattern lies 10.8 um below the core's top edge, so one more VDD strap on M6 runs
 under the top M8 VDD strap, and the SRAM grid's south halo is 1.8 um so that the rail just below
 the FAR macros keeps its vias. Without these, run20 saw 3.96% on VDD and 3.26% on VSS at the FAR
-macros' clock buffers; run23 saw 1.80% and 1.83%. The rail vias are drawn with a 10 nm M2
+macros' clock buffers; run23 saw 1.80% and 1.83%. For the same reason the sensor grid's south and
+north halo edges are drawn back from 4 um to the middle of a row. run30, whose south edge lay
+0.074 um above a VDD rail, lost that rail's vias over 32.4 um under the sensor and saw 2.67% on
+VDD there. ``make rail-feed`` holds every rail to a via stack at least every 20 um. The rail vias are drawn with a 10 nm M2
 enclosure, because the deck counts the 5 nm end cap of the V2 array above as none and then holds
 a pin-access cut on the next track to the 30 nm corner rule (V1.S.3).
 
