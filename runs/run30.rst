@@ -93,6 +93,74 @@ The worst paths::
 .. image:: run30_congestion.png
    :width: 600
 
+Own checks
+----------
+
+``make signoff`` ran the project's own checks after the sign-off run, in the same command,
+which ended with status 1 because of the sign-off verdict and the clock slew check:
+
+===========================  ===========================================================
+Check                        Result
+===========================  ===========================================================
+scan shift simulation        PASS: 16 of 16 chains, 15,015 flops, 2 lockup latches, 175 s
+four-state after reset       passed: 0 unknown of 1,600 samples, ports ready at cycle 260
+SLVT share                   passed: 19.3% of 117,656 cells
+floorplan and layout         passed: every item; sensor halo 0 cells within 4 um, 0 supply
+                             and 0 signal shapes on M1 to M5 over the sensor
+clock slew, per mode/corner  FAIL: 81.7 ps at SS (5 pins over), 62.4 ps at TT (1 pin),
+                             59.0 ps at FF, in both modes (limit 60 ps)
+lane rate at six lanes       passed with the engine idle: 2.662 cycles (15.97 against 16);
+                             the clone's own check had no case with commits yet
+===========================  ===========================================================
+
+The pins over 60 ps at SS::
+
+    clkbuf_0_g_lane[0].lane_clk/A      81.7 ps
+    g_lane[0].u_clock_gate.u_icg/GCLK  81.5 ps
+    clkbuf_0_g_lane[1].lane_clk/A      72.7 ps
+    g_lane[1].u_clock_gate.u_icg/GCLK  72.5 ps
+    u_far0.u_ram/clk                   69.0 ps
+
+The ECO's clock step in round 1 moved the two lane trees' first buffers to their loads' centre
+(``clkbuf_0_g_lane[0].lane_clk moved 22.7 um``, ``clkbuf_0_g_lane[1].lane_clk moved 16.9 um``).
+It upsizes the buffer that drives a moved one only when that driver is a tree buffer, and here it
+is the lane's clock gate, so the gate's output wire grew and its slew passed the limit. Round 2
+then left both pins and ``u_far0.u_ram/clk``, whose SRAM clock buffer it never changes (``which
+is not a register tree buffer; left``). The sign-off's own clock check, on the register clock
+pins at TT, passed with 37.6 ps. The clock step has not been changed.
+
+Hand-off
+--------
+
+``make -j3 handoff`` in the run's clone (commit 522d2e9) built the views in 16 minutes and read
+them back::
+
+    readback gds: algenib_cls 380.916 x 191.700 um, 207 cells, empty: fakeram_256x128
+      fakeram_256x64 thermal_droop_sensor
+    readback SS: 586 port checks, largest difference +3.65 ps (desc_data[16] setup)
+    readback TT: 586 port checks, largest difference +2.45 ps (desc_data[16] setup)
+    readback FF: 586 port checks, largest difference +1.55 ps (desc_data[16] setup)
+    readback: PASS
+
+Not judged by the read-back: output hold, which the models give as the late clock-to-out
+(largest difference 313.1 ps at SS on ``desc_ready``), and the reset pins. ``make handoff-bad``
+was not run on this hand-off. From ``timing/sensor_func_*.tsv``:
+
+==============================  ==============  ==============  ==============
+Item                            SS              TT              FF
+==============================  ==============  ==============  ==============
+droop path setup (to the rule   +133.5 ps       +344.9 ps       +463.0 ps
+banks' address through every
+lane's request gate)
+droop path hold                 +106.9 ps       +94.6 ps        +86.5 ps
+``enable`` setup / hold         +624.7 /        +718.2 /        +770.5 /
+                                +142.5 ps       +109.0 ps       +88.1 ps
+``temp_code`` setup / hold      +506.8 /        +616.3 /        +670.8 /
+                                +210.8 ps       +148.2 ps       +113.6 ps
+``temp_valid`` setup / hold     +524.2 /        +643.6 /        +707.3 /
+                                +235.4 ps       +168.3 ps       +131.4 ps
+==============================  ==============  ==============  ==============
+
 The drop under the sensor
 -------------------------
 
