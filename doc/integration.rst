@@ -2,19 +2,19 @@
 Algenib-CLS integration
 =======================
 
-Chip integration takes ``algenib_cls`` as a hard block: a rectangle of 375.3 x 188.73 um in
+Chip integration takes ``algenib_cls`` as a hard block: a rectangle of 380.916 x 191.700 um in
 ASAP7 with its pins on the north and west edges, its own power grid up to M9, 20 SRAM macros and
 the thermal and droop sensor inside, and three supply nets, VDD, VSS and VDDA. It runs a core
 clock of 1.0 GHz from the ``core_clk`` pin and APB at 100 MHz on ``pclk``, with ``scan_clk`` for
-scan shift. What the block does at its ports and registers is specified in Algenib-CLS
-interface. This note gives what the chip needs around it. Figures come from run28, the layout
-of release 1.0 (runs/run28.rst), unless a line says otherwise.
+scan shift. It is built with three classification lanes (LANES is 3, of the 3 to 5 that the
+specification offers). What the block does at its ports and registers is specified in
+Algenib-CLS interface. This note gives what the chip needs around it. Figures come from run30,
+the layout of the repaired RTL (runs/run30.rst), unless a line says otherwise.
 
-The RTL has been repaired since release 1.0 and not yet laid out again, so the figures here are
-those of release 1.0's block. One repair changes what the chip sees at the ports: ``n4_tready``
-and ``desc_ready`` are ANDed with the core reset, so that they fall as soon as it asserts, and
-their output paths then start at the core reset's synchronizer rather than at a register beside
-the pin.
+run30 has not passed sign-off. Its VDD drop is over the block's 2% (see Supplies), and its die
+area of 73,022 um2 is over the limit of 71,000 um2. The project's clock slew check fails too, with
+five clock pins (the lane clock gates and ``u_far0``) over 60 ps at SS, 81.7 ps at worst, and one
+at TT.
 
 Hand-off views
 ==============
@@ -22,8 +22,8 @@ Hand-off views
 ``make handoff`` builds the views from the final database of ``make signoff`` (``FLOW_BUILD``,
 by default ``build/flow``) into ``build/handoff`` (``HANDOFF_DIR``), writes a ``MANIFEST`` there
 with each file, the command that made it, its checksum and the commit, and then reads every view
-back. run28's hand-off was built with ``make -j3 handoff`` in the run's own clone, after its
-``make signoff``, in 15 minutes; the read-back passed.
+back. run30's hand-off was built with ``make -j3 handoff`` in the run's own clone, after its
+``make signoff``, in 17 minutes; the read-back passed.
 
 .. list-table::
    :header-rows: 1
@@ -63,7 +63,7 @@ back. run28's hand-off was built with ``make -j3 handoff`` in the run's own clon
 Outline and pins
 ================
 
-The die is 375.3 x 188.73 um with its origin at the lower left corner. The 392 signal pins sit
+The die is 380.916 x 191.700 um with its origin at the lower left corner. The 392 signal pins sit
 on two edges, spread evenly along each group's stretch in name order and alternating between two
 layers. A north-edge pin is 24 nm (M5) or 32 nm (M7) wide and 384 nm deep, a west-edge pin
 384 nm deep and 24 nm (M4) or 32 nm (M6) high. The table gives each group from the west end of
@@ -84,87 +84,87 @@ order along the edge and position in um.
    * - north
      - ``n4_tdata[63:0]``
      - 1 to 64
-     - 7.980 to 81.040
+     - 7.980 to 82.256
      - M5, M7
      - in
    * - north
      - ``n4_tkeep[7:0]``, ``n4_tlast``, ``n4_tvalid``
      - 65 to 74
-     - 82.236 to 92.688
+     - 83.436 to 94.032
      - M5, M7
      - in
    * - north
      - ``n4_tready``
      - 75
-     - 93.804
+     - 95.244
      - M5
      - out
    * - north
      - ``desc_data[127:0]``, ``desc_valid``
      - 76 to 204
-     - 97.836 to 224.268
+     - 99.228 to 229.788
      - M5, M7
      - in
    * - north
      - ``desc_ready``
      - 205
-     - 225.232
+     - 230.800
      - M7
      - out
    * - north
      - ``core_clk``
      - 206
-     - 228.240
+     - 233.808
      - M7
      - in
    * - north
      - ``res_data[63:0]``, ``res_valid``
      - 207 to 271
-     - 322.188 to 370.524
+     - 327.756 to 376.140
      - M5, M7
      - out
    * - north
      - ``res_ready``
      - 272
-     - 371.280
+     - 376.912
      - M7
      - in
    * - west
      - ``scan_out[15:0]``
      - 1 to 16
-     - 89.104 to 106.572
+     - 89.104 to 107.148
      - M4, M6
      - out
    * - west
      - ``scan_in[15:0]``, ``scan_en``, ``test_mode``, ``scan_clk``
      - 17 to 35
-     - 107.728 to 128.784
+     - 108.368 to 130.064
      - M4, M6
      - in
    * - west
      - ``core_rst_n``
      - 36
-     - 129.900
+     - 131.244
      - M4
      - in
    * - west
      - ``irq``, ``pslverr``, ``pready``, ``prdata[31:0]``
      - 37 to 71
-     - 133.904 to 154.704
+     - 135.248 to 156.752
      - M4, M6
      - out
    * - west
      - ``pwdata[31:0]``, ``paddr[11:0]``, ``pwrite``, ``penable``, ``psel``, ``presetn``,
        ``pclk``
      - 72 to 120
-     - 155.340 to 184.716
+     - 157.356 to 187.692
      - M4, M6
      - in
 
 The block uses every layer from M1 to M9, so the abstract obstructs the whole outline on each of
 them and the chip can route over the block only above M9. ``write_abstract_lef`` draws each
 obstruction over the box of that layer's shapes, which left a strip of 1.08 um along the east
-edge and 0.117 um along the south edge open, so ``scripts/handoff_views.tcl`` widens every one
+edge and 0.053 um along the south edge open, so ``scripts/handoff_views.tcl`` widens every one
 to the outline.
 
 Supplies
@@ -173,17 +173,18 @@ Supplies
 VDD and VSS come from bumps on a 25 um checkerboard over the block, so each net's bumps are 50 um
 apart in both directions (60 VDD and 59 VSS bumps, counting every site whose centre lies on the
 die). In the abstract each net is 15 M9 straps, 1.6 um wide, 25 um apart and running from 1.071
-to 187.659 um, with VSS centred at x = 7.08 + 25k um and VDD at x = 9.48 + 25k um (k = 0 to 14). The
+to 190.629 um, with VSS centred at x = 7.08 + 25k um and VDD at x = 9.48 + 25k um (k = 0 to 14). The
 sign-off feeds each net at up to three points on the M9 strap under each bump, as listed in the
 configuration's power table. VDDA has a bump of its own over the sensor. Its block pin is an M9
-strap of 1.6 x 20 um at x = 277.616 to 279.216 um, y = 105.408 to 125.408 um, which M8 pads join
+strap of 1.6 x 20 um at x = 279.152 to 280.752 um, y = 106.944 to 126.944 um, which M8 pads join
 to the sensor's VDDA stripe. The sensor draws 0.4 mA from VDDA at 0.7 V.
 
 The requirements allow a static drop of 3% on VDD and VSS and 2% on VDDA. The drops of the chip's
 grid and of the block add, so the chip has what the block leaves. The sign-off holds every net to
-one figure, so the block was designed for 2% on every net. run28's drop on the sustained workload
-(117.2 mW at TT), from the bump feed points (for VDDA from its block pin) to the cells, and what
-remains for the chip:
+one figure, so the block was designed for 2% on every net. run30 misses that figure on VDD, so
+its sign-off fails the IR check there, although the drop is still within the 3% requirement.
+run30's drop on the sustained workload (119.8 mW at TT), from the bump feed points (for VDDA from
+its block pin) to the cells, and what remains for the chip:
 
 .. list-table::
    :header-rows: 1
@@ -191,23 +192,23 @@ remains for the chip:
 
    * - Net
      - Requirement
-     - Block, run28
+     - Block, run30
      - Share taken
      - Left for the chip
    * - VDD
      - 3% (21 mV)
-     - 1.87% (13.1 mV)
-     - 62%
-     - 1.13% (7.9 mV)
+     - 2.67% (18.7 mV)
+     - 89%
+     - 0.33% (2.3 mV)
    * - VSS
      - 3% (21 mV)
-     - 1.59% (11.1 mV)
-     - 53%
-     - 1.41% (9.9 mV)
+     - 1.97% (13.8 mV)
+     - 66%
+     - 1.03% (7.2 mV)
    * - VDDA
      - 2% (14 mV)
      - 0.07% (0.5 mV)
-     - 4%
+     - 3%
      - 1.93% (13.5 mV)
 
 The block's figure takes each macro at the specification's power (1.8 mW per active 256x128 and
@@ -220,7 +221,7 @@ Clocks
 ``core_clk`` enters at its north-edge pin and ``pclk`` and ``scan_clk`` at the west edge. A clock
 mux at the root of each tree selects ``scan_clk`` while ``test_mode`` is 1. The APB tree is
 delayed at its root to the core tree's latency. The mean insertion delay from each clock pin to
-its registers, measured by ``scripts/handoff_model.tcl`` on run28's final database with the
+its registers, measured by ``scripts/handoff_model.tcl`` on run30's final database with the
 sign-off's SPEF and the mode's SDC (least and most in brackets):
 
 .. list-table::
@@ -234,19 +235,19 @@ sign-off's SPEF and the mode's SDC (least and most in brackets):
      - FF (ps)
    * - ``core_clk``
      - func
-     - 447.9 (425.1 to 512.0)
-     - 325.5 (308.5 to 367.3)
-     - 254.2 (239.9 to 284.2)
+     - 447.8 (429.0 to 491.6)
+     - 326.5 (312.7 to 352.5)
+     - 255.6 (244.2 to 272.9)
    * - ``pclk``
      - func
-     - 519.2 (515.8 to 622.4)
-     - 361.1 (358.9 to 404.8)
-     - 270.6 (268.9 to 288.5)
+     - 500.4 (495.6 to 598.3)
+     - 350.0 (346.6 to 393.0)
+     - 264.3 (260.8 to 283.4)
    * - ``scan_clk``
      - shift
-     - 824.8 (749.7 to 890.1)
-     - 584.2 (518.3 to 626.5)
-     - 446.2 (386.3 to 476.6)
+     - 802.0 (730.7 to 867.0)
+     - 569.4 (506.8 to 598.6)
+     - 435.6 (378.9 to 453.2)
 
 The Liberty models contain these latencies. A chip that times the block at its pins with the
 port budgets below instead should launch and capture at the block's pins as if the clock arrived
@@ -266,10 +267,13 @@ judges. In test mode the synchronizers pass the reset pins straight through.
 Port budgets
 ============
 
-Every port is registered at the pin. The external delay of an interface is the budget outside
-the block in both directions, counted from the mean clock arrival at the block's registers, and
-the hold budget is 0. The worst slack of each group in the functional mode, on run28's final
-database with the sign-off's SPEF, is below (``timing/flat_func_*.tsv``):
+Every port is registered at the pin, except that ``n4_tready`` and ``desc_ready`` are ANDed with
+the core reset, so that they fall as soon as it asserts. Their output paths start at the core
+reset's synchronizer rather than at a register beside the pin. The external delay of an
+interface is the budget outside the block in both directions, counted from the mean clock arrival
+at the block's registers, and the hold budget is 0. The worst slack of each group in the
+functional mode, on run30's final database with the sign-off's SPEF, is below
+(``timing/flat_func_*.tsv``):
 
 .. list-table::
    :header-rows: 1
@@ -285,73 +289,73 @@ database with the sign-off's SPEF, is below (``timing/flat_func_*.tsv``):
    * - N4 inputs
      - core_clk
      - 500 ps
-     - +43.1 ps
-     - +100.3 ps
-     - +243.5 ps
-     - +35.7 ps
+     - +59.8 ps
+     - +63.0 ps
+     - +233.3 ps
+     - +27.4 ps
    * - ``n4_tready``
      - core_clk
      - 500 ps
-     - +328.4 ps
-     - +107.0 ps
-     - +404.5 ps
-     - +48.4 ps
+     - +116.9 ps
+     - +144.7 ps
+     - +262.3 ps
+     - +67.6 ps
    * - Descriptor inputs
      - core_clk
      - 400 ps
-     - +88.6 ps
-     - +87.4 ps
-     - +304.6 ps
-     - +32.6 ps
+     - +36.7 ps
+     - +54.0 ps
+     - +282.1 ps
+     - +25.8 ps
    * - ``desc_ready``
      - core_clk
      - 400 ps
-     - +263.3 ps
-     - +155.7 ps
-     - +412.8 ps
-     - +75.6 ps
+     - +103.7 ps
+     - +201.4 ps
+     - +293.2 ps
+     - +103.9 ps
    * - ``res_data``, ``res_valid``
      - core_clk
      - 450 ps
-     - +276.2 ps
-     - +107.7 ps
-     - +405.7 ps
-     - +53.5 ps
+     - +271.6 ps
+     - +117.2 ps
+     - +402.6 ps
+     - +55.5 ps
    * - ``res_ready``
      - core_clk
      - 450 ps
-     - +34.7 ps
-     - +93.8 ps
-     - +205.8 ps
-     - +39.3 ps
+     - +72.8 ps
+     - +79.5 ps
+     - +285.8 ps
+     - +32.2 ps
    * - APB inputs
      - pclk
      - 4 ns
-     - +5,399.2 ps
-     - +55.2 ps
-     - +5,673.4 ps
-     - +16.6 ps
+     - +5,402.3 ps
+     - +42.5 ps
+     - +5,678.9 ps
+     - +11.7 ps
    * - APB outputs, ``irq``
      - pclk
      - 4 ns
-     - +5,719.0 ps
-     - +172.7 ps
-     - +5,851.3 ps
-     - +81.7 ps
+     - +5,682.3 ps
+     - +197.4 ps
+     - +5,834.1 ps
+     - +92.9 ps
    * - ``scan_in``, ``scan_en``
      - core_clk
      - 400 ps
-     - +246.0 ps
-     - +100.0 ps
-     - +411.7 ps
-     - +35.6 ps
+     - +246.1 ps
+     - +96.8 ps
+     - +413.2 ps
+     - +33.7 ps
    * - ``scan_out``
      - core_clk
      - 400 ps
-     - +323.5 ps
-     - +117.9 ps
-     - +445.9 ps
-     - +56.5 ps
+     - +343.3 ps
+     - +126.0 ps
+     - +459.8 ps
+     - +58.0 ps
 
 The functional SDC holds ``scan_en`` at 0 by case analysis, so only ``scan_in`` is timed in that
 row. In the shift mode every port has 4 ns against ``scan_clk``.
@@ -376,7 +380,7 @@ carry the block's own derates, and the chip must not derate the instance again
 
 The model has one clock-to-out per output, the late one, and the chip's hold check at an output
 uses it too. That is optimistic by the difference between the late and the early path, which on
-run28 reaches 184.1 ps at SS and 108.0 ps at FF (``desc_ready``), so hold at the block's outputs
+run30 reaches 313.1 ps at SS and 190.4 ps at FF (``desc_ready``), so hold at the block's outputs
 must be taken from the port figures above or from the netlist with the SPEF. The resets carry
 the arcs that ``write_timing_model`` found, which no figure of the sign-off stands behind.
 
@@ -384,8 +388,8 @@ The read-back (``scripts/handoff_readback.tcl``, ``scripts/handoff_compare.py``)
 abstract with the kit's technology LEF, every Liberty view, and the netlist with each corner's
 SPEF and ``sdc/func.sdc`` in OpenSTA. It then times each model in a top with one instance and the
 same SDC, and compares each input's setup and hold constraint and each output's clock-to-out
-with the netlist's own figures, in 586 checks at each corner. On run28 the largest difference was
-3.5 ps at SS, 2.3 ps at TT and 1.6 ps at FF, against a limit of 5 ps.
+with the netlist's own figures, in 586 checks at each corner. On run30 the largest difference was
+3.65 ps at SS, 2.45 ps at TT and 1.55 ps at FF, against a limit of 5 ps.
 
 Test mode and scan
 ==================
@@ -394,7 +398,7 @@ In the functional mode ``test_mode`` and ``scan_en`` must be 0. With ``test_mode
 trees run on ``scan_clk``, the reset pins act directly, the sensor's outputs are held at 0 and
 ``scan_en`` selects shift (1) or capture (0). Every flip-flop outside the synchronizers is a scan
 flop, and every clock gate is enabled by ``scan_en``. There are 16 chains, ``scan_in[i]`` to
-``scan_out[i]``, with 13,448 flops in all:
+``scan_out[i]``, with 15,015 flops in all:
 
 .. list-table::
    :header-rows: 1
@@ -404,31 +408,31 @@ flop, and every clock gate is enabled by ``scan_en``. There are 16 chains, ``sca
      - Flops each
      - Lockup latches
      - ``scan_out`` against ``scan_in``
-   * - 0 to 3, 5 to 7
-     - 841
+   * - 0 to 3, 5, 6
+     - 939
      - none
      - inverted
    * - 4
-     - 841
+     - 939
      - 2 (``scan_lockup_4_0`` on core_clk, ``scan_lockup_4_1`` on pclk)
      - inverted
-   * - 8 to 15
-     - 840
+   * - 7 to 15
+     - 938
      - none
      - not inverted
 
 Chain 4 holds the flops of the APB tree between its two lockup latches. ASAP7's scan flop has
 only an inverted output, so a chain of odd length inverts. The chains are listed flop by flop in
 the flow's ``scan_chains.txt``. ``make scan-sim`` shifts a pattern through every chain of the
-final netlist, and passed on run28. No timing model of the shift mode is handed over. The shift
+final netlist, and passed on run30. No timing model of the shift mode is handed over. The shift
 mode is timed with the netlist, the SPEF and ``sdc/shift.sdc``, in which every port has 4 ns
 against ``scan_clk``.
 
 Sensor
 ======
 
-``u_sensor`` is the chip team's ``thermal_droop_sensor``, 20 x 20 um, placed at (268.416,
-105.408) um in orientation N among the lanes, with a 4 um placement halo in which the rows are
+``u_sensor`` is the chip team's ``thermal_droop_sensor``, 20 x 20 um, placed at (269.952,
+106.944) um in orientation N among the lanes, with a 4 um placement halo in which the rows are
 cut. Its abstract blocks M1 to M5 over it, its signal pins (``clk``, ``enable``, ``droop_warn``,
 ``temp_code[9:0]``, ``temp_valid``) lie on M6 at its west edge, and VDD, VSS and VDDA are M7
 stripes. None of its pins reaches a block port, and only VDDA needs the chip. The hand-off's
@@ -442,7 +446,7 @@ corner and stops every lane from issuing a new rule or FAR request on the next e
 temperature code goes to the pclk domain by a request and acknowledge handshake with the code
 held until the acknowledge. A code that arrives during a transfer is dropped, and TEMPERATURE
 (bits 16 and 9:0) keeps the last one. In test mode both outputs are held at 0. The interface's
-worst slacks on run28 (``timing/sensor_func_*.tsv``):
+worst slacks on run30 (``timing/sensor_func_*.tsv``):
 
 .. list-table::
    :header-rows: 1
@@ -455,29 +459,29 @@ worst slacks on run28 (``timing/sensor_func_*.tsv``):
      - FF
    * - ``droop_warn``, setup
      - ``u_pdr6`` address
-     - +154.7 ps
-     - +365.7 ps
-     - +483.8 ps
+     - +133.5 ps
+     - +344.9 ps
+     - +463.0 ps
    * - ``droop_warn``, hold
      -
-     - +111.2 ps
-     - +97.0 ps
-     - +90.3 ps
+     - +106.9 ps
+     - +94.6 ps
+     - +86.5 ps
    * - ``temp_code``, ``temp_valid``, setup
      - ``u_sensor_ctrl.code_held``
-     - +514.0 ps
-     - +626.1 ps
-     - +685.7 ps
+     - +506.8 ps
+     - +616.3 ps
+     - +670.8 ps
    * - ``temp_code``, ``temp_valid``, hold
      -
-     - +178.3 ps
-     - +122.2 ps
-     - +93.5 ps
+     - +210.8 ps
+     - +148.2 ps
+     - +113.6 ps
    * - ``enable``, setup and hold
      - ``u_sensor/enable``
-     - +593.0 / +168.9 ps
-     - +702.3 / +123.2 ps
-     - +762.4 / +95.3 ps
+     - +624.7 / +142.5 ps
+     - +718.2 / +109.0 ps
+     - +770.5 / +88.1 ps
 
 SRAM macros
 ===========
