@@ -132,7 +132,7 @@ pins at TT, passed with 37.6 ps. The clock step has not been changed.
 Hand-off
 --------
 
-``make -j3 handoff`` in the run's clone (commit 522d2e9) built the views in 16 minutes and read
+``make -j3 handoff`` in the run's clone (commit 522d2e9) built the views in 17 minutes and read
 them back::
 
     readback gds: algenib_cls 380.916 x 191.700 um, 207 cells, empty: fakeram_256x128
