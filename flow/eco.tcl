@@ -113,20 +113,25 @@ global_route -start_incremental
 # drive: clkbuf_2_0_0 of lane 0 stood 25 um west and 24 um north of its six loads'
 # centre, and their inputs read 90.7 ps of slew at SS (run24, limit 60 ps). Each tree
 # buffer that drives a pin over the limit less the margin moves to its loads' centre if it
-# stands more than 10 um from it, and is upsized one step otherwise; the buffer that
-# feeds a moved one is upsized one step, since its wire gets longer. This comes before the
-# timing repairs, which judge the changed clock nets on placement estimates.
+# stands more than 10 um from it, and is upsized one step otherwise; the buffer or clock
+# gate that feeds a moved one is upsized one step, since its wire gets longer. A buffer fed
+# by anything else stays put. In run30 the first buffers of two lane trees moved 17 and
+# 23 um away from their ICGx1 clock gates, whose inputs then read 72.7 and 81.7 ps at SS.
+# This comes before the timing repairs, which judge the changed clock nets on placement
+# estimates.
 set clock_sizes {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R BUFx16f_ASAP7_75t_R}
+set gate_sizes {ICGx1_ASAP7_75t_R ICGx2_ASAP7_75t_R ICGx3_ASAP7_75t_R ICGx4_ASAP7_75t_R ICGx5_ASAP7_75t_R}
 proc eco_find_inst {block name} {
   set inst [$block findInst $name]
   if {$inst eq "NULL"} { set inst [$block findInst [string map {[ \\[ ] \\]} $name]] }
   return $inst
 }
-proc eco_upsize {inst} {
+proc eco_upsize {inst {sizes {}}} {
   global clock_sizes
-  set size [lsearch -exact $clock_sizes [[$inst getMaster] getName]]
-  if {$size < 0 || $size == [llength $clock_sizes] - 1} { return 0 }
-  $inst swapMaster [[ord::get_db] findMaster [lindex $clock_sizes [expr {$size + 1}]]]
+  if {![llength $sizes]} { set sizes $clock_sizes }
+  set size [lsearch -exact $sizes [[$inst getMaster] getName]]
+  if {$size < 0 || $size == [llength $sizes] - 1} { return 0 }
+  $inst swapMaster [[ord::get_db] findMaster [lindex $sizes [expr {$size + 1}]]]
   return 1
 }
 set tree_pins [get_pins -quiet -of_objects [get_cells -quiet -hierarchical clkbuf*] -filter "direction == input"]
@@ -141,6 +146,11 @@ set clock_moved 0
 set clock_upsized 0
 dict for {name pin} $drivers {
   set inst [eco_find_inst $block $name]
+  if {$inst ne "NULL" && [eco_upsize $inst $gate_sizes]} {
+    incr clock_upsized
+    puts "eco clock: $name upsized ($pin)"
+    continue
+  }
   if {$inst eq "NULL" || ![string match clkbuf* [$inst getName]] || [string match clkbuf_sram* [$inst getName]]} {
     puts "eco clock: $pin over the limit, driven by $name, which is not a register tree buffer; left"
     continue
@@ -158,13 +168,17 @@ dict for {name pin} $drivers {
   set centre_y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
   lassign [$inst getLocation] x y
   set distance [expr {abs($x - $centre_x) + abs($y - $centre_y)}]
-  if {$distance > 10000} {
+  set parent [[[$inst findITerm A] getNet] getFirstOutput]
+  set parent_sizes {}
+  if {$parent ne "NULL" && [string match clkbuf* [[$parent getInst] getName]]} {
+    set parent_sizes $clock_sizes
+  } elseif {$parent ne "NULL" && [lsearch -exact $gate_sizes [[[$parent getInst] getMaster] getName]] >= 0} {
+    set parent_sizes $gate_sizes
+  }
+  if {$distance > 10000 && [llength $parent_sizes]} {
     $inst setLocation $centre_x $centre_y
     incr clock_moved
-    set parent [[[$inst findITerm A] getNet] getFirstOutput]
-    if {$parent ne "NULL" && [string match clkbuf* [[$parent getInst] getName]]} {
-      incr clock_upsized [eco_upsize [$parent getInst]]
-    }
+    incr clock_upsized [eco_upsize [$parent getInst] $parent_sizes]
     puts [format "eco clock: %s moved %.1f um to its %d loads' centre (%s)" $name [expr {$distance / 1000.0}] [llength $xs] $pin]
   } else {
     incr clock_upsized [eco_upsize $inst]
