@@ -127,7 +127,10 @@ It upsizes the buffer that drives a moved one only when that driver is a tree bu
 is the lane's clock gate, so the gate's output wire grew and its slew passed the limit. Round 2
 then left both pins and ``u_far0.u_ram/clk``, whose SRAM clock buffer it never changes (``which
 is not a register tree buffer; left``). The sign-off's own clock check, on the register clock
-pins at TT, passed with 37.6 ps. The clock step has not been changed.
+pins at TT, passed with 37.6 ps. The clock step now upsizes such a gate and moves no buffer fed
+by anything other than a tree buffer or a clock gate (97c7b08). Its round 1 on run30's routed
+database took both gates to ICGx2, and their output slew at placement estimates fell from 35.8
+to 20.8 ps; the change has not been routed or signed off.
 
 Hand-off
 --------
