@@ -93,6 +93,17 @@ The worst paths::
 .. image:: run30_congestion.png
    :width: 600
 
+A second run of the sign-off command on run30's layout, with the files of f82c39d (the
+testbench with the mutant case ``emptied``, the lane counts of 3 to 5 and the first two rows of
+``signoff/pending``), was ``signoff run signoff/algenib_cls.toml --record -j 10``. It wrote
+``runs/signoff.csv`` from this layout and ended::
+
+    SIGNOFF OPEN algenib_cls (not signed off): 26 passed; open: ir, goals;
+    not applicable: lock, frozen, antenna, levels, faults, record
+
+Its figures equal the first run's; mutants there were 27 of 30 and 18 of 20 (2 proved
+equivalent).
+
 Own checks
 ----------
 
