@@ -158,7 +158,9 @@ them back::
 
 Not judged by the read-back: output hold, which the models give as the late clock-to-out
 (largest difference 313.1 ps at SS on ``desc_ready``), and the reset pins. ``make handoff-bad``
-was not run on this hand-off. From ``timing/sensor_func_*.tsv``:
+planted an arc 20 ps late in the SS model and the read-back failed on it as it must
+(``FAIL readback: SS: desc_valid setup netlist 36.5 ps, model 19.4 ps (-17.1)``). From
+``timing/sensor_func_*.tsv``:
 
 ==============================  ==============  ==============  ==============
 Item                            SS              TT              FF
