@@ -1114,8 +1114,9 @@ Resets
 and drives synchronous resets, because ASAP7 has no scan flop with an asynchronous reset. Both
 halves of every handshake (APB request and acknowledge, temperature request and acknowledge)
 are reset by either reset, the other domain's reset arriving through its own ``reset_sync``
-(``u_core_reset_to_apb``, ``u_apb_reset_to_core``), so both toggles return to 0 together. In
-test mode each synchronizer passes its reset pin straight through, so scan controls it.
+(``u_core_reset_to_apb``, ``u_apb_reset_to_core``), so both toggles return to 0 together. On
+the pclk side the core reset copy is registered once, and the toggle reset, the response and the
+TEMPERATURE load all read that one register, so they act on the same edge. In test mode each synchronizer passes its reset pin straight through, so scan controls it.
 
 A core reset alone clears the core units and the core registers, ends every pending transaction
 and drops every descriptor in flight without a result. The macros keep their rows, and the

@@ -67,14 +67,15 @@ module apb_bridge
     .q    (ack_apb)
   );
 
-  // Core state for the response. The core reset copy and the cleared init_done fall
-  // between pclk edges, so they are registered once before they select response data.
+  // Core state for the response and the request toggle. The core reset copy and the
+  // cleared init_done fall between pclk edges, so they are registered once, and every
+  // flop that decides on them reads this one register.
   always_ff @(posedge pclk) begin
     core_ready <= core_rst_n & init_done;
   end
 
   // Access decode
-  assign handshake_rst_n = rst_n & core_rst_n;
+  assign handshake_rst_n = rst_n & core_ready;
   assign start = psel & ~waiting & ~pready;
   assign local_access = (paddr == REG_TEMPERATURE);
   assign launch = start & ~local_access & core_ready;

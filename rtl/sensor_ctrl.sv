@@ -63,13 +63,13 @@ module sensor_ctrl (
   );
 
   // APB half
-  assign apb_handshake_rst_n = apb_rst_n & core_rst_n_apb;
-
-  // The core reset copy falls between pclk edges, so it is registered once before it
-  // gates the TEMPERATURE load, which only the APB reset clears.
+  // The core reset copy falls between pclk edges, so it is registered once, and both the
+  // acknowledge reset and the TEMPERATURE load, which only the APB reset clears, read it.
   always_ff @(posedge pclk) begin
     core_running <= core_rst_n_apb;
   end
+
+  assign apb_handshake_rst_n = apb_rst_n & core_running;
 
   sync_2ff u_request_sync (
     .clk  (pclk),
