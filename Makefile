@@ -21,7 +21,7 @@ bench:
 # The checks on the sources and the flow up to placement share nothing, so they run side
 # by side; the checks of the placed database and the six-lane issue rate follow.
 ci:
-	$(MAKE) -j3 --output-sync=target check-vectors bench coverage place
+	$(MAKE) -j3 --output-sync=target check-vectors bench coverage place bridge-skew
 	$(MAKE) -j3 --output-sync=target early floorplan-check lane-rate rail-feed
 
 # Every result from a clean checkout to GDS, the sign-off command, then the project's own

@@ -72,12 +72,35 @@ rail-feed-bad: $(FLOW_BUILD)/2_2_scan.odb
 	  > $(CHECKS_BUILD)/rail_bad/check.log 2>&1
 	grep '^rail feed: .*: FAIL' $(CHECKS_BUILD)/rail_bad/check.log
 
+# The APB bridge alone, its core reset copy reaching core_ready 30 ps after the other flops,
+# against a core reset 10 ps ahead of a pclk edge. The bridge of 48ace6c reset its request
+# toggle from the unregistered copy and ends that read with OKAY and stale data.
+BRIDGE_SKEW_BUILD := $(CHECKS_BUILD)/bridge_skew
+BRIDGE_SKEW_BAD_COMMIT := 48ace6c
+.PHONY: bridge-skew bridge-skew-bad
+
+# Arguments: bridge source, folder
+bridge_skew = rm -rf $(2) && mkdir -p $(2) && \
+  verilator --binary --timing -Wno-fatal --timescale 1ns/1ps --top-module apb_bridge_skew_tb -Mdir $(2)/obj \
+    rtl/algenib_pkg.sv rtl/sync_2ff.sv $(1) tb/apb_bridge_skew_tb.sv > $(2)/build.log 2>&1 && \
+  $(2)/obj/Vapb_bridge_skew_tb > $(2)/run.log 2>&1; \
+  grep '^BENCH\|^skew' $(2)/run.log; ! grep -q '^BENCH FAIL' $(2)/run.log && grep -q '^BENCH PASS' $(2)/run.log
+
+bridge-skew:
+	@$(call bridge_skew,rtl/apb_bridge.sv,$(BRIDGE_SKEW_BUILD)/rtl)
+
+bridge-skew-bad:
+	@mkdir -p $(BRIDGE_SKEW_BUILD)
+	@git show $(BRIDGE_SKEW_BAD_COMMIT):rtl/apb_bridge.sv > $(BRIDGE_SKEW_BUILD)/apb_bridge_bad.sv
+	@! ( $(call bridge_skew,$(BRIDGE_SKEW_BUILD)/apb_bridge_bad.sv,$(BRIDGE_SKEW_BUILD)/bad) )
+	@grep -q '^BENCH FAIL skew 30 ps, read cut by the core reset' $(BRIDGE_SKEW_BUILD)/bad/run.log
+
 # Line and branch coverage of the benches on the RTL
 coverage:
 	signoff run $(SIGNOFF_CONFIG) -j $(NUM_CORES) --only coverage --out build/signoff-coverage
 
 # Failing inputs: each target succeeds only when its check fails for the planted fault
-checks-bad: four-state-bad vt-share-bad layout-check-bad clock-slew-bad rail-feed-bad
+checks-bad: four-state-bad vt-share-bad layout-check-bad clock-slew-bad rail-feed-bad bridge-skew-bad
 
 # res_valid's flop with the reset term of its next-state logic tied inactive
 define reset_cut_tcl
