@@ -272,7 +272,9 @@ back.
   asserts until initialization ends, when the two-beat input buffer is full, and while the update
   engine holds up the parser: about 20 cycles for each stored operation, and for the whole of
   every commit (about 500 cycles for a small Establishment, about 10,500 for a Modification or
-  Deletion). It is never held low because records are short, because the responses that free
+  Deletion). When the key table is nearly full, each key that a commit inserts can add up to
+  about 42,000 cycles of search (see Hash tables in Algenib-CLS specification). It is never held
+  low because records are short, because the responses that free
   them are behind in the same stream.
 
 For example, a Heartbeat Request (16 bytes) followed by a Session Deletion Request (16 bytes)
@@ -462,9 +464,10 @@ A PDR field that the mirror can't hold is not compared, and the PDR's host-check
 * an SDF filter with a Flow Description, SPI, Flow Label or SDF Filter ID, or a second SDF filter
   with a ToS Traffic Class (only the first one is held);
 * a 17th distinct ToS class, a class being the pair (value & mask, mask);
-* a UE address other than the one that the session holds after the message, which is the address
-  of its PDRs that the message does not write or, where none has one, the first that the message
-  gives in operation order;
+* a UE address other than the one that the session holds after the message that writes the PDI,
+  which is the address of its PDRs that the message does not write or, where none has one, the
+  first that the message gives in operation order. A PDR keeps this flag, and carries no UE key,
+  until a message writes its PDI again;
 * a second UE IP Address in one PDI (the first one is held), or a UE IP Address without IPv4
   (IPv6 only);
 * a CHOOSE F-TEID or CHV4 address for which the response carries no Created PDR value;

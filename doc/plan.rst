@@ -1353,9 +1353,10 @@ strap of the M6 pattern lies 10.8 um below the core's top edge, so one more VDD 
 under the top M8 VDD strap, and the SRAM grid's south halo is 1.8 um so that the rail just below
 the FAR macros keeps its vias. Without these, run20 saw 3.96% on VDD and 3.26% on VSS at the FAR
 macros' clock buffers; run23 saw 1.80% and 1.83%. For the same reason the sensor grid's south and
-north halo edges are drawn back from 4 um to the middle of a row. run30, whose south edge lay
-0.074 um above a VDD rail, lost that rail's vias over 32.4 um under the sensor and saw 2.67% on
-VDD there. ``make rail-feed`` holds every rail to a via stack at least every 20 um. The rail vias are drawn with a 10 nm M2
+north halo edges are drawn back from 4 um to the middle of a row, because the grid drops the via
+stacks of a rail that a halo edge lies just beside, and the rail under the sensor is then fed
+from its ends alone. ``make rail-feed`` holds every rail to a via stack at least every 20 um.
+The rail vias are drawn with a 10 nm M2
 enclosure, because the deck counts the 5 nm end cap of the V2 array above as none and then holds
 a pin-access cut on the next track to the 30 nm corner rule (V1.S.3).
 
