@@ -44,7 +44,7 @@ foreach inst [$block getInsts] {
 # Utilization counts cells, taps and macros over the core. Taps and endcaps take
 # about 0.15% of it, since only the north band has rows.
 set tap_share 0.0015
-set core_area [expr {($cell_area + $macro_area) / ($utilization - $tap_share)}]
+set core_area [expr {($sizing_cell_area + $macro_area) / ($utilization - $tap_share)}]
 set core_height [expr {sqrt($core_area / $aspect_ratio)}]
 set core_width [expr {$aspect_ratio * $core_height}]
 
@@ -263,6 +263,7 @@ puts $report [format "cell_area_um2 %.1f" $cell_area]
 puts $report [format "macro_area_um2 %.1f" $macro_area]
 puts $report [format "tap_area_um2 %.1f" $tap_area]
 puts $report [format "core_um %.3f x %.3f" $core_width $core_height]
+puts $report [format "sizing_utilization_pct %.2f" [expr {100.0 * ($sizing_cell_area + $macro_area + $tap_area) / ($core_width * $core_height)}]]
 puts $report [format "utilization_pct %.2f" [expr {100.0 * ($cell_area + $macro_area + $tap_area) / ($core_width * $core_height)}]]
 puts $report [format "south_channel_um %.3f" $channel]
 puts $report [format "far_row_um %.3f to %.3f" $far_start $far_end]

@@ -41,21 +41,31 @@ foreach range [list $signal_layers $clock_layers] {
 }
 check settings/routing_layers $layers_ok "signal $signal_layers, clock $clock_layers"
 
-# Utilization at the floorplan: synthesized netlist, taps and macros over the core
+# Utilization at the floorplan
+# The outline holds the first synthesized netlist's cells at 54%, with taps and macros,
+# and this netlist's cells within the placement density.
 set floorplan [odb::dbDatabase_create]
 odb::read_db $floorplan $build/2_1_floorplan.odb
 set block [[$floorplan getChip] getBlock]
 set dbu [expr {double([$block getDbUnitsPerMicron])}]
 set used 0.0
+set fixed 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
-  set used [expr {$used + [$master getWidth] * [$master getHeight] / ($dbu * $dbu)}]
+  set area [expr {[$master getWidth] * [$master getHeight] / ($dbu * $dbu)}]
+  set used [expr {$used + $area}]
+  if {[$master isBlock] || [$master getType] eq "CORE_WELLTAP"} {
+    set fixed [expr {$fixed + $area}]
+  }
 }
 set core [$block getCoreArea]
 set core_area [expr {[$core dx] * [$core dy] / ($dbu * $dbu)}]
+set sizing_utilization [expr {100.0 * ($sizing_cell_area + $fixed) / $core_area}]
+check floorplan/utilization [expr {abs($sizing_utilization - 54.0) <= 1.0}] \
+  [format "%.2f%% of %.0f um2 with the first netlist's %.1f um2 of cells" $sizing_utilization $core_area $sizing_cell_area]
 set floorplan_utilization [expr {100.0 * $used / $core_area}]
-check floorplan/utilization [expr {abs($floorplan_utilization - 54.0) <= 1.0}] \
-  [format "%.2f%% of %.0f um2" $floorplan_utilization $core_area]
+check floorplan/fill [expr {$floorplan_utilization < 100.0 * $place_density}] \
+  [format "%.2f%% with this netlist, placement density %.2f" $floorplan_utilization $place_density]
 odb::dbDatabase_destroy $floorplan
 
 # Placed or routed design
