@@ -134,8 +134,7 @@ sources.VDD = [
   ["M9", 34.480, 137.500],
   ["M9", 34.480, 143.500],
   ["M9", 34.480, 181.500],
-  ["M9", 34.480, 187.500],
-  ["M9", 34.480, 190.129],
+  ["M9", 34.480, 187.159],
   ["M9", 59.480, 6.500],
   ["M9", 59.480, 12.500],
   ["M9", 59.480, 18.500],
@@ -158,8 +157,7 @@ sources.VDD = [
   ["M9", 84.480, 137.500],
   ["M9", 84.480, 143.500],
   ["M9", 84.480, 181.500],
-  ["M9", 84.480, 187.500],
-  ["M9", 84.480, 190.129],
+  ["M9", 84.480, 187.159],
   ["M9", 109.480, 6.500],
   ["M9", 109.480, 12.500],
   ["M9", 109.480, 18.500],
@@ -182,8 +180,7 @@ sources.VDD = [
   ["M9", 134.480, 137.500],
   ["M9", 134.480, 143.500],
   ["M9", 134.480, 181.500],
-  ["M9", 134.480, 187.500],
-  ["M9", 134.480, 190.129],
+  ["M9", 134.480, 187.159],
   ["M9", 159.480, 6.500],
   ["M9", 159.480, 12.500],
   ["M9", 159.480, 18.500],
@@ -206,8 +203,7 @@ sources.VDD = [
   ["M9", 184.480, 137.500],
   ["M9", 184.480, 143.500],
   ["M9", 184.480, 181.500],
-  ["M9", 184.480, 187.500],
-  ["M9", 184.480, 190.129],
+  ["M9", 184.480, 187.159],
   ["M9", 209.480, 6.500],
   ["M9", 209.480, 12.500],
   ["M9", 209.480, 18.500],
@@ -230,8 +226,7 @@ sources.VDD = [
   ["M9", 234.480, 137.500],
   ["M9", 234.480, 143.500],
   ["M9", 234.480, 181.500],
-  ["M9", 234.480, 187.500],
-  ["M9", 234.480, 190.129],
+  ["M9", 234.480, 187.159],
   ["M9", 259.480, 6.500],
   ["M9", 259.480, 12.500],
   ["M9", 259.480, 18.500],
@@ -254,8 +249,7 @@ sources.VDD = [
   ["M9", 284.480, 137.500],
   ["M9", 284.480, 143.500],
   ["M9", 284.480, 181.500],
-  ["M9", 284.480, 187.500],
-  ["M9", 284.480, 190.129],
+  ["M9", 284.480, 187.159],
   ["M9", 309.480, 6.500],
   ["M9", 309.480, 12.500],
   ["M9", 309.480, 18.500],
@@ -278,8 +272,7 @@ sources.VDD = [
   ["M9", 334.480, 137.500],
   ["M9", 334.480, 143.500],
   ["M9", 334.480, 181.500],
-  ["M9", 334.480, 187.500],
-  ["M9", 334.480, 190.129],
+  ["M9", 334.480, 187.159],
   ["M9", 359.480, 6.500],
   ["M9", 359.480, 12.500],
   ["M9", 359.480, 18.500],
@@ -304,8 +297,7 @@ sources.VSS = [
   ["M9", 7.080, 137.500],
   ["M9", 7.080, 143.500],
   ["M9", 7.080, 181.500],
-  ["M9", 7.080, 187.500],
-  ["M9", 7.080, 190.129],
+  ["M9", 7.080, 187.159],
   ["M9", 32.080, 6.500],
   ["M9", 32.080, 12.500],
   ["M9", 32.080, 18.500],
@@ -328,8 +320,7 @@ sources.VSS = [
   ["M9", 57.080, 137.500],
   ["M9", 57.080, 143.500],
   ["M9", 57.080, 181.500],
-  ["M9", 57.080, 187.500],
-  ["M9", 57.080, 190.129],
+  ["M9", 57.080, 187.159],
   ["M9", 82.080, 6.500],
   ["M9", 82.080, 12.500],
   ["M9", 82.080, 18.500],
@@ -352,8 +343,7 @@ sources.VSS = [
   ["M9", 107.080, 137.500],
   ["M9", 107.080, 143.500],
   ["M9", 107.080, 181.500],
-  ["M9", 107.080, 187.500],
-  ["M9", 107.080, 190.129],
+  ["M9", 107.080, 187.159],
   ["M9", 132.080, 6.500],
   ["M9", 132.080, 12.500],
   ["M9", 132.080, 18.500],
@@ -376,8 +366,7 @@ sources.VSS = [
   ["M9", 157.080, 137.500],
   ["M9", 157.080, 143.500],
   ["M9", 157.080, 181.500],
-  ["M9", 157.080, 187.500],
-  ["M9", 157.080, 190.129],
+  ["M9", 157.080, 187.159],
   ["M9", 182.080, 6.500],
   ["M9", 182.080, 12.500],
   ["M9", 182.080, 18.500],
@@ -400,8 +389,7 @@ sources.VSS = [
   ["M9", 207.080, 137.500],
   ["M9", 207.080, 143.500],
   ["M9", 207.080, 181.500],
-  ["M9", 207.080, 187.500],
-  ["M9", 207.080, 190.129],
+  ["M9", 207.080, 187.159],
   ["M9", 232.080, 6.500],
   ["M9", 232.080, 12.500],
   ["M9", 232.080, 18.500],
@@ -424,8 +412,7 @@ sources.VSS = [
   ["M9", 257.080, 137.500],
   ["M9", 257.080, 143.500],
   ["M9", 257.080, 181.500],
-  ["M9", 257.080, 187.500],
-  ["M9", 257.080, 190.129],
+  ["M9", 257.080, 187.159],
   ["M9", 282.080, 6.500],
   ["M9", 282.080, 12.500],
   ["M9", 282.080, 18.500],
@@ -445,8 +432,7 @@ sources.VSS = [
   ["M9", 307.080, 137.500],
   ["M9", 307.080, 143.500],
   ["M9", 307.080, 181.500],
-  ["M9", 307.080, 187.500],
-  ["M9", 307.080, 190.129],
+  ["M9", 307.080, 187.159],
   ["M9", 332.080, 6.500],
   ["M9", 332.080, 12.500],
   ["M9", 332.080, 18.500],
@@ -469,8 +455,7 @@ sources.VSS = [
   ["M9", 357.080, 137.500],
   ["M9", 357.080, 143.500],
   ["M9", 357.080, 181.500],
-  ["M9", 357.080, 187.500],
-  ["M9", 357.080, 190.129],
+  ["M9", 357.080, 187.159],
 ]
 
 # Hand-off views that are committed; each must equal the one that make handoff writes
