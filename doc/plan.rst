@@ -1178,10 +1178,16 @@ core area. With the planned figures:
      - 32,681 um2
 
 At 54% the core needs 60,520 um2, and at 2:1 that is about 348 x 174 um, long side north, with
-the die 1.08 um larger on every side. The floorplan recomputes the figure from the synthesized
-netlist each time, so the outline follows the real cell area. Note that the macro row below
-needs 347.5 um, so the width can't shrink. If the cell area comes out smaller, the width stays
-at the row's and the height is reduced, which moves the ratio above 2:1.
+the die 1.08 um larger on every side. Note that the macro row below needs 347.5 um, so the width
+can't shrink. If the cell area comes out smaller, the width stays at the row's and the height is
+reduced, which moves the ratio above 2:1.
+
+The outline was sized at release 1.0, on that release's synthesized netlist (451ab03), and is
+kept for later RTL. Its 11,803.4 um2 of cells, 25,680.6 um2 of macros and the sensor, and
+105.6 um2 of taps give 54.00% of a 373.140 x 186.570 um core, a die of 375.300 x 188.730 um
+(70,830 um2). Later RTL fills the same outline, so its netlist starts above 54% (the repaired
+RTL's 12,940.2 um2 of cells start at 55.63%), and the floorplan check holds that figure below
+the placement density of 0.60.
 
 The first synthesis of every unit went the other way. It gave 135,406 cells and 16,622 um2 of
 cell area, which puts the core at 396.4 x 198.5 um (53.98% at the floorplan, taps measured at
@@ -1189,10 +1195,7 @@ cell area, which puts the core at 396.4 x 198.5 um (53.98% at the floorplan, tap
 100,000 cells, and 81,107 of the cells are in the update engine, so the outline will move again
 as the engine shrinks. SLVT cells were 26.2% of the count, against a limit of 32%. With three
 lanes and the engine's mapping settled, run13 gave 95,601 cells and a die of 375.0 x 188.7 um at
-54.0% utilization. The RTL repaired after release 1.0 gives 104,817 cells, and at 54% a die of
-380.916 x 191.700 um, 73,022 um2 (run29 and run30). That is over the 71,000 um2 limit, which is
-the outline that 54% gave on release 1.0's netlist; meeting it would take about 1,060 um2 less
-cell area than the repairs need.
+54.0% utilization.
 
 The first placement (run5) had the sessions at the west end of the row, as first planned, and
 its worst register path ran from a session macro's read register to a lane about 250 um

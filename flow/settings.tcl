@@ -1,7 +1,7 @@
 # Figures the stages share and the floorplan check holds them to
 set utilization 0.54
-# The outline is sized once, on the first synthesized netlist, that of release 1.0
-# (451ab03), and later RTL fills the same outline.
+# Cell area of release 1.0's synthesized netlist (451ab03), on which the outline is
+# sized and kept for later RTL
 set sizing_cell_area 11803.4
 set aspect_ratio 2.0
 set channel_minimum 10.0
