@@ -234,6 +234,13 @@ layout-check-bad: | $(CHECKS_BUILD)/faults
 	@grep -q 'FAIL sensor/signal_free' $(CHECKS_BUILD)/faults/layout_check.log
 	@grep -q 'FAIL keepout/sensor_halo' $(CHECKS_BUILD)/faults/layout_check.log
 	@grep -q 'FAIL routing/top_layer' $(CHECKS_BUILD)/faults/layout_check.log
+	sed -e 's/^set sizing_cell_area .*/set sizing_cell_area 12940.2/' -e 's/^set place_density .*/set place_density 0.55/' \
+	  flow/settings.tcl > $(CHECKS_BUILD)/faults/settings.tcl
+	! FLOW_SETTINGS=$(CHECKS_BUILD)/faults/settings.tcl $(call layout_check,$(FLOW_BUILD)/3_place.odb) \
+	  > $(CHECKS_BUILD)/faults/settings_check.log 2>&1
+	@grep '^FAIL' $(CHECKS_BUILD)/faults/settings_check.log
+	@grep -q 'FAIL floorplan/utilization' $(CHECKS_BUILD)/faults/settings_check.log
+	@grep -q 'FAIL floorplan/fill' $(CHECKS_BUILD)/faults/settings_check.log
 
 # The placed database has no clock trees, so every register hangs on the root nets
 clock-slew-bad: | $(CHECKS_BUILD)/faults

@@ -1,5 +1,5 @@
 # Floorplan, scan and layout targets on the placed or routed design and the flow's settings (openroad -exit -no_init scripts/floorplan_check.tcl)
-source flow/settings.tcl
+source [expr {[info exists ::env(FLOW_SETTINGS)] ? $::env(FLOW_SETTINGS) : "flow/settings.tcl"}]
 
 set build [expr {[info exists ::env(FLOW_BUILD)] ? $::env(FLOW_BUILD) : "build/flow"}]
 set layout_db [expr {[info exists ::env(LAYOUT_DB)] ? $::env(LAYOUT_DB) :
