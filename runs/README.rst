@@ -75,6 +75,16 @@ run30     make signoff of the       104,817;           +18.0 ps     0           
           clean clone: synthesis
           to GDS, two ECO rounds,
           the whole sign-off run
+run31     make signoff at 54% of    104,819            +1.2 ps      0           +15.0 ps    31         not run   --
+          this netlist (73,022
+          um2), stopped at
+          detailed routing
+run32     make signoff with the     104,819;           +17.7 ps     0           +10.4 ps    0          0 router  41,014
+          outline sized on          118,304 placed     (sign-off)               (sign-off)             0 deck
+          release 1.0's netlist
+          (70,830 um2): synthesis
+          to GDS, ECO rounds, the
+          whole sign-off run
 ========  ========================  =================  ===========  ==========  ==========  =========  ========  =================
 
 Cells are the synthesized count unless marked placed. Hold is at SS with ideal clocks, except
@@ -85,7 +95,7 @@ markers and the kit deck's markers in the sampled windows. run20's area is the s
 removing the scan_out ports' buffers (runs/run23.rst), so their slack is only a guide. run23's
 area is the sign-off's cells (14,889.1 um2) and macros, and run24's to run26's likewise
 (14,625.0, 14,638.7 and 14,655.1 um2). run30's area is likewise the sign-off's cells (15,303.3 um2) and
-macros. run25 and run26 reran no full global route, so they
+macros, as is run32's (15,333.2 um2). run31's slack and hold are the global route repair's. run25 and run26 reran no full global route, so they
 have no overflow figure.
 run14's DRC count is the detailed router's after its first pass. Overflow is
 the total of a global route with two rip-up rounds (flow/congestion.tcl), without the clock
@@ -136,4 +146,10 @@ run29.rst     placement of the RTL repaired after release 1.0: the new logic's p
 run30.rst     make signoff of the repaired RTL: timing met in both modes after two
               ECO rounds; missed the VDD drop under the sensor (a halo edge cut a
               rail's vias), the die area goal and the own clock slew check
+run31.rst     the repaired RTL at 54% of its own netlist beside run32, stopped at
+              detailed routing: the same route to 73,022 um2
+run32.rst     the outline sized on release 1.0's netlist (70,830 um2); timing, IR
+              drop and the die area met; the register match with the RTL failed
+              on three replaced registers missing from [[retimed]], and the own
+              clock slew check missed at SS
 ============  ========================================================================
