@@ -2,19 +2,22 @@
 Algenib-CLS integration
 =======================
 
-Chip integration takes ``algenib_cls`` as a hard block: a rectangle of 380.916 x 191.700 um in
+Chip integration takes ``algenib_cls`` as a hard block: a rectangle of 375.300 x 188.730 um in
 ASAP7 with its pins on the north and west edges, its own power grid up to M9, 20 SRAM macros and
 the thermal and droop sensor inside, and three supply nets, VDD, VSS and VDDA. It runs a core
 clock of 1.0 GHz from the ``core_clk`` pin and APB at 100 MHz on ``pclk``, with ``scan_clk`` for
 scan shift. It is built with three classification lanes (LANES is 3, of the 3 to 5 that the
 specification offers). What the block does at its ports and registers is specified in
-Algenib-CLS interface. This note gives what the chip needs around it. Figures come from run30,
-the layout of the repaired RTL (runs/run30.rst), unless a line says otherwise.
+Algenib-CLS interface. This note gives what the chip needs around it. Figures come from run32,
+the layout of the repaired RTL in release 1.0's outline (runs/run32.rst), unless a line says
+otherwise.
 
-run30 has not passed sign-off. Its VDD drop is over the block's 2% (see Supplies), and its die
-area of 73,022 um2 is over the limit of 71,000 um2. The project's clock slew check fails too, with
-five clock pins (the lane clock gates and ``u_far0``) over 60 ps at SS, 81.7 ps at worst, and one
-at TT.
+run32 has not passed sign-off. Its sign-off run failed one check, the register match of the
+final netlist with the RTL, whose random runs gave 188 event FIFO registers other next states
+through registers that synthesis replaced; the final netlist was proved equal to the synthesized
+one, and timing, IR drop and the die area (70,830 um2 against 71,000 um2) passed. The project's
+clock slew check fails at SS, where three lane tree buffer inputs are over 60 ps (64.5 ps at
+worst), and passes at TT and FF. The other own checks passed.
 
 Hand-off views
 ==============
@@ -22,8 +25,8 @@ Hand-off views
 ``make handoff`` builds the views from the final database of ``make signoff`` (``FLOW_BUILD``,
 by default ``build/flow``) into ``build/handoff`` (``HANDOFF_DIR``), writes a ``MANIFEST`` there
 with each file, the command that made it, its checksum and the commit, and then reads every view
-back. run30's hand-off was built with ``make -j3 handoff`` in the run's own clone, after its
-``make signoff``, in 17 minutes; the read-back passed.
+back. run32's hand-off was built with ``make -j3 handoff`` in the run's own clone, beside its
+sign-off run, in 28 minutes, and the read-back passed.
 
 .. list-table::
    :header-rows: 1
@@ -63,7 +66,7 @@ back. run30's hand-off was built with ``make -j3 handoff`` in the run's own clon
 Outline and pins
 ================
 
-The die is 380.916 x 191.700 um with its origin at the lower left corner. The 392 signal pins sit
+The die is 375.300 x 188.730 um with its origin at the lower left corner. The 392 signal pins sit
 on two edges, spread evenly along each group's stretch in name order and alternating between two
 layers. A north-edge pin is 24 nm (M5) or 32 nm (M7) wide and 384 nm deep, a west-edge pin
 384 nm deep and 24 nm (M4) or 32 nm (M6) high. The table gives each group from the west end of
@@ -84,87 +87,87 @@ order along the edge and position in um.
    * - north
      - ``n4_tdata[63:0]``
      - 1 to 64
-     - 7.980 to 82.256
+     - 7.980 to 81.040
      - M5, M7
      - in
    * - north
      - ``n4_tkeep[7:0]``, ``n4_tlast``, ``n4_tvalid``
      - 65 to 74
-     - 83.436 to 94.032
+     - 82.236 to 92.688
      - M5, M7
      - in
    * - north
      - ``n4_tready``
      - 75
-     - 95.244
+     - 93.804
      - M5
      - out
    * - north
      - ``desc_data[127:0]``, ``desc_valid``
      - 76 to 204
-     - 99.228 to 229.788
+     - 97.836 to 224.268
      - M5, M7
      - in
    * - north
      - ``desc_ready``
      - 205
-     - 230.800
+     - 225.232
      - M7
      - out
    * - north
      - ``core_clk``
      - 206
-     - 233.808
+     - 228.240
      - M7
      - in
    * - north
      - ``res_data[63:0]``, ``res_valid``
      - 207 to 271
-     - 327.756 to 376.140
+     - 322.188 to 370.524
      - M5, M7
      - out
    * - north
      - ``res_ready``
      - 272
-     - 376.912
+     - 371.280
      - M7
      - in
    * - west
      - ``scan_out[15:0]``
      - 1 to 16
-     - 89.104 to 107.148
+     - 89.104 to 106.572
      - M4, M6
      - out
    * - west
      - ``scan_in[15:0]``, ``scan_en``, ``test_mode``, ``scan_clk``
      - 17 to 35
-     - 108.368 to 130.064
+     - 107.728 to 128.784
      - M4, M6
      - in
    * - west
      - ``core_rst_n``
      - 36
-     - 131.244
+     - 129.900
      - M4
      - in
    * - west
      - ``irq``, ``pslverr``, ``pready``, ``prdata[31:0]``
      - 37 to 71
-     - 135.248 to 156.752
+     - 133.904 to 154.704
      - M4, M6
      - out
    * - west
      - ``pwdata[31:0]``, ``paddr[11:0]``, ``pwrite``, ``penable``, ``psel``, ``presetn``,
        ``pclk``
      - 72 to 120
-     - 157.356 to 187.692
+     - 155.340 to 184.716
      - M4, M6
      - in
 
 The block uses every layer from M1 to M9, so the abstract obstructs the whole outline on each of
 them and the chip can route over the block only above M9. ``write_abstract_lef`` draws each
 obstruction over the box of that layer's shapes, which left a strip of 1.08 um along the east
-edge and 0.053 um along the south edge open, so ``scripts/handoff_views.tcl`` widens every one
+edge and 0.117 um along the south edge open, so ``scripts/handoff_views.tcl`` widens every one
 to the outline.
 
 Supplies
@@ -173,18 +176,18 @@ Supplies
 VDD and VSS come from bumps on a 25 um checkerboard over the block, so each net's bumps are 50 um
 apart in both directions (60 VDD and 59 VSS bumps, counting every site whose centre lies on the
 die). In the abstract each net is 15 M9 straps, 1.6 um wide, 25 um apart and running from 1.071
-to 190.629 um, with VSS centred at x = 7.08 + 25k um and VDD at x = 9.48 + 25k um (k = 0 to 14). The
+to 187.659 um, with VSS centred at x = 7.08 + 25k um and VDD at x = 9.48 + 25k um (k = 0 to 14). The
 sign-off feeds each net at up to three points on the M9 strap under each bump, as listed in the
 configuration's power table. VDDA has a bump of its own over the sensor. Its block pin is an M9
-strap of 1.6 x 20 um at x = 279.152 to 280.752 um, y = 106.944 to 126.944 um, which M8 pads join
+strap of 1.6 x 20 um at x = 277.616 to 279.216 um, y = 105.408 to 125.408 um, which M8 pads join
 to the sensor's VDDA stripe. The sensor draws 0.4 mA from VDDA at 0.7 V.
 
 The requirements allow a static drop of 3% on VDD and VSS and 2% on VDDA. The drops of the chip's
 grid and of the block add, so the chip has what the block leaves. The sign-off holds every net to
-one figure, so the block was designed for 2% on every net. run30 misses that figure on VDD, so
-its sign-off fails the IR check there, although the drop is still within the 3% requirement.
-run30's drop on the sustained workload (119.8 mW at TT), from the bump feed points (for VDDA from
-its block pin) to the cells, and what remains for the chip:
+one figure, so the block was designed for 2% on every net. run32 stays within 2% on every net,
+and its sign-off passed the IR check. run32's drop on the sustained workload (119.8 mW at TT),
+from the bump feed points (for VDDA from its block pin) to the cells, and what remains for the
+chip:
 
 .. list-table::
    :header-rows: 1
@@ -192,19 +195,19 @@ its block pin) to the cells, and what remains for the chip:
 
    * - Net
      - Requirement
-     - Block, run30
+     - Block, run32
      - Share taken
      - Left for the chip
    * - VDD
      - 3% (21 mV)
-     - 2.67% (18.7 mV)
-     - 89%
-     - 0.33% (2.3 mV)
+     - 1.64% (11.5 mV)
+     - 55%
+     - 1.36% (9.5 mV)
    * - VSS
      - 3% (21 mV)
-     - 1.97% (13.8 mV)
-     - 66%
-     - 1.03% (7.2 mV)
+     - 1.56% (11.0 mV)
+     - 52%
+     - 1.44% (10.0 mV)
    * - VDDA
      - 2% (14 mV)
      - 0.07% (0.5 mV)
@@ -221,7 +224,7 @@ Clocks
 ``core_clk`` enters at its north-edge pin and ``pclk`` and ``scan_clk`` at the west edge. A clock
 mux at the root of each tree selects ``scan_clk`` while ``test_mode`` is 1. The APB tree is
 delayed at its root to the core tree's latency. The mean insertion delay from each clock pin to
-its registers, measured by ``scripts/handoff_model.tcl`` on run30's final database with the
+its registers, measured by ``scripts/handoff_model.tcl`` on run32's final database with the
 sign-off's SPEF and the mode's SDC (least and most in brackets):
 
 .. list-table::
@@ -235,19 +238,19 @@ sign-off's SPEF and the mode's SDC (least and most in brackets):
      - FF (ps)
    * - ``core_clk``
      - func
-     - 447.8 (429.0 to 491.6)
-     - 326.5 (312.7 to 352.5)
-     - 255.6 (244.2 to 272.9)
+     - 451.8 (429.3 to 503.8)
+     - 328.1 (305.2 to 354.7)
+     - 255.9 (234.4 to 277.3)
    * - ``pclk``
      - func
-     - 500.4 (495.6 to 598.3)
-     - 350.0 (346.6 to 393.0)
-     - 264.3 (260.8 to 283.4)
+     - 493.2 (487.7 to 590.8)
+     - 344.3 (339.9 to 386.4)
+     - 259.3 (255.3 to 277.2)
    * - ``scan_clk``
      - shift
-     - 802.0 (730.7 to 867.0)
-     - 569.4 (506.8 to 598.6)
-     - 435.6 (378.9 to 453.2)
+     - 814.9 (729.4 to 885.5)
+     - 577.1 (504.9 to 612.7)
+     - 440.6 (376.7 to 462.4)
 
 The Liberty models contain these latencies. A chip that times the block at its pins with the
 port budgets below instead should launch and capture at the block's pins as if the clock arrived
@@ -272,7 +275,7 @@ the core reset, so that they fall as soon as it asserts. Their output paths star
 reset's synchronizer rather than at a register beside the pin. The external delay of an
 interface is the budget outside the block in both directions, counted from the mean clock arrival
 at the block's registers, and the hold budget is 0. The worst slack of each group in the
-functional mode, on run30's final database with the sign-off's SPEF, is below
+functional mode, on run32's final database with the sign-off's SPEF, is below
 (``timing/flat_func_*.tsv``):
 
 .. list-table::
@@ -289,73 +292,73 @@ functional mode, on run30's final database with the sign-off's SPEF, is below
    * - N4 inputs
      - core_clk
      - 500 ps
-     - +59.8 ps
-     - +63.0 ps
-     - +233.3 ps
-     - +27.4 ps
+     - +56.2 ps
+     - +97.0 ps
+     - +244.7 ps
+     - +39.9 ps
    * - ``n4_tready``
      - core_clk
      - 500 ps
-     - +116.9 ps
-     - +144.7 ps
-     - +262.3 ps
-     - +67.6 ps
+     - +107.3 ps
+     - +151.7 ps
+     - +258.3 ps
+     - +71.3 ps
    * - Descriptor inputs
      - core_clk
      - 400 ps
-     - +36.7 ps
-     - +54.0 ps
-     - +282.1 ps
-     - +25.8 ps
+     - +71.4 ps
+     - +75.8 ps
+     - +300.9 ps
+     - +32.2 ps
    * - ``desc_ready``
      - core_clk
      - 400 ps
-     - +103.7 ps
-     - +201.4 ps
-     - +293.2 ps
-     - +103.9 ps
+     - +79.5 ps
+     - +180.8 ps
+     - +301.9 ps
+     - +89.1 ps
    * - ``res_data``, ``res_valid``
      - core_clk
      - 450 ps
-     - +271.6 ps
-     - +117.2 ps
-     - +402.6 ps
-     - +55.5 ps
+     - +277.6 ps
+     - +124.2 ps
+     - +408.1 ps
+     - +58.7 ps
    * - ``res_ready``
      - core_clk
      - 450 ps
-     - +72.8 ps
-     - +79.5 ps
-     - +285.8 ps
-     - +32.2 ps
+     - +88.0 ps
+     - +66.4 ps
+     - +276.7 ps
+     - +29.9 ps
    * - APB inputs
      - pclk
      - 4 ns
-     - +5,402.3 ps
-     - +42.5 ps
-     - +5,678.9 ps
-     - +11.7 ps
+     - +5,435.5 ps
+     - +54.9 ps
+     - +5,691.7 ps
+     - +16.7 ps
    * - APB outputs, ``irq``
      - pclk
      - 4 ns
-     - +5,682.3 ps
-     - +197.4 ps
-     - +5,834.1 ps
-     - +92.9 ps
+     - +5,690.2 ps
+     - +204.9 ps
+     - +5,836.3 ps
+     - +94.9 ps
    * - ``scan_in``, ``scan_en``
      - core_clk
      - 400 ps
-     - +246.1 ps
-     - +96.8 ps
-     - +413.2 ps
-     - +33.7 ps
+     - +238.6 ps
+     - +99.5 ps
+     - +410.3 ps
+     - +37.1 ps
    * - ``scan_out``
      - core_clk
      - 400 ps
-     - +343.3 ps
-     - +126.0 ps
-     - +459.8 ps
-     - +58.0 ps
+     - +298.0 ps
+     - +126.7 ps
+     - +441.8 ps
+     - +58.2 ps
 
 The functional SDC holds ``scan_en`` at 0 by case analysis, so only ``scan_in`` is timed in that
 row. In the shift mode every port has 4 ns against ``scan_clk``.
@@ -380,7 +383,7 @@ carry the block's own derates, and the chip must not derate the instance again
 
 The model has one clock-to-out per output, the late one, and the chip's hold check at an output
 uses it too. That is optimistic by the difference between the late and the early path, which on
-run30 reaches 313.1 ps at SS and 190.4 ps at FF (``desc_ready``), so hold at the block's outputs
+run32 reaches 329.0 ps at SS and 201.6 ps at FF (``desc_ready``), so hold at the block's outputs
 must be taken from the port figures above or from the netlist with the SPEF. The resets carry
 the arcs that ``write_timing_model`` found, which no figure of the sign-off stands behind.
 
@@ -388,8 +391,8 @@ The read-back (``scripts/handoff_readback.tcl``, ``scripts/handoff_compare.py``)
 abstract with the kit's technology LEF, every Liberty view, and the netlist with each corner's
 SPEF and ``sdc/func.sdc`` in OpenSTA. It then times each model in a top with one instance and the
 same SDC, and compares each input's setup and hold constraint and each output's clock-to-out
-with the netlist's own figures, in 586 checks at each corner. On run30 the largest difference was
-3.65 ps at SS, 2.45 ps at TT and 1.55 ps at FF, against a limit of 5 ps.
+with the netlist's own figures, in 586 checks at each corner. On run32 the largest difference was
+3.55 ps at SS, 2.32 ps at TT and 1.66 ps at FF, against a limit of 5 ps.
 
 Test mode and scan
 ==================
@@ -424,15 +427,15 @@ flop, and every clock gate is enabled by ``scan_en``. There are 16 chains, ``sca
 Chain 4 holds the flops of the APB tree between its two lockup latches. ASAP7's scan flop has
 only an inverted output, so a chain of odd length inverts. The chains are listed flop by flop in
 the flow's ``scan_chains.txt``. ``make scan-sim`` shifts a pattern through every chain of the
-final netlist, and passed on run30. No timing model of the shift mode is handed over. The shift
+final netlist, and passed on run32. No timing model of the shift mode is handed over. The shift
 mode is timed with the netlist, the SPEF and ``sdc/shift.sdc``, in which every port has 4 ns
 against ``scan_clk``.
 
 Sensor
 ======
 
-``u_sensor`` is the chip team's ``thermal_droop_sensor``, 20 x 20 um, placed at (269.952,
-106.944) um in orientation N among the lanes, with a 4 um placement halo in which the rows are
+``u_sensor`` is the chip team's ``thermal_droop_sensor``, 20 x 20 um, placed at (268.416,
+105.408) um in orientation N among the lanes, with a 4 um placement halo in which the rows are
 cut. Its abstract blocks M1 to M5 over it, its signal pins (``clk``, ``enable``, ``droop_warn``,
 ``temp_code[9:0]``, ``temp_valid``) lie on M6 at its west edge, and VDD, VSS and VDDA are M7
 stripes. None of its pins reaches a block port, and only VDDA needs the chip. The hand-off's
@@ -446,7 +449,7 @@ corner and stops every lane from issuing a new rule or FAR request on the next e
 temperature code goes to the pclk domain by a request and acknowledge handshake with the code
 held until the acknowledge. A code that arrives during a transfer is dropped, and TEMPERATURE
 (bits 16 and 9:0) keeps the last one. In test mode both outputs are held at 0. The interface's
-worst slacks on run30 (``timing/sensor_func_*.tsv``):
+worst slacks on run32 (``timing/sensor_func_*.tsv``):
 
 .. list-table::
    :header-rows: 1
@@ -458,30 +461,30 @@ worst slacks on run30 (``timing/sensor_func_*.tsv``):
      - TT
      - FF
    * - ``droop_warn``, setup
-     - ``u_pdr6`` address
-     - +133.5 ps
-     - +344.9 ps
-     - +463.0 ps
+     - ``g_lane[1].u_lane.rule_pending`` (``u_pdr0`` address at FF)
+     - +162.4 ps
+     - +375.0 ps
+     - +487.3 ps
    * - ``droop_warn``, hold
      -
-     - +106.9 ps
-     - +94.6 ps
-     - +86.5 ps
+     - +159.1 ps
+     - +134.4 ps
+     - +117.9 ps
    * - ``temp_code``, ``temp_valid``, setup
-     - ``u_sensor_ctrl.code_held``
-     - +506.8 ps
-     - +616.3 ps
-     - +670.8 ps
+     - ``u_sensor_ctrl.request_toggle`` (``code_held`` at FF)
+     - +515.2 ps
+     - +629.8 ps
+     - +692.7 ps
    * - ``temp_code``, ``temp_valid``, hold
      -
-     - +210.8 ps
-     - +148.2 ps
-     - +113.6 ps
+     - +185.1 ps
+     - +128.8 ps
+     - +99.1 ps
    * - ``enable``, setup and hold
      - ``u_sensor/enable``
-     - +624.7 / +142.5 ps
-     - +718.2 / +109.0 ps
-     - +770.5 / +88.1 ps
+     - +598.8 / +167.8 ps
+     - +701.9 / +126.4 ps
+     - +757.8 / +98.7 ps
 
 SRAM macros
 ===========
