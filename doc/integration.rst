@@ -14,8 +14,8 @@ otherwise.
 
 run32 has not passed sign-off. Its sign-off run failed one check, the register match of the
 final netlist with the RTL, whose random runs gave 188 event FIFO registers other next states
-through registers that synthesis replaced; the final netlist was proved equal to the synthesized
-one, and timing, IR drop and the die area (70,830 um2 against 71,000 um2) passed. The project's
+through registers that synthesis replaced and the configuration did not list (with them listed,
+the check passes on its own); the final netlist was proved equal to the synthesized one, and timing, IR drop and the die area (70,830 um2 against 71,000 um2) passed. The project's
 clock slew check fails at SS, where three lane tree buffer inputs are over 60 ps (64.5 ps at
 worst), and passes at TT and FF. The other own checks passed.
 

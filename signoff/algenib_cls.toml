@@ -66,7 +66,11 @@ registers = ["parser_event[18]", "parser_event[19]", "parser_event[20]", "parser
   "u_update_engine.push_resume[6]", "u_update_engine.search_resume[2]",
   "u_update_engine.tos_apply", "u_update_engine.u_key_table.modify_resume[2]",
   "u_update_engine.u_key_table.modify_resume[4]", "u_update_engine.u_seid_table.modify_resume[0]",
-  "u_update_engine.u_seid_table.modify_resume[2]", "u_update_engine.u_seid_table.modify_resume[4]"]
+  "u_update_engine.u_seid_table.modify_resume[2]", "u_update_engine.u_seid_table.modify_resume[4]",
+  "u_update_engine.push_resume[5]", "u_update_engine.search_resume[3]", "u_update_engine.search_resume[4]",
+  "u_update_engine.search_resume[5]", "u_update_engine.search_resume[6]",
+  "u_update_engine.u_key_table.modify_resume[0]", "u_update_engine.u_key_table.modify_resume[3]",
+  "u_update_engine.u_seid_table.modify_resume[3]"]
 reason = "synthesis replaces each by a constant or by an equal register, since it is only ever loaded with one value or equals count[COUNT_COMMITTED]"
 
 # Clock-domain crossings between core_clk and pclk
