@@ -2,7 +2,7 @@
 source flow/libraries.tcl
 source flow/settings.tcl
 
-read_db $out/5_eco.odb
+read_db $out/5_eco_clock.odb
 
 # Fill in every gap, taps kept
 # Decaps placed after routing can break spacing to the wires, so only fillers go in here.

@@ -128,12 +128,26 @@ $(FLOW_BUILD)/5_eco.odb: $(STAMPS)/5_eco
 	$(call run_stage,5_eco_vt,ECO_ROUND=2 openroad -exit -no_init -threads $(NUM_CORES) flow/eco_vt.tcl)
 	$(call run_stage,5_eco_report,ECO_ROUND=2 openroad -exit -no_init -threads $(NUM_CORES) flow/eco_report.tcl)
 
+# Clock ECO on the timing ECO's result, judged on its extraction: a clock pin over the
+# clock-path limit less 5 ps gets a buffer at the middle of a long wire or a larger driver,
+# then timing repair of the paths that this takes below 5 ps, routing of the changed nets
+# (flow/eco_route.tcl as round 3) and the final timing. With no pin over, 5_eco.odb goes on.
+.PHONY: eco-clock
+eco-clock: $(FLOW_BUILD)/5_eco_clock.odb
+$(STAMPS)/5_eco_clock: flow/eco_clock.tcl flow/eco_route.tcl flow/extract.tcl $(FLOW_TCL) sdc/func.sdc sdc/shift.sdc $(FLOW_BUILD)/5_eco.odb FORCE
+	$(call stamp,$(filter-out FORCE,$^))
+$(FLOW_BUILD)/5_eco_clock.odb: $(STAMPS)/5_eco_clock
+	$(call run_stage,5_eco_3,ECO_CLOCK_STEP=repair openroad -exit -no_init -threads $(NUM_CORES) flow/eco_clock.tcl)
+	$(call run_stage,5_eco_3_route,if [ -e $(FLOW_BUILD)/5_eco_3_skipped ]; then cp $(FLOW_BUILD)/5_eco.odb $(FLOW_BUILD)/5_eco_3.odb; \
+	  else ECO_ROUND=3 openroad -exit -no_init -threads $(NUM_CORES) flow/eco_route.tcl; fi)
+	$(call run_stage,5_eco_clock_report,ECO_CLOCK_STEP=report openroad -exit -no_init -threads $(NUM_CORES) flow/eco_clock.tcl)
+
 # GDS from the final DEF with the kit's cell GDS and layer map. The .lyt names its LEFs
 # relative to the DEF's folder, so a copy is written there; the SRAMs and the sensor
 # have no GDS of their own and stay empty.
 KIT_GDS := $(foreach vt,L R SL,$(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 finish: $(FLOW_BUILD)/6_final.gds
-$(STAMPS)/6_final: flow/finish.tcl $(FLOW_TCL) $(FLOW_BUILD)/5_eco.odb FORCE
+$(STAMPS)/6_final: flow/finish.tcl $(FLOW_TCL) $(FLOW_BUILD)/5_eco_clock.odb FORCE
 	$(call stamp,$(filter-out FORCE,$^))
 $(FLOW_BUILD)/6_final.odb: $(STAMPS)/6_final
 	$(call run_stage,6_final,openroad -exit -no_init -threads $(NUM_CORES) flow/finish.tcl)
