@@ -153,4 +153,7 @@ run32.rst     the outline sized on release 1.0's netlist (70,830 um2); timing, I
               on replaced registers missing from [[retimed]], and with the list
               renewed the whole sign-off run passed; the own clock slew check
               missed at SS
+run33.rst     run32's routed database through a clock ECO stage (a buffer at the
+              middle of three long lane tree wires, hold repair, incremental
+              routing): SIGNOFF PASS, every own check passed, hand-off read back
 ============  ========================================================================
