@@ -8,16 +8,18 @@ the thermal and droop sensor inside, and three supply nets, VDD, VSS and VDDA. I
 clock of 1.0 GHz from the ``core_clk`` pin and APB at 100 MHz on ``pclk``, with ``scan_clk`` for
 scan shift. It is built with three classification lanes (LANES is 3, of the 3 to 5 that the
 specification offers). What the block does at its ports and registers is specified in
-Algenib-CLS interface. This note gives what the chip needs around it. Figures come from run32,
-the layout of the repaired RTL in release 1.0's outline (runs/run32.rst), unless a line says
-otherwise.
+Algenib-CLS interface. This note gives what the chip needs around it. Figures come from run33,
+run32's layout in release 1.0's outline with three clock buffers added in the lane trees and
+the hold repaired after them (runs/run33.rst), unless a line says otherwise. The outline, pins,
+power grid and sensor placement are the same as run32's.
 
-run32 has not passed sign-off. Its sign-off run failed one check, the register match of the
-final netlist with the RTL, whose random runs gave 188 event FIFO registers other next states
-through registers that synthesis replaced and the configuration did not list (with them listed,
-the check passes on its own); the final netlist was proved equal to the synthesized one, and timing, IR drop and the die area (70,830 um2 against 71,000 um2) passed. The project's
-clock slew check fails at SS, where three lane tree buffer inputs are over 60 ps (64.5 ps at
-worst), and passes at TT and FF. The other own checks passed.
+run33 is signed off. Its sign-off run ended with the line::
+
+    SIGNOFF PASS algenib_cls: 29 passed; not applicable: frozen, antenna, levels, faults, record
+
+The project's own checks on run33 passed as well, among them the clock slew check that run32
+missed at SS. Its worst clock pin is now ``u_far1.u_ram/clk`` at 56.4 ps against the limit of
+60 ps, in both modes at SS.
 
 Hand-off views
 ==============
@@ -25,8 +27,8 @@ Hand-off views
 ``make handoff`` builds the views from the final database of ``make signoff`` (``FLOW_BUILD``,
 by default ``build/flow``) into ``build/handoff`` (``HANDOFF_DIR``), writes a ``MANIFEST`` there
 with each file, the command that made it, its checksum and the commit, and then reads every view
-back. run32's hand-off was built with ``make -j3 handoff`` in the run's own clone, beside its
-sign-off run, in 28 minutes, and the read-back passed.
+back. run33's hand-off was built with ``make -j3 handoff`` in a clone of commit d0bd6d8 with
+run33's build folder, beside its sign-off run and own checks, and the read-back passed.
 
 .. list-table::
    :header-rows: 1
@@ -184,8 +186,8 @@ to the sensor's VDDA stripe. The sensor draws 0.4 mA from VDDA at 0.7 V.
 
 The requirements allow a static drop of 3% on VDD and VSS and 2% on VDDA. The drops of the chip's
 grid and of the block add, so the chip has what the block leaves. The sign-off holds every net to
-one figure, so the block was designed for 2% on every net. run32 stays within 2% on every net,
-and its sign-off passed the IR check. run32's drop on the sustained workload (119.8 mW at TT),
+one figure, so the block was designed for 2% on every net. run33 stays within 2% on every net,
+and its sign-off passed the IR check. run33's drop on the sustained workload (119.8 mW at TT),
 from the bump feed points (for VDDA from its block pin) to the cells, and what remains for the
 chip:
 
@@ -195,7 +197,7 @@ chip:
 
    * - Net
      - Requirement
-     - Block, run32
+     - Block, run33
      - Share taken
      - Left for the chip
    * - VDD
@@ -224,7 +226,7 @@ Clocks
 ``core_clk`` enters at its north-edge pin and ``pclk`` and ``scan_clk`` at the west edge. A clock
 mux at the root of each tree selects ``scan_clk`` while ``test_mode`` is 1. The APB tree is
 delayed at its root to the core tree's latency. The mean insertion delay from each clock pin to
-its registers, measured by ``scripts/handoff_model.tcl`` on run32's final database with the
+its registers, measured by ``scripts/handoff_model.tcl`` on run33's final database with the
 sign-off's SPEF and the mode's SDC (least and most in brackets):
 
 .. list-table::
@@ -238,19 +240,19 @@ sign-off's SPEF and the mode's SDC (least and most in brackets):
      - FF (ps)
    * - ``core_clk``
      - func
-     - 451.8 (429.3 to 503.8)
-     - 328.1 (305.2 to 354.7)
-     - 255.9 (234.4 to 277.3)
+     - 451.9 (431.7 to 503.8)
+     - 328.2 (308.8 to 360.9)
+     - 255.9 (236.4 to 280.7)
    * - ``pclk``
      - func
-     - 493.2 (487.7 to 590.8)
-     - 344.3 (339.9 to 386.4)
-     - 259.3 (255.3 to 277.2)
+     - 493.3 (487.7 to 590.8)
+     - 344.4 (339.9 to 386.4)
+     - 259.3 (255.3 to 277.3)
    * - ``scan_clk``
      - shift
-     - 814.9 (729.4 to 885.5)
-     - 577.1 (504.9 to 612.7)
-     - 440.6 (376.7 to 462.4)
+     - 815.1 (729.4 to 885.5)
+     - 577.3 (504.9 to 612.7)
+     - 440.7 (376.7 to 465.8)
 
 The Liberty models contain these latencies. A chip that times the block at its pins with the
 port budgets below instead should launch and capture at the block's pins as if the clock arrived
@@ -275,7 +277,7 @@ the core reset, so that they fall as soon as it asserts. Their output paths star
 reset's synchronizer rather than at a register beside the pin. The external delay of an
 interface is the budget outside the block in both directions, counted from the mean clock arrival
 at the block's registers, and the hold budget is 0. The worst slack of each group in the
-functional mode, on run32's final database with the sign-off's SPEF, is below
+functional mode, on run33's final database with the sign-off's SPEF, is below
 (``timing/flat_func_*.tsv``):
 
 .. list-table::
@@ -292,45 +294,45 @@ functional mode, on run32's final database with the sign-off's SPEF, is below
    * - N4 inputs
      - core_clk
      - 500 ps
-     - +56.2 ps
-     - +97.0 ps
-     - +244.7 ps
+     - +56.3 ps
+     - +97.4 ps
+     - +244.5 ps
      - +39.9 ps
    * - ``n4_tready``
      - core_clk
      - 500 ps
      - +107.3 ps
-     - +151.7 ps
-     - +258.3 ps
-     - +71.3 ps
+     - +151.3 ps
+     - +258.5 ps
+     - +71.4 ps
    * - Descriptor inputs
      - core_clk
      - 400 ps
-     - +71.4 ps
-     - +75.8 ps
-     - +300.9 ps
-     - +32.2 ps
+     - +71.5 ps
+     - +76.3 ps
+     - +300.7 ps
+     - +31.9 ps
    * - ``desc_ready``
      - core_clk
      - 400 ps
      - +79.5 ps
-     - +180.8 ps
-     - +301.9 ps
-     - +89.1 ps
+     - +180.7 ps
+     - +302.1 ps
+     - +89.4 ps
    * - ``res_data``, ``res_valid``
      - core_clk
      - 450 ps
-     - +277.6 ps
-     - +124.2 ps
-     - +408.1 ps
-     - +58.7 ps
+     - +277.5 ps
+     - +124.0 ps
+     - +408.2 ps
+     - +58.8 ps
    * - ``res_ready``
      - core_clk
      - 450 ps
-     - +88.0 ps
-     - +66.4 ps
-     - +276.7 ps
-     - +29.9 ps
+     - +88.1 ps
+     - +66.7 ps
+     - +276.5 ps
+     - +29.8 ps
    * - APB inputs
      - pclk
      - 4 ns
@@ -349,16 +351,16 @@ functional mode, on run32's final database with the sign-off's SPEF, is below
      - core_clk
      - 400 ps
      - +238.6 ps
-     - +99.5 ps
-     - +410.3 ps
-     - +37.1 ps
+     - +99.9 ps
+     - +410.1 ps
+     - +37.0 ps
    * - ``scan_out``
      - core_clk
      - 400 ps
      - +298.0 ps
-     - +126.7 ps
-     - +441.8 ps
-     - +58.2 ps
+     - +126.3 ps
+     - +442.0 ps
+     - +58.3 ps
 
 The functional SDC holds ``scan_en`` at 0 by case analysis, so only ``scan_in`` is timed in that
 row. In the shift mode every port has 4 ns against ``scan_clk``.
@@ -383,7 +385,7 @@ carry the block's own derates, and the chip must not derate the instance again
 
 The model has one clock-to-out per output, the late one, and the chip's hold check at an output
 uses it too. That is optimistic by the difference between the late and the early path, which on
-run32 reaches 329.0 ps at SS and 201.6 ps at FF (``desc_ready``), so hold at the block's outputs
+run33 reaches 328.7 ps at SS and 201.4 ps at FF (``desc_ready``), so hold at the block's outputs
 must be taken from the port figures above or from the netlist with the SPEF. The resets carry
 the arcs that ``write_timing_model`` found, which no figure of the sign-off stands behind.
 
@@ -391,8 +393,8 @@ The read-back (``scripts/handoff_readback.tcl``, ``scripts/handoff_compare.py``)
 abstract with the kit's technology LEF, every Liberty view, and the netlist with each corner's
 SPEF and ``sdc/func.sdc`` in OpenSTA. It then times each model in a top with one instance and the
 same SDC, and compares each input's setup and hold constraint and each output's clock-to-out
-with the netlist's own figures, in 586 checks at each corner. On run32 the largest difference was
-3.55 ps at SS, 2.32 ps at TT and 1.66 ps at FF, against a limit of 5 ps.
+with the netlist's own figures, in 586 checks at each corner. On run33 the largest difference was
+3.54 ps at SS, 2.32 ps at TT and 1.67 ps at FF, against a limit of 5 ps.
 
 Test mode and scan
 ==================
@@ -427,7 +429,7 @@ flop, and every clock gate is enabled by ``scan_en``. There are 16 chains, ``sca
 Chain 4 holds the flops of the APB tree between its two lockup latches. ASAP7's scan flop has
 only an inverted output, so a chain of odd length inverts. The chains are listed flop by flop in
 the flow's ``scan_chains.txt``. ``make scan-sim`` shifts a pattern through every chain of the
-final netlist, and passed on run32. No timing model of the shift mode is handed over. The shift
+final netlist, and passed on run33. No timing model of the shift mode is handed over. The shift
 mode is timed with the netlist, the SPEF and ``sdc/shift.sdc``, in which every port has 4 ns
 against ``scan_clk``.
 
@@ -449,7 +451,7 @@ corner and stops every lane from issuing a new rule or FAR request on the next e
 temperature code goes to the pclk domain by a request and acknowledge handshake with the code
 held until the acknowledge. A code that arrives during a transfer is dropped, and TEMPERATURE
 (bits 16 and 9:0) keeps the last one. In test mode both outputs are held at 0. The interface's
-worst slacks on run32 (``timing/sensor_func_*.tsv``):
+worst slacks on run33 (``timing/sensor_func_*.tsv``):
 
 .. list-table::
    :header-rows: 1
@@ -462,13 +464,13 @@ worst slacks on run32 (``timing/sensor_func_*.tsv``):
      - FF
    * - ``droop_warn``, setup
      - ``g_lane[1].u_lane.rule_pending`` (``u_pdr0`` address at FF)
-     - +162.4 ps
-     - +375.0 ps
+     - +162.3 ps
+     - +374.9 ps
      - +487.3 ps
    * - ``droop_warn``, hold
      -
      - +159.1 ps
-     - +134.4 ps
+     - +134.5 ps
      - +117.9 ps
    * - ``temp_code``, ``temp_valid``, setup
      - ``u_sensor_ctrl.request_toggle`` (``code_held`` at FF)
@@ -484,7 +486,7 @@ worst slacks on run32 (``timing/sensor_func_*.tsv``):
      - ``u_sensor/enable``
      - +598.8 / +167.8 ps
      - +701.9 / +126.4 ps
-     - +757.8 / +98.7 ps
+     - +757.9 / +98.7 ps
 
 SRAM macros
 ===========
