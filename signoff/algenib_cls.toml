@@ -70,8 +70,8 @@ registers = ["parser_event[18]", "parser_event[19]", "parser_event[20]", "parser
   "u_update_engine.push_resume[5]", "u_update_engine.search_resume[3]", "u_update_engine.search_resume[4]",
   "u_update_engine.search_resume[5]", "u_update_engine.search_resume[6]",
   "u_update_engine.u_key_table.modify_resume[0]", "u_update_engine.u_key_table.modify_resume[3]",
-  "u_update_engine.u_seid_table.modify_resume[3]"]
-reason = "synthesis replaces each by a constant or by an equal register, since it is only ever loaded with one value or equals count[COUNT_COMMITTED]"
+  "u_update_engine.u_seid_table.modify_resume[3]", "parser_event[30]", "u_lookup_front.p1_valid"]
+reason = "synthesis replaces each by a constant or by an equal register, since it is only ever loaded with one value, equals count[COUNT_COMMITTED], equals another bit of the event kind (parser_event[30] and [29]) or is loaded like descriptor_pulse (p1_valid)"
 
 # Clock-domain crossings between core_clk and pclk
 [[crossing]]
