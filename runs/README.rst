@@ -155,5 +155,7 @@ run32.rst     the outline sized on release 1.0's netlist (70,830 um2); timing, I
               missed at SS
 run33.rst     run32's routed database through a clock ECO stage (a buffer at the
               middle of three long lane tree wires, hold repair, incremental
-              routing): SIGNOFF PASS, every own check passed, hand-off read back
+              routing): SIGNOFF PASS, every own check passed, hand-off read back;
+              the release run passed with two more registers in [[retimed]];
+              release 1.1
 ============  ========================================================================

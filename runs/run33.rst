@@ -108,6 +108,29 @@ hold at FF gained 0.4 ps.
 * 118,349 placed cells (run32 118,304), 15,337 um2 of cells, 1.191 m of wire, 119.8 mW on the
   workload.
 
+Release run
+-----------
+
+``signoff run signoff/algenib_cls.toml --release -j 10`` on the same layout at 95dae89 failed one
+check, the register match with the RTL::
+
+    fail registers: 188 of 15071 registers' next states differ from the RTL:
+      u_core_regs.fifo_entry[106], ...
+    note: no register of [[retimed]] reaches these, so they must be proved:
+      u_core_regs.fifo_entry[118], u_core_regs.fifo_entry[148], ...
+
+Two registers that synthesis replaces were missing from ``[[retimed]]``: ``parser_event[30]``,
+which always equals bit 29 (the parser sends only the SDF filter and malformed kinds), and the
+lookup front's ``p1_valid``, loaded like ``descriptor_pulse``. Bit 28 of each event FIFO entry
+comes from the first, and the run without the release bars had passed on its random cycles. The
+run was stopped after that check, and 5e4c331 adds both. ``signoff run --release -j 12`` at
+5e4c331 then ended, in 64 minutes::
+
+    SIGNOFF PASS algenib_cls: 30 passed; not applicable: frozen, antenna, levels, faults
+
+with ``record`` comparing ``runs/signoff.csv`` (20 of 20 items) and every figure as above. This
+is release 1.1.
+
 Own checks
 ----------
 
