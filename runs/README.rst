@@ -157,5 +157,6 @@ run33.rst     run32's routed database through a clock ECO stage (a buffer at the
               middle of three long lane tree wires, hold repair, incremental
               routing): SIGNOFF PASS, every own check passed, hand-off read back;
               the release run passed with two more registers in [[retimed]];
-              release 1.1
+              release 1.1, not signed off (not one make signoff from a clean
+              checkout)
 ============  ========================================================================
