@@ -13,9 +13,10 @@ run32's layout in release 1.0's outline with three clock buffers added in the la
 the hold repaired after them (runs/run33.rst), unless a line says otherwise. The outline, pins,
 power grid and sensor placement are the same as run32's.
 
-run33 passed the sign-off command, but it is not signed off: it was not built by one
-``make signoff`` from a clean checkout (README, Release 1.1). Its sign-off run ended with the
-line::
+run33 is signed off: ``make signoff NUM_CORES=12`` from a clean checkout (run34,
+runs/run34.rst) built the same final database, passed the sign-off run and every own check, and its hand-off
+gave the same views and timing tables as run33's.
+run33's own sign-off run ended with the line::
 
     SIGNOFF PASS algenib_cls: 29 passed; not applicable: frozen, antenna, levels, faults, record
 

@@ -85,6 +85,10 @@ run32     make signoff with the     104,819;           +17.7 ps     0           
           (70,830 um2): synthesis
           to GDS, ECO rounds, the
           whole sign-off run
+run34     make signoff NUM_CORES=   104,819;           +17.9 ps     0           +9.0 ps     0          0 router  41,018
+          12 from a clean clone of  118,349 placed     (sign-off)               (sign-off)             0 deck
+          release 1.1: the same
+          final database as run33
 ========  ========================  =================  ===========  ==========  ==========  =========  ========  =================
 
 Cells are the synthesized count unless marked placed. Hold is at SS with ideal clocks, except
@@ -95,7 +99,7 @@ markers and the kit deck's markers in the sampled windows. run20's area is the s
 removing the scan_out ports' buffers (runs/run23.rst), so their slack is only a guide. run23's
 area is the sign-off's cells (14,889.1 um2) and macros, and run24's to run26's likewise
 (14,625.0, 14,638.7 and 14,655.1 um2). run30's area is likewise the sign-off's cells (15,303.3 um2) and
-macros, as is run32's (15,333.2 um2). run31's slack and hold are the global route repair's. run25 and run26 reran no full global route, so they
+macros, as are run32's (15,333.2 um2) and run34's (15,337.0 um2). run31's slack and hold are the global route repair's. run25 and run26 reran no full global route, so they
 have no overflow figure.
 run14's DRC count is the detailed router's after its first pass. Overflow is
 the total of a global route with two rip-up rounds (flow/congestion.tcl), without the clock
@@ -157,6 +161,9 @@ run33.rst     run32's routed database through a clock ECO stage (a buffer at the
               middle of three long lane tree wires, hold repair, incremental
               routing): SIGNOFF PASS, every own check passed, hand-off read back;
               the release run passed with two more registers in [[retimed]];
-              release 1.1, not signed off (not one make signoff from a clean
-              checkout)
+              release 1.1
+run34.rst     make signoff NUM_CORES=12 from a clean clone at release 1.1's
+              sources: the same final database as run33 (the placement differs
+              in two cells' mirroring, the tree stage's result on); SIGNOFF
+              PASS, every own check passed; release 1.1 signed off
 ============  ========================================================================

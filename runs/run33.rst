@@ -129,8 +129,8 @@ run was stopped after that check, and 5e4c331 adds both. ``signoff run --release
     SIGNOFF PASS algenib_cls: 30 passed; not applicable: frozen, antenna, levels, faults
 
 with ``record`` comparing ``runs/signoff.csv`` (20 of 20 items) and every figure as above. This
-is release 1.1. Since run33's stages were not all built by one ``make signoff`` from a clean
-checkout, the run does not sign the design off.
+is release 1.1. run33's stages were not all built by one ``make signoff`` from a clean
+checkout; run34 (runs/run34.rst) is that run, and it built the same final database.
 
 Own checks
 ----------
